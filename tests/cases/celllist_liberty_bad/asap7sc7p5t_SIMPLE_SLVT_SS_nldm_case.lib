@@ -1,0 +1,10 @@
+/* ========================================================================== */
+/* asap7sc7p5t_SIMPLE_SLVT_SS_nldm_case.lib Liberty case, cell names only */
+/* ========================================================================== */
+
+library (asap7sc7p5t_SIMPLE_SLVT_SS_case) {
+  cell (NAND2x1_ASAP7_75t_SL) {
+  }
+  cell (AO32x1_ASAP7_75t_SL) {
+  }
+}
