@@ -1,0 +1,188 @@
+==================================
+Icefield-L2S slice design review
+==================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work started, by
+reviewers who had no part in it. Each finding was shown with a failing case
+worked through the plan. A second review covered the completed protocol, and
+its cases S1 to S6 include the two changes to the architecture that followed
+from it, a third outbound channel (S1) and forwards in slot order (S3), which
+were reviewed as part of this table. Runs named "bench run" are runs of the
+top-level testbench, and the status column gives the state of the covering run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 20 8
+
+   * - Finding and failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - R1. A partial write reads in slot n and writes back later, so a read,
+       write or fill of the same set in the next slot sees or overwrites a
+       stale line.
+     - high
+     - The write-back uses the data access of slot n+2, and slot n+1 takes no
+       operation on the same set. No bypass.
+     - bench run same_line (partial write followed by read, partial write,
+       full write and fill of the same way), pipeline model in Protocol model
+       checking
+     - not yet run
+   * - R2. A write miss was acknowledged when it entered the outbound queue,
+       and a later read miss of the line sent its fill request on another
+       channel and returned the old line.
+     - high
+     - Fill requests and forwards share the ordered request channel, ACK
+       follows the forward's transfer, and every write of an epoch is
+       performed before the next boundary.
+     - bench run same_line (write miss then read with the request channel
+       held for 20 cycles), assertion that no ACK precedes its forward
+     - not yet run
+   * - R3. A forward to a home line of another chiplet had no inbound path,
+       so the home and later remote readers kept the old line.
+     - high
+     - Inbound channel 0 carries forwarded writes, which are performed at the
+       tag slot and forwarded to memory.
+     - bench run boundary (write at a replica, boundary, reads at the home
+       and elsewhere), message model in Protocol model checking
+     - not yet run
+   * - R4. Two back-to-back reads of one missing line both allocated, and a
+       lookup one slot ahead of the walker's write refetched a kept line, so
+       a set held one line twice.
+     - high
+     - The compare at T0 covers the miss table and T1 and T2, and the walked
+       state is judged at T0.
+     - bench run same_line (duplicate-line cases), assertion of one valid
+       entry per tag in the enabled ways of a set, pipeline model
+     - not yet run
+   * - R5. Every second access to a missing line stalled the south port,
+       which fell to half rate with one such access per 100.
+     - medium
+     - Reads join the open entry with up to four ids, and a write marks it
+       deliver-only.
+     - bench run same_line, bench run workload (read_bytes_per_cycle with
+       reads that join open misses)
+     - not yet run
+   * - R6. With a boundary held behind a loaded walk, a write of the next
+       epoch was noticed into the filter about to be frozen, and the line
+       survived one epoch too long.
+     - high
+     - Notices carry their epoch parity. Filter q takes only parity q while
+       open, and a notice for a closed filter waits.
+     - bench run boundary, message-model property that no hit in epoch e+1
+       returns a line written elsewhere in epoch e
+     - not yet run
+   * - R7. After a notice reset, a read in a set not yet walked probed the
+       lost filter and returned stale data.
+     - high
+     - In a clear-all walk the probe reports every line.
+     - bench run reset_notice (notice, notice reset, boundary, read before
+       the walker reaches the set)
+     - not yet run
+   * - R8. A long notice reset stalled the boundary and all requests behind
+       it, and toggles reset on one side gave false handshakes.
+     - medium
+     - Walks during a notice reset are clear-all and freeze nothing, both
+       toggles restart from zero, and both filters are cleared before
+       notice_ready rises.
+     - bench run reset_notice (reset held across a boundary, pulsed during a
+       walk and a clear), crossing check of the sign-off run
+     - not yet run
+   * - R9. A fill was installed into a way disabled after its lookup, and
+       the line came back as a duplicate when the way was enabled again.
+     - high
+     - Install checks the current disable mask and delivers only when the
+       way is disabled. With every way disabled, misses are delivered only.
+     - bench run config (way disables), assertion of no valid tag in a
+       disabled way after DONE
+     - not yet run
+   * - R10. A home entry was usable on tag and home alone, so a home line
+       written on another chiplet stayed valid across the boundary.
+     - high
+     - Home entries follow the version rule and filter test of replicas.
+     - bench run boundary, message-model property as in R6
+     - not yet run
+   * - R11. Two outbound entries over a six-cycle credit loop carried one
+       write every three cycles.
+     - medium
+     - Queue space is reserved at T0, and each request queue has four
+       entries, enough for one write a cycle.
+     - bench run workload (write_bytes_per_cycle)
+     - not yet run
+   * - R12. A walk started right after another took about 600 cycles,
+       because of the previous clear and two crossings.
+     - medium
+     - The 530-cycle limit counts an unloaded walk, with the previous walk
+       and its clear complete.
+     - bench run walk (unloaded walk and back-to-back walk times), bench run
+       workload (walk_cycles)
+     - not yet run
+   * - R13. Gated registers on port paths under a hand-built trunk would miss
+       the port skew limit.
+     - medium
+     - Port registers are ungated, and the tree builder balances gated and
+       ungated sinks under a skew bound.
+     - sign-off clocks check after clock tree synthesis (port_skew_ns)
+     - not yet run
+   * - R14. Five hold buffers on each of 2,588 macro inputs with the tree need
+       about 17,000 buffers, not 12,000, and the sign-off utilization divides
+       by the whole core.
+     - low
+     - Budget of 17,000 (about 56,000 cells, outline 318 x 212 um), and
+       utilization measured over the core less the keep-out by a project
+       script.
+     - cell count and project utilization figure at the first full placement
+     - not yet run
+   * - S1. Two slices writing each other's home lines fill both outbound
+       request channels, and each home's inbound write must be forwarded to
+       memory on the full channel, so neither drains.
+     - high
+     - A third outbound channel carries requests to memory, which drains it
+       on its own, and inbound requests need only channels 1 and 2.
+     - bench run backpressure (channel 0 held with inbound writes flowing),
+       deadlock check in Protocol model checking
+     - not yet run
+   * - S2. The walker has only the tag and set of an entry, so it could not
+       compute a hash over the whole line address.
+     - high
+     - Both hashes use byte address bits [39:11], which a tag entry and its
+       set hold.
+     - bench run boundary (walker and inline probes of noticed lines)
+     - not yet run
+   * - S3. A forward entered its queue at acceptance, ahead of the fill
+       request of an earlier read miss of the same line, so the read returned
+       the data of the later write.
+     - high
+     - Forwards, fill requests and forwarded reads enter the queues at T2 in
+       slot order, with space reserved at T0.
+     - bench run same_line (read miss then write of the line in the next
+       cycle)
+     - not yet run
+   * - S4. A read in the new epoch joined a miss opened in the old one and
+       returned data fetched before the boundary.
+     - high
+     - A boundary makes every open miss deliver-only, and a later read opens
+       a new entry.
+     - bench run boundary (read miss, boundary, read of the same line),
+       Protocol model checking
+     - not yet run
+   * - S5. After a core reset a remote write arrived before the own chiplet
+       was known and was forwarded to the wrong chiplet's memory.
+     - high
+     - fab_in_ready[0] stays low until OWN_CHIPLET is applied, and south
+       reads and writes before it get ERROR.
+     - bench run reset_core (own-chiplet gate)
+     - not yet run
+   * - S6. A fill requested before a core reset arrived after it and was taken
+       by a new miss with the same entry number.
+     - high
+     - The fabric discards replies to requests from before the reset, with
+       rst_core_n held until none remains, and the slice drops a fill for an
+       entry that is not open.
+     - bench run reset_core (stale fill dropped), system contract in the
+       integration notes
+     - not yet run

@@ -1,0 +1,696 @@
+=============================
+Icefield-L2S slice interface
+=============================
+
+1 Design
+========
+
+The slice is one of the 32 L2 slices of a compute chiplet. It holds 64 KB in
+256 sets of four 64-byte ways. Lines homed on this chiplet are held as home
+lines, and lines homed on any of the other seven chiplets are held as read-only
+replicas. Every entry carries the epoch version in which its data was served.
+
+Every write is performed on the local copy when the line is present and is
+forwarded to the line's home. The slice never allocates on a write miss and
+never holds dirty data, so an eviction sends nothing. Writes that other
+chiplets make to home lines arrive on the fabric port and pass through the
+slice on their way to memory.
+
+At a kernel boundary the write notices gathered during the ending epoch form a
+frozen Bloom filter. A walker then visits all 256 sets, clears every entry that
+the filter reports and moves every other entry of the ending epoch into the new
+one. Until the walker has passed a set, a lookup in that set probes the frozen
+filter inline.
+
+The slice has four port groups. Requests and responses of the chiplet
+crossbar are on the south edge, the fabric to the other chiplets and to memory
+is on the north edge, write notices from the die-to-die adapter are on the
+west edge, and clocks, resets and scan are on the east edge.
+
+2 Ports
+=======
+
+Every signal is sampled on the rising edge of the clock given in the table.
+Every output is driven from registers of that clock, and no output depends on
+an input in the same cycle. Widths are in bits.
+Buses carry bit 0 as their least significant bit, and byte i of a line is
+data bits [8i+7:8i].
+
+The ports of the slice are listed below.
+
+==================  ====  =====  ==========  =====  ==========================================================
+Name                Dir   Width  Clock       Edge   Meaning
+==================  ====  =====  ==========  =====  ==========================================================
+xbar_req_valid      in    1      clk_core    south  Request valid
+xbar_req_ready      out   1      clk_core    south  Slice accepts a request
+xbar_req_op         in    2      clk_core    south  Operation (section 5.1)
+xbar_req_id         in    8      clk_core    south  Request id, returned with the response
+xbar_req_addr       in    40     clk_core    south  Byte address of the line. Bits [10:0] are ignored
+xbar_req_home       in    3      clk_core    south  Home chiplet of the line, from address translation
+xbar_req_wdata      in    512    clk_core    south  Write data, or the payload of a configuration packet
+xbar_req_wmask      in    64     clk_core    south  Byte mask of a write, bit i for byte i
+xbar_rsp_valid      out   1      clk_core    south  Response valid
+xbar_rsp_ready      in    1      clk_core    south  Crossbar accepts a response
+xbar_rsp_id         out   8      clk_core    south  Id of the request answered
+xbar_rsp_status     out   2      clk_core    south  Kind of response (section 5.2)
+xbar_rsp_data       out   512    clk_core    south  Read data for status DATA, zero otherwise
+fab_out_valid       out   1      clk_core    north  Outbound message valid
+fab_out_vc          out   2      clk_core    north  Outbound channel of the message (section 3.2)
+fab_out_ready       in    3      clk_core    north  Fabric accepts a message, bit v for channel v
+fab_out_kind        out   2      clk_core    north  READ, WRITE or DATA (section 6.1)
+fab_out_dest        out   4      clk_core    north  Destination, memory flag in bit 3 and chiplet in bits [2:0]
+fab_out_reply       out   3      clk_core    north  Chiplet to which the data of a READ is to be sent
+fab_out_addr        out   34     clk_core    north  Line address, byte address bits [39:6]
+fab_out_id          out   8      clk_core    north  Transaction id
+fab_out_version     out   6      clk_core    north  Current epoch of the slice
+fab_out_mask        out   64     clk_core    north  Byte mask of a WRITE
+fab_out_data        out   512    clk_core    north  Data of a WRITE or DATA message
+fab_in_valid        in    1      clk_core    north  Inbound message valid
+fab_in_vc           in    1      clk_core    north  Inbound channel of the message (section 3.2)
+fab_in_ready        out   2      clk_core    north  Slice accepts a message, bit v for channel v
+fab_in_kind         in    2      clk_core    north  READ, WRITE or FILL (section 6.2)
+fab_in_src          in    3      clk_core    north  Chiplet that sent the message
+fab_in_home         in    3      clk_core    north  Home chiplet of a filled line
+fab_in_addr         in    34     clk_core    north  Line address, byte address bits [39:6]
+fab_in_id           in    8      clk_core    north  Transaction id
+fab_in_version      in    6      clk_core    north  Version of a filled line
+fab_in_mask         in    64     clk_core    north  Byte mask of a WRITE
+fab_in_data         in    512    clk_core    north  Data of a WRITE or FILL
+notice_valid        in    1      clk_notice  west   Notice valid
+notice_ready        out   1      clk_notice  west   Slice accepts a notice
+notice_addr         in    34     clk_notice  west   Line address of a line written on another chiplet
+notice_epoch        in    1      clk_notice  west   Parity of the epoch in which that write was made
+clk_core            in    1                  east   Core clock, 937.5 ps
+clk_notice          in    1                  east   Notice clock, 1000 ps, asynchronous to clk_core
+rst_core_n          in    1      async       east   Core domain reset, active low
+rst_notice_n        in    1      async       east   Notice domain reset, active low
+scan_en             in    1                  east   Scan shift enable for both domains
+scan_in             in    17     see note    east   Scan chain inputs
+scan_out            out   17     see note    east   Scan chain outputs
+==================  ====  =====  ==========  =====  ==========================================================
+
+Scan chains 0 to 15 are clocked by clk_core and chain 16 by clk_notice. In the
+RTL the scan outputs are tied low, and the chains exist only in the
+scan-inserted netlist. The slice checks no address against its own slice
+select.
+
+3 Handshakes
+============
+
+3.1 South and west ports
+------------------------
+
+A request, response or notice is transferred on a rising edge at which both
+valid and ready are high. The slice drives xbar_req_ready and notice_ready from
+registers, and neither depends on a valid in the same cycle. The sender may
+lower valid or change the payload after any cycle that ended without a
+transfer, and the slice takes nothing from such a cycle.
+
+Once the slice raises xbar_rsp_valid, it keeps it high with xbar_rsp_id,
+xbar_rsp_status and xbar_rsp_data unchanged until the response is transferred.
+
+3.2 North port
+--------------
+
+Each direction of the fabric port is one 512-bit bus that carries several
+virtual channels. The outbound bus has three channels and the inbound bus two,
+as listed below.
+
+=========  ===  ===================================================================
+Direction  vc   Carries
+=========  ===  ===================================================================
+out        0    requests to a slice of another chiplet (READ, WRITE)
+out        1    responses to other chiplets (DATA)
+out        2    requests to this chiplet's memory (READ, WRITE)
+in         0    requests from slices of other chiplets (READ, WRITE)
+in         1    responses to this slice (FILL)
+=========  ===  ===================================================================
+
+A message is transferred on channel v at a rising edge at which valid is high,
+the vc field equals v and ready[v] is high. The receiver drives each ready from
+a register, independent of valid and vc in the same cycle, so the sender may
+choose its channel from the readies. On either bus the sender may change the
+channel or the message after any cycle that ended without a transfer, so a
+message that was offered and not taken may be offered later or after another
+one. A testbench counts transfers only.
+
+Readies on the three outbound channels are independent. The slice needs
+outbound channels 1 and 2 to make progress on inbound channel 0, and never
+outbound channel 0 (section 7.1).
+
+4 Addresses, lines and tags
+===========================
+
+4.1 Address split
+-----------------
+
+The slice splits a byte address as shown below. The fabric and notice ports
+carry the line address, which is the byte address without its six offset bits,
+so line address bit j is byte address bit j+6.
+
+=============  ==============  =============================================================
+Byte address   Line address    Use
+=============  ==============  =============================================================
+[5:0]          none            offset in the line, ignored on requests
+[10:6]         [4:0]           slice select, ignored by the slice and used by the fabric
+[18:11]        [12:5]          set index, 256 sets
+[18:13]        [12:7]          row of the Bloom filter
+[39:19]        [33:13]         tag, 21 bits
+[39:11]        [33:5]          input of the two filter hashes, 29 bits
+=============  ==============  =============================================================
+
+4.2 Tag entries
+---------------
+
+A set holds four ways. The tag of way w is held in tag macro w, and its data in
+two data macros, one for bytes 0 to 31 and one for bytes 32 to 63, all at the
+set index as macro address. A tag entry has the 34-bit layout given below.
+
+=======  ========  ===============================================================
+Bits     Field     Meaning
+=======  ========  ===============================================================
+[20:0]   tag       byte address bits [39:19]
+[21]     valid     entry holds a line
+[22]     replica   home differed from the own chiplet at install
+[25:23]  home      home chiplet of the line
+[31:26]  version   epoch in which the home served the data
+[33:32]  reserved  written as zero, ignored on read
+=======  ========  ===============================================================
+
+The tag entries are not visible at the ports. The layout is given for the
+reference model and for assertions on the macro contents.
+
+5 South requests and responses
+==============================
+
+5.1 Operations
+--------------
+
+The operation of a request is encoded in xbar_req_op as follows.
+
+=====  ========  ==========================================================================
+Value  Name      Meaning
+=====  ========  ==========================================================================
+0      READ      read of the 64-byte line at xbar_req_addr
+1      WRITE     write of the bytes of xbar_req_wdata enabled by xbar_req_wmask
+2      CONFIG    configuration packet in xbar_req_wdata (section 5.3)
+3      reserved  answered with ERROR, no effect
+=====  ========  ==========================================================================
+
+A WRITE whose mask is all ones is a full-line write. A WRITE with any other
+mask, all zeros included, is a partial write and takes two slots when it hits.
+
+5.2 Responses
+-------------
+
+Every accepted request gets exactly one response, which carries its id. The
+crossbar never has two requests with the same id outstanding, and responses may
+be returned in any order. The status codes are listed below.
+
+=====  ======  ============================================================================
+Value  Name    Sent for
+=====  ======  ============================================================================
+0      DATA    a READ, with the line in xbar_rsp_data
+1      ACK     a WRITE, once its forward has been transferred and its local update is done
+2      DONE    a CONFIG packet of kinds 0 to 4, once its effect is complete (section 5.3)
+3      ERROR   op 3, a CONFIG packet of kinds 5 to 15, and a READ or WRITE before the own chiplet is known
+=====  ======  ============================================================================
+
+A request answered with ERROR has no effect. It makes no lookup, no
+allocation and no forward. xbar_rsp_data is zero for every status other than
+DATA.
+
+5.3 Configuration packets
+-------------------------
+
+A configuration packet is a request with op CONFIG. Its kind is in
+xbar_req_wdata[3:0], its fields are in the bits listed below, and all other
+payload bits and xbar_req_wmask are ignored. A packet passes the tag slot in
+order with the other south requests. A packet that waits holds every later
+south request behind it, while fabric traffic and fills go on.
+
+====  ===========  ====================  ====================================  =====================================
+Kind  Name         Field                 Applied                               DONE sent
+====  ===========  ====================  ====================================  =====================================
+0     OWN_CHIPLET  wdata[10:8]           at the slot                           when applied
+1     EPOCH        wdata[13:8]           when the walker is idle               when applied
+2     SEEDS        wdata[363:16]         at the slot                           when applied
+3     WAY_DISABLE  wdata[11:8]           when the walker is idle               when the disabled ways are cleared
+4     WALK_START   none                  when the walker is idle and the       when the walk has ended
+                                         last epoch walk's clear is done
+                                         or skipped
+====  ===========  ====================  ====================================  =====================================
+
+OWN_CHIPLET sets the chiplet number of this slice. Until the first one after a
+core reset, READ and WRITE requests are answered with ERROR and
+fab_in_ready[0] stays low. Configuration packets are served normally.
+
+EPOCH sets the current epoch E.
+
+SEEDS holds the twelve 29-bit hash masks. The mask of hash h (0 or 1), bit b
+(0 to 5) is wdata[16 + 29 x (6h + b) +: 29], and its bit i selects line
+address bit 5+i (byte address bit 11+i). The masks take effect when the next
+filter is opened (section 8.2). A filter keeps the masks it was opened with.
+
+WAY_DISABLE holds one bit per way, and bit w = 1 disables way w. The new mask
+applies at once to hits and to victim choice. A walk then clears every valid
+entry of a disabled way in all 256 sets, with no version change and no probe,
+and DONE is sent when that walk ends. A zero bit enables its way again.
+
+WALK_START ends the epoch (section 8.3).
+
+6 Fabric messages
+=================
+
+6.1 Outbound messages
+---------------------
+
+The slice sends three kinds of message, encoded in fab_out_kind as follows.
+
+=====  ======  ====  ==================================================================
+Value  Name    vc    Sent for
+=====  ======  ====  ==================================================================
+0      READ    0, 2  a fill request after a read miss, or a remote read that missed
+1      WRITE   0, 2  the forward of a south write or of a remote write
+2      DATA    1     the answer to a remote read that hit
+3      none          never sent
+=====  ======  ====  ==================================================================
+
+fab_out_dest names a chiplet in bits [2:0] and has bit 3 set when the
+destination is that chiplet's memory. A message with bit 3 set is sent on
+channel 2, a request with bit 3 clear on channel 0, and DATA on channel 1. The
+destination slice is the one whose slice select equals line address bits [4:0].
+The fields of each message are given below, where own is the own chiplet
+number, home is xbar_req_home, requester is fab_in_src of the remote request,
+and E is the current epoch when the operation passes the tag slot.
+
+=============  ========================  ======================  ===========================  ==================
+Field          READ, fill request        READ, remote read       WRITE                        DATA
+=============  ========================  ======================  ===========================  ==================
+dest           {0, home} for a replica,  {1, own}                {0, home} for a replica,     {0, requester}
+               {1, own} for a home line                          {1, own} for a home line
+                                                                 or a remote write
+reply          own                       requester               undefined                    undefined
+addr           line address              line address            line address                 line address
+id             miss entry in [3:0],      fab_in_id               xbar_req_id, or fab_in_id    fab_in_id
+               zero in [7:4]                                     of a remote write
+version        E                         E                       E                            E
+mask           zero                      zero                    write mask                   all ones
+data           undefined                 undefined               write data as received       the line
+=============  ========================  ======================  ===========================  ==================
+
+A line is a replica line when its home differs from the own chiplet and a home
+line otherwise. A receiver of a WRITE uses only the bytes that the mask enables.
+
+6.2 Inbound messages
+--------------------
+
+The slice takes the message kinds listed below in fab_in_kind.
+
+=====  ========  ====  ==========================================================================
+Value  Name      vc    Meaning and fields used
+=====  ========  ====  ==========================================================================
+0      READ      0     remote read of a home line. Uses src, addr and id
+1      WRITE     0     remote write to a home line. Uses addr, id, mask and data
+2      FILL      1     answer to a READ. Uses id[3:0] (miss entry), home, version and data
+3      reserved  0, 1  accepted and dropped
+=====  ========  ====  ==========================================================================
+
+A FILL carries the id and line address of the READ that it answers.
+Memory answers with the version that the READ carried, and a home slice that
+hits answers with its own current epoch. fab_in_home is the home chiplet of the
+line, which is the chiplet that the READ was sent to, or the own chiplet for a
+READ sent to memory. The fabric never sends READ or WRITE on channel 1 or FILL
+on channel 0, and the outcome of doing so is undefined.
+
+7 Operation
+===========
+
+7.1 Tag slot
+------------
+
+Every lookup, install and tag update passes one tag slot, which takes one
+operation a cycle. The sources are, in order of priority, the walker, fill
+installs, remote requests from inbound channel 0 and south requests. While
+other sources wait, the walker takes at most every other slot.
+
+An operation is granted only when the queue space for everything it can
+produce has been reserved. A south READ or WRITE needs a response queue entry
+and an entry of the outbound request queue of its line (channel 0 for a replica
+line, channel 2 for a home line). A remote READ needs an entry on outbound
+channels 1 and 2, and a remote WRITE one on channel 2. A fill install needs a
+response queue entry for each of its waiting ids. When the first operation of a
+source lacks space, a lower-priority source with space may take the slot. The
+order of operations within one source is always kept.
+
+7.2 Outcomes
+------------
+
+The result of each operation at the tag slot is given below. A hit means that a
+usable entry (section 7.3) of an enabled way holds the line.
+
+=================  ==========================================================  =============================================================
+Operation          Hit                                                         Miss
+=================  ==========================================================  =============================================================
+READ               DATA with the line                                          miss entry opened or joined, fill requested (section 7.4)
+full-line WRITE    line written, forwarded, ACK                                forwarded, ACK, no allocation
+partial WRITE      line read, merged and written back, forwarded, ACK          forwarded, ACK, no allocation
+remote READ        DATA on channel 1 with version E                            READ forwarded to memory, reply to the requester, no allocation
+remote WRITE       line written or merged, forwarded to memory                 forwarded to memory, no allocation
+FILL               not applicable                                              installed and delivered, or delivered only (section 7.4)
+CONFIG             not applicable                                              applied in order (section 5.3)
+=================  ==========================================================  =============================================================
+
+A south WRITE to a replica line is forwarded on channel 0 to the home chiplet's
+slice, and one to a home line on channel 2 to memory. A remote WRITE is always
+forwarded on channel 2 to memory. A remote request sends no response to the
+south port.
+
+7.3 Usable entries
+------------------
+
+An entry of an enabled way is usable for a lookup when it is valid, its tag
+matches, its home matches, and one of these holds:
+
+* its version equals E, or
+* its version equals E-1, a walk is active, the walker had not written the set
+  when the lookup read it, and the frozen filter does not report the line.
+
+Epoch arithmetic is modulo 64. The home is matched against xbar_req_home for a
+south request and against the own chiplet for a remote request. In a clear-all
+walk (section 8.4) the probe reports every line.
+
+A valid entry with a matching tag that is not usable is stale, whatever its
+home. A READ treats it as a miss, and its fill is installed in the same way, so
+that the enabled ways of a set never hold two valid entries for one line. A
+WRITE treats it as a miss.
+
+Entries of a disabled way are neither usable nor stale. Until the clear walk
+that follows a WAY_DISABLE has passed a set, a disabled way may still hold a
+line that a fill has since installed in an enabled way. No lookup sees that
+copy, and no disabled way holds a valid entry once the DONE of the WAY_DISABLE
+has been sent.
+
+7.4 Misses and fills
+--------------------
+
+Outstanding misses are held in a table of 16 entries. A READ that misses opens
+an entry and sends a fill request, unless an entry for the line that is not
+deliver-only is already open. In that case the READ joins the entry. An entry
+holds up to four waiting ids. A READ that would be the fifth, or that needs a
+new entry while all 16 are in use, waits at the slot. The compare against open
+entries covers the table and the operations in the two stages after the slot,
+so two READs of one missing line in consecutive slots send one fill request.
+
+An entry becomes deliver-only in these cases:
+
+* a south or remote WRITE to its line passes the slot,
+* a WALK_START takes effect (this covers READs in the two stages after the
+  slot that will open an entry),
+* every way was disabled when its READ passed the slot.
+
+A later READ of the line opens a new entry with its own fill request.
+
+A FILL names its entry in fab_in_id[3:0]. Its data is sent with status DATA to
+every waiting id of the entry. It is also installed in the way chosen at the
+lookup when the entry is not deliver-only, the FILL version equals E at
+install, and the chosen way is still enabled. The entry is then freed. A FILL
+whose entry is not open is accepted and dropped, with no install and no
+response.
+
+The victim way is chosen at the lookup. It is the enabled way with a stale
+entry for the line if there is one, else the first enabled way that is invalid
+or holds a stale entry, else the way named by a round-robin pointer over the
+enabled ways. A FILL is held in one of the fill staging entries until it is
+installed (FILL_ENTRIES, 3 by default, 1 to 3), and fab_in_ready[1] is low while
+all of them are in use.
+
+7.5 Writes
+----------
+
+A write to a usable entry updates the line in place. A full-line write uses the
+data access of its own slot. A partial write in slot n reads the line, merges
+the enabled bytes and writes the merged line with the data access of slot n+2.
+Slot n+1 may serve an operation on another set, never one on the same set.
+
+Every write is forwarded, hit or miss. The forward enters its outbound queue
+two stages after the slot, in slot order. A south WRITE is answered with ACK
+once its forward has been transferred on the fabric and its local update, if
+any, is done. A remote WRITE gets no answer.
+
+8 Epochs, filters and walks
+===========================
+
+8.1 Epoch
+---------
+
+The current epoch E has 6 bits and wraps. It is 0 after a core reset, is set by
+an EPOCH packet and is incremented by each WALK_START.
+
+The walker runs one walk at a time. An epoch walk is started by WALK_START and
+a clear walk by WAY_DISABLE, and the walker is idle when neither runs. An epoch
+walk is active from the moment its WALK_START takes effect until its DONE is
+sent. Only an active epoch walk makes entries of epoch E-1 usable, so a clear
+walk never does.
+
+8.2 Bloom filters
+-----------------
+
+Two 64-row by 64-bit filters are used in turn. Filter q gathers the notices
+whose notice_epoch equals q while it is open. Each hash bit is the parity of the
+29-bit hash input ANDed with its mask::
+
+    hash[h][b] = ^(line_address[33:5] & mask[h][b])    h = 0, 1   b = 0 to 5
+
+The row is set index bits [7:2]. A notice sets bits hash0 and hash1 of its row
+in one masked write, so the notice port accepts one notice a cycle. The two
+bits may coincide. A probe reports a line when both of its bits are
+set in its row, using the masks of the filter probed.
+
+A notice for a filter that is frozen or being cleared waits with notice_ready
+low, and the notices behind it wait too.
+
+8.3 Walk start
+--------------
+
+A WALK_START waits at the slot until the walker is idle and the clear that
+followed the last epoch walk is done or was skipped. It then takes effect:
+
+1. E is incremented.
+2. Every open miss entry becomes deliver-only (section 7.4).
+3. If the filter of parity E-1 is trusted and the notice domain is not in
+   reset, it is frozen. The notice side acknowledges once its last write into
+   it is done, and the walker and inline probes read the filter only after that.
+   Otherwise the walk is a clear-all walk and freezes nothing.
+4. The walker visits every set.
+
+DONE is sent when the walk ends. The filter of parity E-1 is then cleared and
+opened for epoch E+1 with the masks last configured, and it becomes trusted.
+The clear is skipped, and the filter stays untrusted, when the notice domain is
+in reset at that moment.
+
+8.4 Walker
+----------
+
+The walker reads a set in one slot and writes its changed ways in a later slot.
+Each entry is treated as follows.
+
+=========================  ==================================================
+Entry                      Action
+=========================  ==================================================
+invalid                    none
+in a disabled way          invalidated
+version E                  kept
+version E-1, reported      invalidated
+version E-1, not reported  version set to E
+any other version          invalidated
+=========================  ==================================================
+
+A set that needs no change is not written and counts as walked when it is read.
+Any other set counts as walked once its write is done. Tag writes to a set that
+the walker has read and not yet written wait until that write is done.
+
+The order of the sets is not visible at the ports. An entry of epoch E-1 is
+usable before its set is walked exactly when it survives the walk.
+
+After a core reset or a notice reset both filters are untrusted, so the next
+two walks are clear-all walks. An active walk becomes a clear-all walk, inline
+probes included, as soon as the core domain sees a notice reset. A clear-all
+walk reports every entry of epoch E-1 and so invalidates it, and it waits for
+nothing in the notice domain.
+
+9 Ordering and conflicts
+========================
+
+The cases below are every place where two operations can meet on one line or
+one resource, with the outcome or a statement that the order is free. Slot
+order is the order in which operations pass the tag slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - READ or WRITE after a full-line WRITE, same line, any later slot
+     - The later operation sees the written line. A READ in the slot after a
+       write returns the new data.
+   * - WRITE after a READ, same line, consecutive slots
+     - The READ returns the line as it was before the WRITE.
+   * - Partial WRITE after a WRITE, same line
+     - The merge starts from the line that the earlier WRITE left.
+   * - READ, WRITE or FILL after a partial WRITE, same set
+     - It waits for the slot after the write-back (slot n+3 at the earliest)
+       and sees the merged line. Partial writes to one set run at one every
+       three cycles, and to varying sets at one every two.
+   * - READ of a line with an open miss entry
+     - It joins the entry and gets the FILL data. Up to four ids share one
+       entry. A fifth READ waits at the slot, and the south requests behind it
+       wait too.
+   * - READs of one missing line in consecutive slots
+     - One entry and one fill request.
+   * - WRITE to a line with an open miss entry
+     - The entry becomes deliver-only. Its waiting READs get the FILL data,
+       which may predate the write. A READ after the WRITE opens a new entry,
+       whose fill request follows the forward on the same channel and so
+       returns the written data.
+   * - READ after a WRITE miss to the same line
+     - The fill request follows the forward on the same channel, so the READ
+       returns the written data even when the channel is held.
+   * - WALK_START against open misses
+     - Every open entry, and every READ in the two stages after the slot that
+       will open one, becomes deliver-only. Their READs get the FILL data, and
+       later READs open new entries.
+   * - Remote READ and south READ of one home line
+     - Slot order. A remote READ never joins or opens a miss entry, so both
+       may be outstanding at memory, and the order of their answers is free.
+   * - Remote WRITE and south READ or WRITE of one home line
+     - Slot order. Both forwards go on channel 2 in slot order, so memory
+       performs them in that order, and the local copy holds the later data. A
+       remote WRITE makes an open entry of the line deliver-only.
+   * - Remote READ after a WRITE of the same home line
+     - A hit returns the written line. A miss is forwarded on channel 2 after
+       the write's forward.
+   * - FILL against an active walk
+     - A FILL is installed only with version E. It waits while the walker has
+       read and not yet written its set. An installed entry has version E and
+       is kept by the walker.
+   * - FILL against a WAY_DISABLE
+     - When its chosen way has been disabled since the lookup, the FILL is
+       delivered only. With every way disabled, every miss is delivered only.
+   * - FILL whose entry is not open
+     - Accepted and dropped, with no install and no response.
+   * - FILL of a line with a stale entry
+     - Installed in the stale entry's way.
+   * - READ of a line whose FILL is being installed
+     - It returns the FILL data, either as a waiting id of the entry or from
+       the installed line.
+   * - Lookup against the walker's write of its set
+     - The walked state is judged when the lookup reads the tags. A tag write
+       waits while the walker has read the set and not yet written it.
+   * - Notice against a boundary
+     - A notice goes to the filter of its epoch parity. While that filter is
+       frozen or being cleared, the notice waits with notice_ready low, and
+       all later notices wait behind it.
+   * - CONFIG against south traffic
+     - In slot order. EPOCH and WAY_DISABLE wait until the walker is idle, and
+       WALK_START also until the last epoch walk's clear is done. The south
+       requests behind a waiting packet wait, and fabric traffic and fills go
+       on. Requests behind a WALK_START see the new epoch.
+   * - OWN_CHIPLET and SEEDS against traffic
+     - Applied at the slot, for operations in later slots. SEEDS affect only
+       the next filter opened.
+   * - READ or WRITE before the first OWN_CHIPLET
+     - Answered with ERROR, no effect. fab_in_ready[0] is low until
+       OWN_CHIPLET has been applied.
+   * - South responses
+     - The order is free across ids. A DONE of a WALK_START or WAY_DISABLE may
+       follow responses to later requests, and an ACK may follow the DATA of a
+       later READ of the same line, which returns the written data.
+   * - Outbound requests
+     - Channel 0 and channel 2 each carry their messages in slot order. The
+       order between channels 0, 1 and 2 is free.
+   * - Inbound requests
+     - Performed in arrival order on channel 0. The order between inbound
+       requests, FILLs and south requests is set by the slot priority.
+   * - Write ACK against the forward
+     - ACK is never sent before the forward's transfer on the fabric.
+
+10 Resets
+=========
+
+Each reset pin is asserted asynchronously and is sampled by two flops of its own
+clock, so assertion and release reach the logic two edges later. Every flop has
+a synchronous reset. A reset must be held for at least four cycles of its own
+clock with that clock running. The effect of each reset alone is given below.
+
+=============  ===============================================================================
+Reset          Effect
+=============  ===============================================================================
+rst_core_n     Queues, miss table and fill staging empty. E, way disables and seeds zero,
+               own chiplet unknown, both filters untrusted, no walk. After release a sweep
+               of the 256 sets invalidates every tag. The notice domain sees the reset,
+               restarts its handshake, clears both filters and then raises notice_ready.
+               Responses to requests accepted before the reset are never sent.
+rst_notice_n   Both filters are lost and cleared, and both handshakes restart from zero.
+               The core domain marks both filters untrusted, turns an active walk into a
+               clear-all walk and starts clear-all walks while the notice domain is in
+               reset. South and fabric traffic go on.
+=============  ===============================================================================
+
+The readies during and after each reset are given below. A valid output is low
+while its domain is in reset.
+
+==============  =============================================================================
+Ready           Low while
+==============  =============================================================================
+xbar_req_ready  core reset and the tag sweep
+fab_in_ready    core reset and the tag sweep, and bit 0 also until OWN_CHIPLET is applied
+notice_ready    notice reset, core reset as seen by the notice domain, and the clear of
+                both filters that follows either
+==============  =============================================================================
+
+A request accepted in the first cycle after a ready rises is served normally.
+The fabric drops messages in flight to the slice when rst_core_n asserts, and it
+discards replies to requests that the slice sent before the reset (see the
+integration notes, section on system contracts).
+
+11 Configuration state
+======================
+
+The slice has no software-visible register file. Its configuration state is
+written only by configuration packets and is listed below.
+
+===============  ======  ===========  ========================================================
+State            Width   Reset value  Written by
+===============  ======  ===========  ========================================================
+own chiplet      3 + 1   unknown      OWN_CHIPLET (a valid bit is set)
+epoch E          6       0            EPOCH, WALK_START
+seed masks       348     0            SEEDS, for the next filter opened
+filter masks     2x348   0            copied from the seed masks when a filter is opened
+way disables     4       0            WAY_DISABLE
+filter trusted   2       0            set when a filter is cleared and opened at a walk end
+===============  ======  ===========  ========================================================
+
+With all masks zero both hashes are zero, so every notice sets bit 0 of its row
+and a probe reports every line of a row that holds a notice.
+
+12 Performance
+==============
+
+The figures below hold without contention, meaning an idle walker, no fills or
+remote requests, empty queues and every ready of the receivers high.
+
+=====================  ===========================  ==============================================
+Figure                 Value                        Condition
+=====================  ===========================  ==============================================
+read hit latency       at most 7 cycles             READ taken at edge n, xbar_rsp_valid high by edge n+7
+read hits              64 bytes a cycle             one READ accepted every cycle
+full-line write hits   64 bytes a cycle             outbound request channel ready every cycle
+partial write hits     32 bytes a cycle             varying sets, one every two cycles
+partial writes         one every three cycles       one set
+walk                   at most 530 cycles           WALK_START accepted to DONE valid, unloaded
+=====================  ===========================  ==============================================
+
+An unloaded walk starts with the previous walk and its clear complete and
+runs with no other traffic.

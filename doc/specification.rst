@@ -1,0 +1,490 @@
+================================
+Icefield-L2S slice specification
+================================
+
+1 Design
+========
+
+The slice is one of the 32 L2 slices of an Icefield compute chiplet. It holds
+64 KB in 256 sets of four 64-byte ways, as home lines of its own chiplet and as
+read-only replicas of lines homed on the other seven chiplets. Every entry
+carries the epoch in which its data was served. Writes go through to the
+line's home and never allocate, so the slice holds no dirty data.
+
+Other chiplets report the lines they write as notices, which are gathered in a
+Bloom filter for each epoch. At a kernel boundary that filter is frozen and a
+walker visits every set, clearing the entries that the filter reports and
+moving the others into the new epoch. A lookup ahead of the walker probes the
+frozen filter itself.
+
+The design is one level, the module ``l2s``, implemented flat. It has about
+56,000 standard cells and 14 SRAM macros in ASAP7 and runs at 937.5 ps
+(1.067 GHz). A flat block keeps the one-cycle tag compare inside one timing
+graph. Its sign-off configuration is ``signoff/l2s.toml`` with the limits in
+``signoff/l2s.limits.toml``.
+
+Everything seen at the ports, including encodings, ordering rules and the
+effect of each reset, is specified in *Icefield-L2S slice interface* and is
+not repeated here. The protocol and the tag pipeline are model-checked as
+described in *Protocol model checking*.
+
+2 Operation
+===========
+
+A south request is registered at the port and passes one tag slot, which
+takes one operation a cycle. A read that hits returns its line. A read that
+misses opens or joins one of 16 miss entries and sends a fill request to the
+line's home, which is another chiplet's slice for a replica and this chiplet's
+memory for a home line. The fill returns on the fabric, is held in a fill
+staging entry and is installed at the tag slot. Its data goes to every waiting
+request.
+
+A write updates the line when it hits and is always forwarded to the line's
+home on an ordered fabric channel. The write is acknowledged once the forward
+has left. Remote reads and writes of home lines arrive on the fabric and are
+served at the tag slot like local requests.
+
+Notices arrive on their own clock. Each notice sets two bits in one row of the
+open filter. A boundary is a configuration packet, WALK_START, which
+increments the epoch, freezes the filter of the ending epoch and starts the
+walker. When the walk ends, the notice side clears that filter and opens it for
+the epoch after next.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+The tag pipeline has the stages listed below. A request accepted at a rising
+edge is in stage A during the following cycle.
+
+=====  ============================================================================
+Stage  Work
+=====  ============================================================================
+A      port registers, fill staging, remote request intake
+T0     slot arbitration and space reservation, tag read or write, frozen-filter
+       row read, compare against open misses
+T1     tag and filter rows registered, request hashes computed
+T2     tag compare, home and version check, probe, victim choice, way select into
+       the two data-macro enables of the hit way, outbound enqueue
+T3     data macro output, 4:1 way mux in each half-line channel, read register,
+       partial-write merge
+T4     response queue and outbound response queue written, merged line written
+=====  ============================================================================
+
+A read hit accepted at edge n is in the response queue at edge n+6 and is
+valid at the port from that edge, one cycle within the 7-cycle limit.
+
+3.2 Slot arbitration
+--------------------
+
+The slot serves the walker, fill installs, remote requests and south requests,
+in that order of priority, and gives the walker at most every other slot while
+any other source waits. An operation is granted only after it has reserved
+space in every queue that it may write, counted as free entries less the
+operations in T0 to T2 (T0 to T4 for the response queues) that will write the
+queue. Inbound requests reserve only outbound channels 1 and 2, so they never
+wait for channel 0, which may be held by a slice that waits for this one. A
+source whose next operation lacks space lets a lower source go ahead, and each
+source keeps its own order.
+
+3.3 Hazards
+-----------
+
+The pipeline has no bypass. Three interlocks keep it correct.
+
+* The compare against open misses at T0 covers the miss table and the
+  operations in T1 and T2, so two lookups of one missing line cannot both
+  allocate.
+* A partial write in slot n writes its merged line with the data access of
+  slot n+2, and slot n+1 takes no operation on the same set.
+* The walker reads a set and writes it in a later slot. Tag writes to a set
+  that it has read and not yet written wait, and a lookup judges the walked
+  state of its set at T0.
+
+A partial write therefore costs two data accesses, which gives one every two
+cycles to varying sets and one every three to one set.
+
+3.4 Forwards and acknowledgements
+---------------------------------
+
+Write forwards, fill requests and forwarded remote reads enter the outbound
+request queues at T2, in slot order. Channel 0 (slices of other chiplets) and
+channel 2 (this chiplet's memory) have separate queues, and a fill request
+therefore never overtakes an earlier forward of its line on the same channel.
+A south write holds its response queue entry until its forward has been
+transferred, and only then is its ACK sent.
+
+4 Units
+=======
+
+Each unit is one module. The cell counts are estimates that set the budget
+and are replaced at the first synthesis.
+
+=================  ==============================================================  ==========
+Module             Contents                                                        Cells
+=================  ==============================================================  ==========
+l2s                top level, port registers                                       1,500
+l2s_tag_pipe       slot arbiter, tag read, compare, version check, probe, select   3,500
+l2s_hash           one pair of H3 hashes, six instances                            700 each
+l2s_walker         set pointer, rules per way, tag write-back                      800
+l2s_miss_table     16 entries with four waiting ids, line compare, fill requests   3,500
+l2s_fill_stage     FILL_ENTRIES fill staging entries (3, range 1 to 3)             3,000
+l2s_data_path      write mux, way mux, merge and read register per half-line       6,000
+l2s_rsp_queue      south response queue, 8 entries                                 7,500
+l2s_fab_out        outbound queues for channels 0, 1 and 2, inbound intake         6,000
+l2s_epoch_ctrl     epoch, seeds, way disables, configuration, filter handshakes    1,500
+l2s_notice         notice intake, hash, filter write and clear, handshakes         1,800
+wrappers           tag, data and Bloom RAMs, clock gate, synchronizer, reset sync  100
+repair             hold buffers, clock tree, register hold (section 9.5)           17,000
+=================  ==============================================================  ==========
+
+The six hash instances serve the lookup, the four ways of the walker and the
+notice port. The total is about 56,000 cells. l2s_tag_pipe holds the tightest
+path and is written first.
+
+5 Memories
+==========
+
+The 14 macros are the ASAP7 kit's generated SRAMs, each behind its own
+wrapper. Every macro has its pins on one vertical edge on M4 and blocks M1 to
+M4 over its area.
+
+==================  =====  ============  ===============================  ====================================
+Macro               Count  Size (um)     Clocks                           Use
+==================  =====  ============  ===============================  ====================================
+fakeram7_256x34     4      8.93 x 42.0   clk_core                         tag, one per way
+fakeram7_256x256    8      33.25 x 84.0  clk_core                         data, one per way and half-line
+fakeregfile_64x64   2      8.36 x 28.0   write clk_notice, read clk_core  Bloom filter, one per epoch parity
+==================  =====  ============  ===============================  ====================================
+
+The kit's behavioural model of the register file has the wrong ports, so the
+project supplies its own. Read data of every macro is valid only in the cycle
+after an enabled access, and no logic relies on it holding. Each macro has only
+a typical Liberty view (setup and hold 50 ps, clock to output 218 ps for the
+data macro), which sign-off derates by 10%. Every figure below that rests on
+these views is an estimate.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+clk_core runs at 937.5 ps and clk_notice at 1000 ps, asynchronous to each
+other. Setup uncertainty is 28 ps and hold uncertainty 8 ps. Setup closes at
+SS (0.63 V, 100 C) and hold at SS and FF.
+
+clk_notice drives only the notice port registers, the notice logic and the
+write side of the two Bloom macros. Everything else is on clk_core. Both clocks
+enter on the east edge.
+
+Clock gates use the ICGx1 wrapper with its test enable on scan_en. They cover
+queue entries, fill staging entries, the read register and the walker.
+Registers that drive or capture a port are never gated, so that the tree can
+hold them within the port skew limit. In each queue that drives a port, the
+head entry is such a register and only the other entries are gated.
+
+6.2 Crossings
+-------------
+
+Only the crossings below exist, each behind the synchronizer wrapper or the
+reset synchronizer.
+
+======================================  ===============  ===========================================
+Crossing                                Direction        Qualification
+======================================  ===============  ===========================================
+freeze request and acknowledge toggles  both ways        two-flop synchronizer per toggle
+clear request and acknowledge toggles   both ways        two-flop synchronizer per toggle
+filter select and seed masks            core to notice   held stable from the request toggle to its
+                                                         acknowledge
+core reset state                        core to notice   two-flop synchronizer
+notice reset state                      notice to core   two-flop synchronizer, covers the clear
+                                                         after the reset
+rst_core_n, rst_notice_n                pin to domain    reset synchronizer of the domain
+Bloom macro contents                    notice to core   read only while the filter is frozen,
+                                                         after the freeze acknowledge
+======================================  ===============  ===========================================
+
+6.3 Filter handshakes
+---------------------
+
+Each handshake is a two-phase toggle pair. The core domain flips its request
+toggle only when the previous acknowledge has been seen, and it holds the
+filter select and masks stable until the matching acknowledge returns.
+
+For a freeze, the notice side stops taking notices for the named filter and
+flips its acknowledge once its last write into that filter is done. The core
+domain then lets the walker and inline probes read it. For a clear, the
+notice side writes zero into the 64 rows, copies the masks, opens the filter
+for the epoch after next and flips its acknowledge. The filter is then
+trusted.
+
+6.4 Resets
+----------
+
+Each reset pin is asserted asynchronously and sampled by two flops of its own
+clock, and every flop in the block resets synchronously, because the ASAP7
+scan flops have no asynchronous reset.
+
+A core reset alone empties every queue, the miss table and fill staging, sets
+the epoch, way disables and seed masks to zero, and forgets the own chiplet.
+After release the tag pipeline sweeps all 256 sets to invalidate every tag
+before xbar_req_ready and fab_in_ready rise. The notice domain sees the core
+reset through its synchronizer, returns both toggles to zero, clears both
+filters and then raises notice_ready. Both filters are untrusted, so the first
+two walks after a core reset are clear-all walks.
+
+A notice reset alone loses both open filters. The notice domain returns its
+toggles to zero and clears both filters before notice_ready rises. The core
+domain sees the reset through its synchronizer, returns its own toggles to
+zero, drops any pending handshake and marks both filters untrusted. An active
+walk becomes a clear-all walk, inline probes included, and a walk that starts
+while the notice domain is in reset is clear-all, freezes nothing and skips
+its clear. South and fabric traffic go on throughout.
+
+No ready is high while the logic behind its port is in reset or sweeping, and
+no valid output is high during its own domain's reset.
+
+6.5 Modes
+---------
+
+Mode func times both clocks at speed. Mode shift holds scan_en high and runs
+both clocks at 10 ns. The block has full scan in 17 chains, 16 on clk_core
+and one on clk_notice, inserted after synthesis. Every flop is a scan flop.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+Utilization counts cells, taps and macros over the core less the keep-out,
+which is a hard blockage. The sign-off figure divides by the whole core, so the
+project measures its own figure with a script. The first outline follows from
+the estimated areas below.
+
+=====================================  ================================
+Item                                   Area (um2)
+=====================================  ================================
+4 tag macros, 8.93 x 42.0              1,500
+8 data macros, 33.25 x 84.0            22,344
+2 Bloom macros, 8.36 x 28.0            468
+macros                                 24,312
+cells and taps, 56,000 cells           9,000 (estimate)
+total                                  33,312
+=====================================  ================================
+
+At 52% utilization the usable area is 33,312 / 0.52 = 64,062 um2. The keep-out
+removes 0.20 x 0.25 = 5% of the core, so the core is 64,062 / 0.95 = 67,434 um2.
+A 1.5:1 rectangle of that area has a height of (67,434 / 1.5)^0.5 = 212 um and
+a width of 318 um. This is taken as the die outline, and the core margin of
+about 1 um is neglected. The keep-out is then 0.20 x 318 = 63.6 um wide and
+0.25 x 212 = 53 um high. The outline is fixed at RTL freeze from the measured
+cell area by the same arithmetic.
+
+7.2 Placement
+-------------
+
+The datapath is sliced by half-line. Channel A carries bits 255:0 of every
+512-bit bus and channel B bits 511:256. The four low-half data macros stand
+around channel A and the four high-half macros around channel B, two stacked
+on each side, with all pins facing the channel. The upper macro of each stack
+is flipped, so that the control pins of both macros meet at mid-height, level
+with the tags. Between the two groups the spine holds a column of two tag
+macros on each side, with a Bloom macro under each column, and the tag
+pipeline and miss table between the columns. The way select thus reaches both
+channels over the same distance. The drawing below shows the arrangement, not
+to scale, with the orientation of each macro.
+
+::
+
+        west edge: notice_*                     east edge: clocks, resets, scan
+        |<--------------------------------- 318 um --------------------------------->|
+        +------------------------------------------------------------+---------------+  212 um
+        | north band: fill staging, outbound queues                  |   keep-out    |
+        | fab_* 255:0 over A            fab_* 511:256 over B         |   64 x 53 um  |
+        |+-------+       +-------++--+   +--++-------+       +-------++---------------+  159 um
+        || w2 lo |       | w3 lo ||t2|   |t3|| w2 hi |       | w3 hi |               |
+        || R180  |   A   |  MX   ||  |   |  || R180  |   B   |  MX   |               |
+        |+-------+   A   +-------++--+   +--++-------+   B   +-------+   east band:  |
+        || w0 lo |   A   | w1 lo ||t0|   |t1|| w0 hi |   B   | w1 hi |   epoch,      |
+        ||  MY   |       |  R0   ||  |   |  ||  MY   |       |  R0   |   config,     |
+        |+-------+       +-------++--+   +--++-------+       +-------+   resets      |
+        |                        |b0|   |b1|                                         |
+        |                        +--+   +--+                                         |
+        |                        tag pipeline,                                       |
+        |                        miss table                                          |
+        | south band: request registers, response queue                              |
+        | xbar_* 255:0 under A          xbar_* 511:256 under B                       |
+        +----------------------------------------------------------------------------+  0
+
+Each stack of two data macros is 168 um high and is centred on the core, which
+leaves about 22 um each for the north and south bands. Across the width the
+macro columns run from the west edge of the core to the west edge of the
+keep-out, 253 um. The four data columns take 133 um and the two tag columns
+17.9 um, and with a 24 um gap in the spine about 39 um remain for each
+channel. The east band lies south of the keep-out and no wider than it, so
+no macro column reaches beneath the keep-out.
+
+The keep-out in the north-east corner has a placement blockage, no rows, and
+routing blockages on M1 to M5 for signals and supplies. Notice pins are on the
+west edge on M6 and route over the west macros to the notice logic beside the
+Bloom macros. The pins per edge are given below.
+
+=====  ==========================  =====  =======================  ==============
+Edge   Signals                     Pins   Length (um)              Layers
+=====  ==========================  =====  =======================  ==============
+north  fab_out_*, fab_in_*         1,275  254, west of keep-out    M5, M7
+south  xbar_req_*, xbar_rsp_*      1,155  318                      M5, M7
+west   notice_*                    37     212                      M6
+east   clocks, resets, scan        39     159, below keep-out      M6
+=====  ==========================  =====  =======================  ==============
+
+At a 48 nm M5 pitch the 254 um of the north edge hold about 5,300 tracks, so
+1,275 pins on two layers leave room for a pitch of several tracks.
+
+8 Power grid
+============
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has
+followpin rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 on
+which each rail has a line every 40 um, VDD and VSS half a pitch apart. Straps
+on M7 under the M9 lines carry the mesh down to M6. Macro grids tie the M4
+supply bars of each macro to M5. M1 to M5 stop at the keep-out, and M6 to M9
+pass over it. The block's supply pins are the M9 lines.
+
+The bump map is an assumption until chip integration confirms it. Each rail is
+fed by one bump with a 16 um pad in every 40 x 40 um cell, placed on a
+crossing of that rail's M8 and M9 lines. VDD bumps are then at about
+(12 + 40i, 12 + 40j) um and VSS bumps at about (32 + 40i, 32 + 40j) um, which
+gives 40 of each inside the outline. Each bump feeds the mesh through the
+strap crossings under its pad.
+
+Static IR drop is limited to 2% per rail. The sign-off analysis runs at the
+typical corner, so the limit is taken of the typical supply of 0.7 V, which
+gives 14 mV per rail (2.2% of the 0.63 V SS supply). The block is one level
+fed directly at its bumps, so the whole 14 mV is its own and the drop up to
+the bumps belongs to the package. The SRAM power for the analysis is 6 mW per
+data macro, 1.5 mW per tag macro and 1 mW per Bloom macro, 56 mW in all. The
+logic power comes from the activity of the sustained workload run.
+
+9 Budgets
+=========
+
+No figure in this section has been measured yet. All rest on Liberty values at
+the stated corner and on estimated loads and wires, and those that involve the
+macros rest on typical-only views.
+
+9.1 Port budgets
+----------------
+
+The external delays count from the mean clock arrival at the port registers.
+The time left for the block at SS is the period less the external delay, the
+28 ps setup uncertainty and either the setup time of the capturing scan flop
+(about 50 ps) or the clock-to-output time of the launching one (about 95 ps
+at 4 fF with the 5% derate). It covers the port buffer, the wire to the
+register and any logic.
+
+========  ==========  ======  ============  =============
+Port      Clock       Delay   Left, inputs  Left, outputs
+========  ==========  ======  ============  =============
+xbar_*    clk_core    330 ps  530 ps        485 ps
+fab_*     clk_core    470 ps  390 ps        345 ps
+notice_*  clk_notice  450 ps  472 ps        427 ps
+========  ==========  ======  ============  =============
+
+For example, a fab_* input has 937.5 - 470 - 28 - 50 = 389.5 ps left. The
+outbound channel mux after the queue head registers must fit in the 345 ps of
+fab_* outputs. Port registers stay within 30 ps of the mean clock arrival.
+
+9.2 Tag compare
+---------------
+
+T2 is the tightest cycle. It runs from the registered tag and filter rows
+through the compare, version check and probe, and the way select, to the
+enables of the two data macros of the hit way, up to 130 um away. The budget
+below allocates the cycle at SS.
+
+=====  ========================================================================
+ps     Item
+=====  ========================================================================
+95     register clock to output
+350    probe, with hash decode and 64:1 bit select for both bits (the 21-bit
+       tag compare, about 200 ps, runs beside it)
+90     usable-entry logic over tag, home, version and probe
+90     way select into the enables
+100    wire of up to 130 um with repeaters
+30     hold buffers on the enable pins
+30     clock skew between register and macro
+55     macro setup, 50 ps with the 10% derate
+28     setup uncertainty
+868    total
+=====  ========================================================================
+
+This leaves about 70 ps of 937.5 and rests on the typical-only macro view. The
+probe branch is the longest. If synthesis confirms it, the two filter bits of
+a lookup are selected in T1, where the row and the request hashes are already
+present, and T2 receives a single probe bit.
+
+9.3 Queue depths
+----------------
+
+An outbound request reserves its queue entry at T0 and is written at the end
+of T2. The head entry of the queue drives the bus in the next cycle, and the
+entry is free for a reservation in the cycle after its transfer. An entry is
+therefore held for four cycles (T0, T1, T2 and one cycle on the bus), and four
+entries let one forward enter each cycle while the channel is ready. This is
+why channels 0 and 2 have four entries each. A register stage between the
+head and the bus would add a cycle and need a fifth entry.
+
+The south response queue follows the same rule over T0 to T4 and one cycle at
+the port, six cycles in all. Six entries sustain one response a cycle, and the
+two further entries of the 8-entry queue absorb the four responses of a fill
+that arrives during a run of hits.
+
+9.4 Walk time
+-------------
+
+An unloaded walk starts with the previous walk and its clear complete and runs
+alone. The count below runs from the acceptance of WALK_START to its DONE at
+the port.
+
+================================================================  ==========
+Step                                                              Cycles
+================================================================  ==========
+port register and slot                                            2
+freeze handshake, two crossings and the last notice write         9
+256 set reads and up to 256 set writes                            512
+last write through the pipeline                                   3
+DONE through the response queue                                   3
+total                                                             529
+================================================================  ==========
+
+The limit of 530 cycles is met by one cycle, so the walker must take every
+slot while nothing else waits and the handshake must not add cycles beyond
+its two synchronizers. A clear-all walk has no freeze handshake.
+
+9.5 Buffers and hold
+--------------------
+
+The macros have 2,588 inputs, 44 on each tag macro, 266 on each data macro
+and 142 on each Bloom macro. Each has a 50 ps hold requirement, 55 ps with the
+derate. At FF the launching scan flop gives about 36 ps, so with the 8 ps
+uncertainty and about 20 ps of clock skew each input needs about 47 ps of
+added delay. Hold buffers give about 10 ps each at FF, so about five are
+needed per input, 12,940 in all. The clock tree and hold fixing on
+register-to-register paths add about 4,000, and the budget is 17,000 cells.
+At SS the five buffers cost about 125 ps on address and write-data paths, which
+leave a register with little logic and have room for it.
+
+9.6 Cells
+---------
+
+Cells come only from the restricted list, which a script generates from the
+installed Liberty at build time. It removes in every threshold voltage all
+fractional drive sizes (any size with a p, such as xp33, xp5, xp67 and x1p5),
+every AO, OA, AOI and OAI cell with a three-input group, and the majority and
+adder cells. Synthesis, placement, clock tree synthesis, hold fixing and ECOs
+use only this list. SLVT cells are at most 32% of the cell count.
