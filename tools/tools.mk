@@ -1,0 +1,48 @@
+# ============================================================================
+# tools.mk    Tool commands and their options
+# ============================================================================
+
+THREADS        ?= 8
+
+# ----------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# ----------------------------------------------------------------------------
+SYNTH          = gatesyn
+SYNTH_SCRIPT   = tools/synth.tcl
+SYNTH_EFFORT  ?= high
+SYNTH_OPTIONS  = --run-record $(SYNTH_DIR)/synth_record.json
+SYNTH_EXTRA_DONT_USE = SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# Run synthesis: $(call synthesize,FILELIST,SDC,REPORT_DIR,NETLIST)
+define synthesize
+	THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILELIST=$(1) SYNTH_SDC=$(2) SYNTH_OUT_DIR=$(3) SYNTH_NETLIST=$(4) \
+	SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	SYNTH_DONT_USE_FILE=$(CELL_DONT_USE) SYNTH_DONT_USE_EXTRA="$(SYNTH_EXTRA_DONT_USE)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH) $(SYNTH_OPTIONS) $(SYNTH_SCRIPT) > $(3)/synth.log 2>&1
+endef
+
+# ----------------------------------------------------------------------------
+# Place and route (laypnr, which runs OpenROAD scripts)
+# ----------------------------------------------------------------------------
+PNR            = laypnr
+PNR_OPTIONS    = -no_init -no_splash -threads $(THREADS) -exit
+
+# Run one flow stage: $(call pnr_stage,SCRIPT,LOG)
+define pnr_stage
+	$(PNR) $(PNR_OPTIONS) -log $(2) $(1) > /dev/null
+endef
+
+# ----------------------------------------------------------------------------
+# Pictures and DEF reading (OpenROAD)
+# ----------------------------------------------------------------------------
+OPENROAD       = openroad
+OPENROAD_OPTIONS = -no_init -no_splash -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Equivalence (eqcheck) and simulation (poppy)
+# ----------------------------------------------------------------------------
+EQCHECK        = eqcheck
+SIMULATOR      = poppy
+SIM_RUN        = $(SIMULATOR) sim
