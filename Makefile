@@ -1,0 +1,169 @@
+# ============================================================================
+# Makefile    Slice build from RTL to layout and views
+# ============================================================================
+
+TOP            = l2s
+BUILD         ?= build/$(TOP)
+STAMPS         = $(BUILD)/stamps
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.PHONY: all synth floorplan place place-picture celllist check early test ci inspect clean FORCE
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PLATFORM_DIR   = $(FLOW_HOME)/platforms/asap7
+LIB_DIR        = $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS        = L R SL
+VT_NAMES       = LVT RVT SLVT
+
+SLOW_CELL_LIBS = $(foreach vt,$(VT_NAMES), \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FAST_CELL_LIBS = $(foreach vt,$(VT_NAMES), \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+MACRO_NAMES    = fakeram7_256x256 fakeram7_256x34 fakeregfile_64x64
+MACRO_LIBS     = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+TECH_LEF       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS      = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS     = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+RTL_FILELIST  ?= rtl/$(TOP).f
+FUNC_SDC       = constraints/func.sdc
+SDC_FILES      = $(wildcard constraints/*.sdc)
+CELL_DONT_USE ?= $(BUILD)/celllist/excluded.txt
+
+# A stamp file changes only when the content it sums changes, so make
+# rebuilds on edits and not on touched dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ for file in $(1); do echo "== $$file"; cat "$$file"; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+rtl_sources = $(foreach file,$(shell sed -e 's://.*$$::' -e '/^\s*[+#-]/d' $(RTL_FILELIST) 2>/dev/null), \
+                $(if $(wildcard $(file)),$(file),$(dir $(RTL_FILELIST))$(file)))
+
+# ----------------------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------------------
+celllist: $(CELL_DONT_USE)
+
+$(STAMPS)/celllist.sum: FORCE
+	$(call content_stamp,scripts/celllist.py,$(LIB_DIR) $(PLATFORM_DIR)/lef)
+
+$(BUILD)/celllist/excluded.txt: $(STAMPS)/celllist.sum
+	@mkdir -p $(@D)
+	python3 scripts/celllist.py --liberty-dir $(LIB_DIR) --lef-dir $(PLATFORM_DIR)/lef --corner SS \
+	    --allowed $(@D)/allowed.txt --excluded $@ > $(@D)/celllist.log
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_DIR      = $(BUILD)/synth
+NETLIST        = $(BUILD)/1_synth.v
+
+synth: $(NETLIST)
+
+$(STAMPS)/synth.sum: FORCE
+	$(call content_stamp,$(RTL_FILELIST) $(rtl_sources) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES) $(CELL_DONT_USE), \
+	  $(SYNTH_EFFORT) $(SLOW_CELL_LIBS) $(MACRO_LIBS))
+
+$(NETLIST): $(STAMPS)/synth.sum $(CELL_DONT_USE)
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	@echo "== synth"
+	@start=$$(date +%s); \
+	 $(call synthesize,$(RTL_FILELIST),$(FUNC_SDC),$(SYNTH_DIR),$(NETLIST)) || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	 echo "synth $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+FLOW_ENV = THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) \
+           NETLIST=$(NETLIST) FLOW_SDC=$(FUNC_SDC) CELL_DONT_USE=$(CELL_DONT_USE) \
+           FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+           FLOW_SLOW_LIBS="$(SLOW_CELL_LIBS)" FLOW_FAST_LIBS="$(FAST_CELL_LIBS)" \
+           FLOW_MACRO_LIBS="$(MACRO_LIBS)"
+FLOW_COMMON    = flow/setup.tcl $(SDC_FILES) $(CELL_DONT_USE) tools/tools.mk
+LOGS           = $(BUILD)/logs
+
+# Stage NAME runs flow/SCRIPT.tcl from the database of stage PREVIOUS:
+# $(call layout_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
+define layout_stage
+$(STAMPS)/$(1).sum: FORCE
+	$$(call content_stamp,flow/$(2).tcl $(4) $(FLOW_COMMON))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sum $(3)
+	@mkdir -p $(LOGS)
+	@echo "== $(1)"
+	@start=$$$$(date +%s); \
+	 $(FLOW_ENV) $$(call pnr_stage,flow/$(2).tcl,$(LOGS)/$(1).log) || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	 echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(LOGS)/times.txt
+endef
+
+$(eval $(call layout_stage,2_1_floorplan,floorplan,$(NETLIST),flow/settings/floorplan.tcl))
+$(eval $(call layout_stage,2_2_macros,macros,$(BUILD)/2_1_floorplan.odb,flow/settings/floorplan.tcl))
+$(eval $(call layout_stage,2_3_pins,pins,$(BUILD)/2_2_macros.odb,flow/settings/pins.tcl flow/settings/floorplan.tcl))
+$(eval $(call layout_stage,2_4_grid,grid,$(BUILD)/2_3_pins.odb,flow/settings/grid.tcl flow/settings/floorplan.tcl))
+$(eval $(call layout_stage,2_5_scan_swap,scan_swap,$(BUILD)/2_4_grid.odb,flow/settings/scan.tcl))
+$(eval $(call layout_stage,3_1_global_place,global_place,$(BUILD)/2_5_scan_swap.odb,flow/settings/place.tcl))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(BUILD)/3_1_global_place.odb,flow/settings/scan.tcl))
+$(eval $(call layout_stage,3_3_place,place,$(BUILD)/3_2_scan_stitch.odb,flow/settings/place.tcl))
+
+# A script of one's own on a stage's database: make inspect SCRIPT=file.tcl
+inspect:
+	$(FLOW_ENV) $(call pnr_stage,$(SCRIPT),$(LOGS)/inspect.log)
+
+floorplan: $(BUILD)/2_5_scan_swap.odb
+place: $(BUILD)/3_3_place.odb
+
+# Clock tree, routing, finishing and views
+-include flow/backend.mk
+
+all: $(if $(wildcard flow/backend.mk),finish,place)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+place-picture: $(BUILD)/pictures/place.png
+
+$(BUILD)/pictures/place.png: $(BUILD)/3_3_place.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	 PICTURE_DEF=$(BUILD)/3_3_place.def PICTURE_PNG=$@ \
+	 $(OPENROAD) $(OPENROAD_OPTIONS) -log $(LOGS)/picture_place.log flow/picture.tcl > /dev/null
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+check: $(BUILD)/3_3_place.odb
+	python3 scripts/check_floorplan.py --report $(BUILD)/reports/floorplan.json \
+	    --def $(BUILD)/3_3_place.def --settings flow/settings
+
+early: $(BUILD)/3_3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.def
+
+test:
+	python3 -m pytest -q tests
+
+ci: test check early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

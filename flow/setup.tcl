@@ -1,0 +1,137 @@
+# ============================================================================
+# setup.tcl    Libraries, cell list and wire values for every stage
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir    $::env(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------------
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+
+# Cell views first, because the first library sets the units (ps, fF).
+foreach library $::env(FLOW_SLOW_LIBS) {
+    read_liberty $library
+}
+foreach library $::env(FLOW_MACRO_LIBS) {
+    read_liberty $library
+}
+
+# ----------------------------------------------------------------------------
+# Restricted cell list
+# ----------------------------------------------------------------------------
+# The same list binds synthesis, placement, the clock tree, hold repair and
+# every ECO. Plain flops stay barred too, so repair never brings back a cell
+# without a scan twin.
+set barred {}
+set list_file [open $::env(CELL_DONT_USE)]
+foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend barred $line
+}
+close $list_file
+foreach pattern {DFFHQx4* DFFL* DFFASR* DHL* DLL*} {
+    lappend barred $pattern
+}
+set_dont_use $barred
+
+# ----------------------------------------------------------------------------
+# Databases and wires
+# ----------------------------------------------------------------------------
+proc stage_db {name} {
+    return [file join $::build_dir $name.odb]
+}
+
+# Wire values need a design, so each stage calls this once it is loaded.
+# Clock nets are estimated on M5 instead of the platform's mean layer.
+proc setup_wires {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    source flow/settings/layers.tcl
+    set_routing_layers -signal $signal_bottom_layer-$signal_top_layer \
+        -clock $clock_bottom_layer-$signal_top_layer
+}
+
+# A constraint that names nothing stops the stage.
+proc read_constraints {} {
+    with_output_to_variable messages {read_sdc $::env(FLOW_SDC)}
+    puts -nonewline $messages
+    set unmatched {}
+    foreach line [split $messages "\n"] {
+        if {[string match "*not found*" $line] || [string match "*does nothing*" $line]} {
+            lappend unmatched $line
+        }
+    }
+    if {[llength $unmatched]} {
+        error "constraints that match nothing:\n[join $unmatched \n]"
+    }
+}
+
+proc load_stage {name} {
+    read_db [stage_db $name]
+    read_constraints
+    setup_wires
+}
+
+# ----------------------------------------------------------------------------
+# Gates
+# ----------------------------------------------------------------------------
+# Every endpoint is constrained, every supply pin is on its net, and every
+# macro is fixed inside the core, clear of the others.
+proc check_flow_gates {} {
+    set problems {}
+
+    with_output_to_variable report {check_setup -unconstrained_endpoints -no_clock -loops}
+    if {[string trim $report] ne ""} {
+        lappend problems [string trim $report]
+    }
+
+    set block [ord::get_db_block]
+    set loose 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                incr loose
+            }
+        }
+    }
+    if {$loose} {
+        lappend problems "$loose supply pins on no supply net"
+    }
+
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend problems "macro [$inst getName] is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend problems "macro [$inst getName] lies outside the core"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend problems "macros [$inst getName] and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+
+    if {[llength $problems]} {
+        error "flow gates:\n[join $problems \n]"
+    }
+    puts "flow gates: constrained, supplies connected, [llength $macros] macros legal"
+}

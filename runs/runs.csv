@@ -1,0 +1,13 @@
+run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+001_skeleton_flow,stand-in top,place,106.1,0.0,13.9,,,26563,20862,95dd572
+002_port_budget_latency,RTL 05:00 before,synth,-208.0,,,,,34445,59406,95dd572
+002_port_budget_latency,RTL 05:00 after,synth,-21.0,,,,,34392,58306,95dd572
+002_port_budget_latency,RTL 05:00 after,place,-45.6,-674.4,24.4,,,37517,77319,95dd572
+003_outbound_arbiter,RTL 05:18,synth,-2.0,,,,,34682,61114,6a5c9ca
+003_outbound_arbiter,RTL 05:18,place,-50.2,-159.7,32.7,,,37732,79029,6a5c9ca
+003_outbound_arbiter,RTL 05:25,place,19.8,0.0,30.5,,,37720,,6a5c9ca
+004_outline,RTL 05:25 342x228,place,13.2,0.0,31.3,,,37779,,6a5c9ca
+005_clean_build,RTL 05:30,synth,0.0,,,,,34939,63181,8bcbe29
+005_clean_build,RTL 05:30,place,15.2,0.0,25.7,,,37927,79900,8bcbe29
+005_clean_build,RTL 05:35,synth,1.0,,,,,35012,62536,8bcbe29
+005_clean_build,RTL 05:35,place,23.5,0.0,24.5,,,38063,80446,8bcbe29
