@@ -1,0 +1,85 @@
+{
+  "top": "l2s",
+  "files": [
+    "rtl/l2s_pkg.sv",
+    "rtl/l2s_sync.sv",
+    "rtl/l2s_reset_sync.sv",
+    "rtl/l2s_clock_gate.sv",
+    "rtl/l2s_tag_ram.sv",
+    "rtl/l2s_data_ram.sv",
+    "rtl/l2s_bloom_ram.sv",
+    "rtl/l2s_hash.sv",
+    "rtl/l2s_data_path.sv",
+    "rtl/l2s_rsp_queue.sv",
+    "rtl/l2s_fab_out.sv",
+    "rtl/l2s_fill_stage.sv",
+    "rtl/l2s_miss_table.sv",
+    "rtl/l2s_walker.sv",
+    "rtl/l2s_epoch_ctrl.sv",
+    "rtl/l2s_notice.sv",
+    "rtl/l2s_tag_pipe.sv",
+    "rtl/l2s.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "clk_notice",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_notice_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "l2s_tb",
+    "files": [
+      "tb/l2s_tb_pkg.sv",
+      "tb/l2s_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/l2s_model.py",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram7_256x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
