@@ -5,7 +5,7 @@
 module l2s
   import l2s_pkg::*;
 #(
-  parameter int FILL_ENTRIES = 3
+  parameter int FILL_ENTRIES = 1
 ) (
   // Clocks, resets and scan
   input  logic         clk_core,

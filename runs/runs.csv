@@ -11,3 +11,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 005_clean_build,RTL 05:30,place,15.2,0.0,25.7,,,37927,79900,8bcbe29
 005_clean_build,RTL 05:35,synth,1.0,,,,,35012,62536,8bcbe29
 005_clean_build,RTL 05:35,place,23.5,0.0,24.5,,,38063,80446,8bcbe29
+007_fill_entries,RTL 8f14d8d FILL_ENTRIES=3,synth,0.0,,,,,34830,60571,8f14d8d
+007_fill_entries,RTL 8f14d8d FILL_ENTRIES=1,synth,2.0,,,,,34338,58519,8f14d8d
