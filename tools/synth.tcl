@@ -84,9 +84,10 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
-
+# The inner stages guide the equivalence check of the placed netlist.
 set out $::env(SYNTH_OUT_DIR)
+synthesize -effort $::env(SYNTH_EFFORT) -stages [file join $out stages]
+
 report_results                > $out/synth_results.txt
 report_cell_usage -flat       > $out/synth_cells.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt

@@ -41,8 +41,27 @@ OPENROAD       = openroad
 OPENROAD_OPTIONS = -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
-# Equivalence (eqcheck) and simulation (poppy)
+# Equivalence (eqcheck)
 # ----------------------------------------------------------------------------
 EQCHECK        = eqcheck
+EQUIV_SCRIPT   = tools/equiv/equiv.sh
+EQUIV_BUDGET_S ?= 600
+EQUIV_CUT_PORTS = scan_out
+
+# Prove a netlist equal to the RTL: $(call equiv_check,NETLIST,STAGES,WORK_DIR)
+define equiv_check
+	EQUIV_TOP=$(TOP) EQUIV_FILELIST=$(RTL_FILELIST) EQUIV_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+	EQUIV_CUT_PORTS="$(EQUIV_CUT_PORTS)" EQUIV_THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) \
+	$(EQUIV_SCRIPT) $(1) $(2) $(3)
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation (poppy)
+# ----------------------------------------------------------------------------
 SIMULATOR      = poppy
 SIM_RUN        = $(SIMULATOR) sim
+
+# Four-state reset check of the RTL: $(call reset_xcheck,FILELIST,WORK_DIR)
+define reset_xcheck
+	XCHECK_DIR=$(2) tools/sim/xcheck.sh $(1)
+endef
