@@ -9,7 +9,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place place-picture celllist check early test ci inspect clean FORCE
+.PHONY: all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -46,7 +46,8 @@ SDC_FILES      = $(wildcard constraints/*.sdc)
 CELL_DONT_USE ?= $(BUILD)/celllist/excluded.txt
 
 # A stamp file changes only when the content it sums changes, so make
-# rebuilds on edits and not on touched dates.
+# rebuilds on edits and not on touched dates. Every file that a stamp sums
+# must exist before it, or a fresh build is made twice.
 define content_stamp
 	@mkdir -p $(@D)
 	@{ for file in $(1); do echo "== $$file"; cat "$$file"; done; echo '$(2)'; } | sha256sum > $@.new
@@ -77,7 +78,7 @@ NETLIST        = $(BUILD)/1_synth.v
 
 synth: $(NETLIST)
 
-$(STAMPS)/synth.sum: FORCE
+$(STAMPS)/synth.sum: FORCE $(CELL_DONT_USE)
 	$(call content_stamp,$(RTL_FILELIST) $(rtl_sources) $(SYNTH_SCRIPT) tools/tools.mk $(SDC_FILES) $(CELL_DONT_USE), \
 	  $(SYNTH_EFFORT) $(SLOW_CELL_LIBS) $(MACRO_LIBS))
 
@@ -103,7 +104,7 @@ LOGS           = $(BUILD)/logs
 # Stage NAME runs flow/SCRIPT.tcl from the database of stage PREVIOUS:
 # $(call layout_stage,NAME,SCRIPT,PREVIOUS,SETTINGS)
 define layout_stage
-$(STAMPS)/$(1).sum: FORCE
+$(STAMPS)/$(1).sum: FORCE $(CELL_DONT_USE)
 	$$(call content_stamp,flow/$(2).tcl $(4) $(FLOW_COMMON))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sum $(3)
@@ -150,18 +151,37 @@ $(BUILD)/pictures/place.png: $(BUILD)/3_3_place.odb flow/picture.tcl
 # Checks
 # ----------------------------------------------------------------------------
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT    ?= build/signoff
+CI_FUNCTION_CHECKS ?= lock,design,bench
 
 check: $(BUILD)/3_3_place.odb
 	python3 scripts/check_floorplan.py --report $(BUILD)/reports/floorplan.json \
 	    --def $(BUILD)/3_3_place.def --settings flow/settings
 
 early: $(BUILD)/3_3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_place.def --out $(SIGNOFF_OUT)/ci_early
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function
+
+# Placed and stitched netlist against the RTL
+EQUIV_NETLIST ?= $(BUILD)/3_3_place.v
+
+equiv: $(BUILD)/3_3_place.odb
+	@$(call equiv_check,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(BUILD)/equiv)
+
+xcheck:
+	$(call reset_xcheck,$(RTL_FILELIST),$(BUILD)/xcheck)
 
 test:
 	python3 -m pytest -q tests
 
-ci: test check early
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+# Every step runs, also after a failure, and the run fails if any step did.
+ci:
+	@MAKE="$(MAKE)" scripts/ci.sh test function place equiv early check xcheck
 
 clean:
 	rm -rf $(BUILD)
