@@ -13,3 +13,8 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 005_clean_build,RTL 05:35,place,23.5,0.0,24.5,,,38063,80446,8bcbe29
 007_fill_entries,RTL 8f14d8d FILL_ENTRIES=3,synth,0.0,,,,,34830,60571,8f14d8d
 007_fill_entries,RTL 8f14d8d FILL_ENTRIES=1,synth,2.0,,,,,34338,58519,8f14d8d
+006_clock_tree,rtl 05:00,cts,-12.4,-30.0,10.0,,,39364,97452,95dd572
+008_route_to_gds,RTL 05:35,cts,0.6,0.0,10.0,,,39509,96581,8bcbe29
+008_route_to_gds,RTL 05:35,route,17.2,0.0,10.1,0,0,39846,100547,8bcbe29
+008_route_to_gds,RTL 05:35,eco,28.7,0.0,11.5,,0,40083,103448,8bcbe29
+008_route_to_gds,RTL 05:35,finish,28.9,0.0,11.5,,0,40083,103448,8bcbe29

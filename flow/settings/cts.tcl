@@ -1,0 +1,32 @@
+# ============================================================================
+# cts.tcl    Clock tree cells, skew and slew bounds, hold margin
+# ============================================================================
+
+# Tree cells, all on the restricted list (LVT)
+set clock_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set clock_macro_buffer  BUFx4_ASAP7_75t_L
+
+# Skew bound over gated and free sinks together, and the slew aim at the
+# register clock pins (ps, slow corner)
+set clock_max_skew      25.0
+set clock_max_slew      60.0
+
+# Trunk rule: double spacing. The kit's width tables allow no double width
+# (M4 goes from 0.024 to 0.120 um), and the router writes a wider rule as a
+# taper without its spacing, so the width stays at the minimum.
+set trunk_rule          clock_trunk
+set trunk_spacing       {*2}
+
+# Buffer for an input port that has lost its own
+set port_buffer_cell    BUFx6f_ASAP7_75t_L
+
+# A clock with no more registers than this gets no tree of its own
+set small_clock_sinks   10
+
+# Distance of a macro's clock buffer from the macro edge (um)
+set macro_buffer_offset 3.0
+
+# Repair margins (ps)
+set setup_margin        10.0
+set hold_margin         10.0
