@@ -54,10 +54,22 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=same_line",
+      "+test=boundary",
+      "+test=reset_core",
+      "+test=reset_notice",
+      "+test=backpressure",
+      "+test=config",
+      "+test=walk",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
