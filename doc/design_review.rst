@@ -10,8 +10,11 @@ reviewers who had no part in it. Each finding was shown with a failing case
 worked through the plan. A second review covered the completed protocol, and
 its cases S1 to S6 include the two changes to the architecture that followed
 from it, a third outbound channel (S1) and forwards in slot order (S3), which
-were reviewed as part of this table. Runs named "bench run" are runs of the
-top-level testbench, and the status column gives the state of the covering run.
+were reviewed as part of this table. Cases L1 to L5 were found after the plan was
+fixed, while the protocol was model-checked and the RTL was written, and the
+fixes that they brought into the architecture are part of the specification.
+Runs named "bench run" are runs of the top-level testbench, and the status
+column gives the state of the covering run.
 
 .. list-table::
    :header-rows: 1
@@ -132,11 +135,11 @@ top-level testbench, and the status column gives the state of the covering run.
        about 17,000 buffers, not 12,000, and the sign-off utilization divides
        by the whole core.
      - low
-     - Budget of 17,000 (about 56,000 cells, outline 318 x 212 um), and
+     - Budget of 17,000 (about 56,000 cells, first outline 318 x 212 um), and
        utilization measured over the core less the keep-out by a project
-       script.
+       script. The outline is now 342 x 228 um.
      - cell count and project utilization figure at the first full placement
-     - not yet run
+     - failed at 318 x 212 um (59.9%), 51.8% at 342 x 228 um
    * - S1. Two slices writing each other's home lines fill both outbound
        request channels, and each home's inbound write must be forwarded to
        memory on the full channel, so neither drains.
@@ -185,4 +188,63 @@ top-level testbench, and the status column gives the state of the covering run.
        entry that is not open.
      - bench run reset_core (stale fill dropped), system contract in the
        integration notes
+     - not yet run
+   * - L1. After a core reset the first walk is clear-all and leaves the
+       filter of the ending epoch open. A slice that finished that walk early
+       was sent the next WALK_START and wrote a line, and the notice of that
+       write entered the open filter of a slice still walking. The closing
+       clear discarded it, the filter became trusted, and the line survived
+       the following boundary.
+     - high
+     - The system sends the WALK_START of epoch E+1 to any slice only after
+       every slice has sent the DONE of epoch E (integration notes, system
+       contracts). A walk that saw a notice reset skips its closing clear
+       (L2).
+     - message model in Protocol model checking, bench run reset_core (core
+       reset in mid-traffic with a walk active or idle)
+     - not yet run
+   * - L2. A notice reset during a walk that had frozen its filter clears and
+       reopens that filter. Notices of the next epoch entered it, and the
+       closing clear of the walk discarded them while marking the filter
+       trusted.
+     - high
+     - A walk during which the core sees the notice domain in reset is
+       clear-all from then on and skips its closing clear, so the filter stays
+       untrusted and its next walk is clear-all too.
+     - bench run reset_notice (notice reset pulsed in mid-traffic, during a
+       walk and during the clear after it, R8 walk-start while the notice
+       domain is held in reset), message model in Protocol model checking
+     - not yet run
+   * - L3. A set held an invalid way 0 and, in way 2, a stale entry of line X.
+       A read of X missed, victim choice took the first invalid or stale way,
+       and the fill installed X in way 0 beside the stale copy in way 2, so
+       the set held X twice.
+     - high
+     - The stale entry's way comes first, and the miss is delivered only when
+       that way is disabled. Then the first enabled invalid way, then round
+       robin over the enabled ways.
+     - bench run same_line (R4 stale entry replaced in its own way, R4
+       same-line reads to a full set), bench run config (way disables clear
+       their ways and steer victims), bench runs random
+     - not yet run
+   * - L4. An EPOCH packet changed the epoch number and left the miss table
+       and the filters alone. A read of the new epoch joined a miss opened
+       under the old number, and the next walk trusted a filter that had
+       gathered notices under the old numbering.
+     - medium
+     - EPOCH makes both filters untrusted, so the next two walks are
+       clear-all, and makes every open miss deliver-only. It waits for an
+       idle walker.
+     - bench run config (epoch number)
+     - not yet run
+   * - L5. A core reset while a remote write waited in the outbound queue for
+       memory discarded the write, which the writing chiplet had already
+       acknowledged.
+     - high
+     - A core reset is applied only when the slice is quiesced, with no write
+       to or from it in flight. The fabric drops messages in flight to the
+       slice and discards replies to requests sent before the reset
+       (integration notes, system contracts).
+     - bench run reset_core (core reset in mid-traffic, stale fill dropped),
+       message model in Protocol model checking
      - not yet run

@@ -5,8 +5,9 @@ Icefield-L2S slice integration notes
 1 Design
 ========
 
-The slice is a hard block of about 318 x 212 um in ASAP7 with 14 SRAM macros,
-one of 32 on each compute chiplet. It connects to the chiplet crossbar on its
+The slice is a hard block in ASAP7 with 14 SRAM macros, one of 32 on each
+compute chiplet. Its outline is 342 x 228 um until RTL freeze fixes it from
+the measured area. It connects to the chiplet crossbar on its
 south edge, to the fabric router on its north edge and to the die-to-die
 adapter's notice stream on its west edge, and takes clocks, resets and scan on
 its east edge. Its ports and their rules are specified in *Icefield-L2S slice
@@ -64,9 +65,16 @@ the end of the first walk takes the seeds configured last.
 
 Before any slice receives the WALK_START of epoch E, the system ensures that:
 
+* every slice of the package has sent the DONE of its WALK_START of epoch E-1,
 * every write made in epoch E-1 has been performed at its home, and
 * every notice of a write made in epoch E-1 has been transferred at the notice
   port of every slice that must receive it.
+
+A write of epoch E+1 is taken only by a slice that has received the
+WALK_START of epoch E+1, so the first rule means that no write of epoch E+1
+exists anywhere while a slice still walks into epoch E. A slice whose filter
+is not trusted walks without freezing it and clears it at the end of the walk,
+and that clear would otherwise discard notices of epoch E+1.
 
 Every write made on one chiplet is reported as a notice to the slice with the
 same slice select on each of the other seven chiplets, the line's home
@@ -77,6 +85,13 @@ reached that epoch, and the slice holds it until its filter is open.
 2.4 Resets
 ----------
 
+The system asserts rst_core_n only when the slice is quiesced, which means
+that no write to or from the slice is in flight on the fabric. A write is
+acknowledged to its requester once its forward has left the requesting slice.
+A core reset empties the outbound queues, and the fabric drops what is in
+flight to the slice, so a write already acknowledged on another chiplet would
+otherwise never reach memory.
+
 The fabric drops every message in flight to the slice when rst_core_n
 asserts. It discards every reply to a request that the slice sent before
 rst_core_n was released, including replies produced after the reset, and the
@@ -85,9 +100,10 @@ slice can still send requests in the two cycles that its reset synchronizer
 takes, so the rule covers the whole reset and not only the requests sent
 before the assertion.
 
-While rst_notice_n is asserted the adapter may drop notices for the slice,
-and these count as delivered for the epoch boundary, because the slice then
-trusts neither filter.
+While the notice domain of a slice is in reset, the notice source may drop the
+notices for that slice and count them as delivered for the epoch boundary.
+The walks of that slice in this time are clear-all walks, and it trusts
+neither filter afterwards.
 
 3 Clocks and resets
 ===================
@@ -142,7 +158,7 @@ netlist.
 6 Floorplan and power
 =====================
 
-The keep-out in the north-east corner, 63.6 um wide and 53 um high, is
+The keep-out in the north-east corner, 68.4 um wide and 57 um high, is
 reserved for the chiplet's process and thermal monitor. The block places no
 cells there and routes nothing on M1 to M5 over it, and it may route M6 to M9
 over it.
@@ -157,7 +173,7 @@ of its own M8 and M9 lines.
 ======  ==================================  =======
 Supply  Bump positions in the block (um)    Count
 ======  ==================================  =======
-VDD     about (12 + 40i, 12 + 40j)          40
+VDD     about (12 + 40i, 12 + 40j)          54
 VSS     about (32 + 40i, 32 + 40j)          40
 ======  ==================================  =======
 

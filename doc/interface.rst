@@ -31,8 +31,8 @@ west edge, and clocks, resets and scan are on the east edge.
 =======
 
 Every signal is sampled on the rising edge of the clock given in the table.
-Every output is driven from registers of that clock, and no output depends on
-an input in the same cycle. Widths are in bits.
+Every output depends only on registers of that clock, and no output depends
+on an input in the same cycle. Widths are in bits.
 Buses carry bit 0 as their least significant bit, and byte i of a line is
 data bits [8i+7:8i].
 
@@ -130,9 +130,16 @@ A message is transferred on channel v at a rising edge at which valid is high,
 the vc field equals v and ready[v] is high. The receiver drives each ready from
 a register, independent of valid and vc in the same cycle, so the sender may
 choose its channel from the readies. On either bus the sender may change the
-channel or the message after any cycle that ended without a transfer, so a
-message that was offered and not taken may be offered later or after another
-one. A testbench counts transfers only.
+channel or the message after any cycle that ended without a transfer. A
+testbench counts transfers only.
+
+The slice holds the head message of each outbound channel in its own register
+and presents one of them at a time. It serves the channels with messages in
+round-robin order and prefers channels whose ready was high in the previous
+cycle. When the presented channel was not ready, the slice may withdraw the
+message in the next cycle and present another channel, and it offers the
+withdrawn message again later. The messages of one channel are transferred in
+the order in which they entered it.
 
 Readies on the three outbound channels are independent. The slice needs
 outbound channels 1 and 2 to make progress on inbound channel 0, and never
@@ -198,7 +205,7 @@ Value  Name      Meaning
 =====  ========  ==========================================================================
 
 A WRITE whose mask is all ones is a full-line write. A WRITE with any other
-mask, all zeros included, is a partial write and takes two slots when it hits.
+mask, all zeros included, is a partial write.
 
 5.2 Responses
 -------------
@@ -220,14 +227,31 @@ A request answered with ERROR has no effect. It makes no lookup, no
 allocation and no forward. xbar_rsp_data is zero for every status other than
 DATA.
 
+Responses come from two queues, which are listed below.
+
+============  =======  ==================================================================
+Queue         Entries  Holds
+============  =======  ==================================================================
+data queue    8        DATA, ERROR and the DONE of OWN_CHIPLET, EPOCH and SEEDS, in the
+                       order in which their operations passed the tag slot
+status queue  12       ACK, in the order in which the forwards were transferred, and the
+                       DONE of WAY_DISABLE and WALK_START when their walk ends
+============  =======  ==================================================================
+
+When both queues hold a response, the port takes one from each in turn, so
+data and status responses are interleaved. A queue that is full holds back
+the requests that would enter it at the tag slot (section 7.1).
+
 5.3 Configuration packets
 -------------------------
 
 A configuration packet is a request with op CONFIG. Its kind is in
 xbar_req_wdata[3:0], its fields are in the bits listed below, and all other
 payload bits and xbar_req_wmask are ignored. A packet passes the tag slot in
-order with the other south requests. A packet that waits holds every later
-south request behind it, while fabric traffic and fills go on.
+order with the other south requests. It is granted only when the two pipeline
+stages after the slot are empty, and it takes effect in the next cycle, in
+which the slot grants nothing. A packet that waits holds every later south
+request behind it, while fabric traffic and fills go on.
 
 ====  ===========  ====================  ====================================  =====================================
 Kind  Name         Field                 Applied                               DONE sent
@@ -237,15 +261,20 @@ Kind  Name         Field                 Applied                               D
 2     SEEDS        wdata[363:16]         at the slot                           when applied
 3     WAY_DISABLE  wdata[11:8]           when the walker is idle               when the disabled ways are cleared
 4     WALK_START   none                  when the walker is idle and the       when the walk has ended
-                                         last epoch walk's clear is done
-                                         or skipped
+                                         clear after the last epoch walk
+                                         is done or skipped
 ====  ===========  ====================  ====================================  =====================================
+
+The walker is idle when no walk runs and the DONE of the last walk has entered
+the status queue.
 
 OWN_CHIPLET sets the chiplet number of this slice. Until the first one after a
 core reset, READ and WRITE requests are answered with ERROR and
 fab_in_ready[0] stays low. Configuration packets are served normally.
 
-EPOCH sets the current epoch E.
+EPOCH sets the current epoch E. It also makes both filters untrusted, so the
+next two walks are clear-all walks (section 8.5), and it makes every open miss
+entry deliver-only. EPOCH is meant for initialization.
 
 SEEDS holds the twelve 29-bit hash masks. The mask of hash h (0 or 1), bit b
 (0 to 5) is wdata[16 + 29 x (6h + b) +: 29], and its bit i selects line
@@ -256,6 +285,7 @@ WAY_DISABLE holds one bit per way, and bit w = 1 disables way w. The new mask
 applies at once to hits and to victim choice. A walk then clears every valid
 entry of a disabled way in all 256 sets, with no version change and no probe,
 and DONE is sent when that walk ends. A zero bit enables its way again.
+WAY_DISABLE leaves open miss entries as they are.
 
 WALK_START ends the epoch (section 8.3).
 
@@ -282,7 +312,8 @@ channel 2, a request with bit 3 clear on channel 0, and DATA on channel 1. The
 destination slice is the one whose slice select equals line address bits [4:0].
 The fields of each message are given below, where own is the own chiplet
 number, home is xbar_req_home, requester is fab_in_src of the remote request,
-and E is the current epoch when the operation passes the tag slot.
+and E is the current epoch when the operation passes the tag slot. A field
+marked undefined carries no meaning.
 
 =============  ========================  ======================  ===========================  ==================
 Field          READ, fill request        READ, remote read       WRITE                        DATA
@@ -290,7 +321,7 @@ Field          READ, fill request        READ, remote read       WRITE          
 dest           {0, home} for a replica,  {1, own}                {0, home} for a replica,     {0, requester}
                {1, own} for a home line                          {1, own} for a home line
                                                                  or a remote write
-reply          own                       requester               undefined                    undefined
+reply          own                       requester               undefined                    own
 addr           line address              line address            line address                 line address
 id             miss entry in [3:0],      fab_in_id               xbar_req_id, or fab_in_id    fab_in_id
                zero in [7:4]                                     of a remote write
@@ -313,15 +344,19 @@ Value  Name      vc    Meaning and fields used
 0      READ      0     remote read of a home line. Uses src, addr and id
 1      WRITE     0     remote write to a home line. Uses addr, id, mask and data
 2      FILL      1     answer to a READ. Uses id[3:0] (miss entry), home, version and data
-3      reserved  0, 1  accepted and dropped
+3      reserved  0, 1  taken and dropped
 =====  ========  ====  ==========================================================================
 
 A FILL carries the id and line address of the READ that it answers.
 Memory answers with the version that the READ carried, and a home slice that
 hits answers with its own current epoch. fab_in_home is the home chiplet of the
 line, which is the chiplet that the READ was sent to, or the own chiplet for a
-READ sent to memory. The fabric never sends READ or WRITE on channel 1 or FILL
-on channel 0, and the outcome of doing so is undefined.
+READ sent to memory.
+
+A message whose kind does not belong to its channel (READ or WRITE on channel
+1, FILL on channel 0) is taken when its ready is high and dropped, like kind 3.
+A FILL whose entry is not open is taken and dropped too, with no install and
+no response.
 
 7 Operation
 ===========
@@ -334,14 +369,41 @@ operation a cycle. The sources are, in order of priority, the walker, fill
 installs, remote requests from inbound channel 0 and south requests. While
 other sources wait, the walker takes at most every other slot.
 
-An operation is granted only when the queue space for everything it can
-produce has been reserved. A south READ or WRITE needs a response queue entry
-and an entry of the outbound request queue of its line (channel 0 for a replica
-line, channel 2 for a home line). A remote READ needs an entry on outbound
-channels 1 and 2, and a remote WRITE one on channel 2. A fill install needs a
-response queue entry for each of its waiting ids. When the first operation of a
-source lacks space, a lower-priority source with space may take the slot. The
-order of operations within one source is always kept.
+An operation is granted only when a place has been reserved for everything
+that it can produce. The places that each source needs at the slot are listed
+below. A source that lacks one waits, and a lower-priority source that has its
+places may take the slot. The order of operations within one source is always
+kept.
+
+=============  ===========================================================================
+Source         Needs at the slot
+=============  ===========================================================================
+south READ     an entry in the outbound request queue of its line (channel 0 for a
+               replica line, channel 2 for a home line), a data queue place, a free miss
+               entry for itself and for each READ in the two stages after the slot, and
+               room to join an open entry
+south WRITE    an entry in the outbound request queue of its line, and an ACK place: the
+               status queue entries in use and the ACKs still to come number at most 10
+remote READ    an entry on outbound channels 1 and 2
+remote WRITE   an entry on outbound channel 2
+FILL           a data queue place for each of its slots
+CONFIG         the two stages after the slot empty (section 5.3), and a data queue place
+               for a packet answered when applied
+=============  ===========================================================================
+
+Two of these needs hold a request back when its own outcome would not use
+them. A READ waits while no miss entry is sure to be free, even when it would
+hit. The room to join is judged on 16 bits of the line address, so a READ can
+also wait behind an entry of another line that has four waiting ids and
+matches in those bits. It never joins that entry.
+
+Operations on one set keep further distance, as below.
+
+* A partial WRITE in slot n reserves the data access of slot n+2 for its
+  write-back, whether it hits or misses. Slot n+1 takes no operation on the
+  same set, and slot n+2 serves only the walker.
+* A FILL install and every tag write wait while the walker has read their set
+  and not yet written it.
 
 7.2 Outcomes
 ------------
@@ -373,23 +435,24 @@ An entry of an enabled way is usable for a lookup when it is valid, its tag
 matches, its home matches, and one of these holds:
 
 * its version equals E, or
-* its version equals E-1, a walk is active, the walker had not written the set
-  when the lookup read it, and the frozen filter does not report the line.
+* its version equals E-1, an epoch walk is active and is not a clear-all walk,
+  the freeze of its filter has been acknowledged, the walker had not written
+  the set when the lookup read it, and the frozen filter does not report the
+  line.
 
 Epoch arithmetic is modulo 64. The home is matched against xbar_req_home for a
-south request and against the own chiplet for a remote request. In a clear-all
-walk (section 8.4) the probe reports every line.
+south request and against the own chiplet for a remote request.
+
+A WRITE updates every valid entry of version E or E-1 whose tag and home
+match, usable or not. An entry of version E-1 that is not usable before the
+freeze is acknowledged may still survive the walk, and it must then hold the
+written data.
 
 A valid entry with a matching tag that is not usable is stale, whatever its
-home. A READ treats it as a miss, and its fill is installed in the same way, so
-that the enabled ways of a set never hold two valid entries for one line. A
-WRITE treats it as a miss.
-
-Entries of a disabled way are neither usable nor stale. Until the clear walk
-that follows a WAY_DISABLE has passed a set, a disabled way may still hold a
-line that a fill has since installed in an enabled way. No lookup sees that
-copy, and no disabled way holds a valid entry once the DONE of the WAY_DISABLE
-has been sent.
+home and whether or not its way is enabled. A READ treats it as a miss, and
+its fill goes to the stale entry's way (section 7.4), so that a set never holds
+two valid entries for one line. No disabled way holds a valid entry once the
+DONE of the WAY_DISABLE has been sent.
 
 7.4 Misses and fills
 --------------------
@@ -397,46 +460,57 @@ has been sent.
 Outstanding misses are held in a table of 16 entries. A READ that misses opens
 an entry and sends a fill request, unless an entry for the line that is not
 deliver-only is already open. In that case the READ joins the entry. An entry
-holds up to four waiting ids. A READ that would be the fifth, or that needs a
-new entry while all 16 are in use, waits at the slot. The compare against open
-entries covers the table and the operations in the two stages after the slot,
-so two READs of one missing line in consecutive slots send one fill request.
+holds up to four waiting ids, and a READ that would be the fifth waits at the
+slot. The compare against open entries covers the table and the operations in
+the two stages after the slot, so two READs of one missing line in consecutive
+slots send one fill request.
+
+The victim way is chosen at the lookup, as follows:
+
+1. The way of the stale entry of the line, if the set holds one. When that way
+   is disabled, the miss is delivered only.
+2. Otherwise the first enabled way that is invalid.
+3. Otherwise the way named by a round-robin pointer over the enabled ways.
+4. With no way enabled, the miss is delivered only.
 
 An entry becomes deliver-only in these cases:
 
-* a south or remote WRITE to its line passes the slot,
-* a WALK_START takes effect (this covers READs in the two stages after the
-  slot that will open an entry),
-* every way was disabled when its READ passed the slot.
+* a south or remote WRITE to its line reaches the second stage after the slot,
+* a WALK_START or EPOCH takes effect,
+* its victim choice gave no way.
 
 A later READ of the line opens a new entry with its own fill request.
 
-A FILL names its entry in fab_in_id[3:0]. Its data is sent with status DATA to
-every waiting id of the entry. It is also installed in the way chosen at the
-lookup when the entry is not deliver-only, the FILL version equals E at
-install, and the chosen way is still enabled. The entry is then freed. A FILL
-whose entry is not open is accepted and dropped, with no install and no
-response.
+A FILL names its entry in fab_in_id[3:0] and takes one slot for each waiting
+id. Its first slot installs the line, and each slot enters one DATA response.
+The line is installed in the way chosen at the lookup only when all of these
+hold:
 
-The victim way is chosen at the lookup. It is the enabled way with a stale
-entry for the line if there is one, else the first enabled way that is invalid
-or holds a stale entry, else the way named by a round-robin pointer over the
-enabled ways. A FILL is held in one of the fill staging entries until it is
-installed (FILL_ENTRIES, 3 by default, 1 to 3), and fab_in_ready[1] is low while
-all of them are in use.
+* the entry is not deliver-only,
+* no WRITE to the line took one of the two slots before the FILL's first slot,
+* the FILL version equals E,
+* the chosen way is still enabled.
+
+The FILL data is delivered to every waiting id in every case, and the entry is
+freed after the last slot. A FILL is held in one of FILL_ENTRIES fill staging
+entries (1 by default, 1 to 3) until its last slot, and fab_in_ready[1] is low
+while all of them are in use. With one entry, a single FILL that waits for the
+slot, for example behind a walk, holds the channel.
 
 7.5 Writes
 ----------
 
-A write to a usable entry updates the line in place. A full-line write uses the
-data access of its own slot. A partial write in slot n reads the line, merges
-the enabled bytes and writes the merged line with the data access of slot n+2.
-Slot n+1 may serve an operation on another set, never one on the same set.
+A write that updates an entry (section 7.3) does so in place. A full-line
+write uses the data access of its own slot. A partial write in slot n reads
+the line, merges the enabled bytes and writes the merged line with the data
+access of slot n+2.
+A walker write of the same set may go with that write-back, because the walker
+writes only tags.
 
 Every write is forwarded, hit or miss. The forward enters its outbound queue
 two stages after the slot, in slot order. A south WRITE is answered with ACK
-once its forward has been transferred on the fabric and its local update, if
-any, is done. A remote WRITE gets no answer.
+once its forward has been transferred on the fabric, and its local update is
+done by then. A remote WRITE gets no answer.
 
 8 Epochs, filters and walks
 ===========================
@@ -448,10 +522,9 @@ The current epoch E has 6 bits and wraps. It is 0 after a core reset, is set by
 an EPOCH packet and is incremented by each WALK_START.
 
 The walker runs one walk at a time. An epoch walk is started by WALK_START and
-a clear walk by WAY_DISABLE, and the walker is idle when neither runs. An epoch
-walk is active from the moment its WALK_START takes effect until its DONE is
-sent. Only an active epoch walk makes entries of epoch E-1 usable, so a clear
-walk never does.
+a clear walk by WAY_DISABLE. An epoch walk is active from the moment its
+WALK_START takes effect until its last set has been walked. Only an active
+epoch walk makes entries of epoch E-1 usable, so a clear walk never does.
 
 8.2 Bloom filters
 -----------------
@@ -464,30 +537,37 @@ whose notice_epoch equals q while it is open. Each hash bit is the parity of the
 
 The row is set index bits [7:2]. A notice sets bits hash0 and hash1 of its row
 in one masked write, so the notice port accepts one notice a cycle. The two
-bits may coincide. A probe reports a line when both of its bits are
-set in its row, using the masks of the filter probed.
+bits may coincide. A probe reports a line when both of its bits are set in its
+row, using the masks of the filter probed.
 
-A notice for a filter that is frozen or being cleared waits with notice_ready
-low, and the notices behind it wait too.
+A notice for a filter that is frozen or being cleared waits in the notice port
+registers with notice_ready low, and the notices behind it wait too.
 
 8.3 Walk start
 --------------
 
-A WALK_START waits at the slot until the walker is idle and the clear that
-followed the last epoch walk is done or was skipped. It then takes effect:
+A WALK_START waits at the slot until the walker is idle and the clear after the
+last epoch walk is done or was skipped. It then takes effect:
 
 1. E is incremented.
-2. Every open miss entry becomes deliver-only (section 7.4).
+2. Every open miss entry becomes deliver-only.
 3. If the filter of parity E-1 is trusted and the notice domain is not in
-   reset, it is frozen. The notice side acknowledges once its last write into
-   it is done, and the walker and inline probes read the filter only after that.
+   reset, it is frozen. The notice side acknowledges the freeze once every
+   notice that it has accepted for that filter is written. Until then inline
+   probes report every line, and the walker waits before its first probe.
    Otherwise the walk is a clear-all walk and freezes nothing.
 4. The walker visits every set.
 
 DONE is sent when the walk ends. The filter of parity E-1 is then cleared and
 opened for epoch E+1 with the masks last configured, and it becomes trusted.
-The clear is skipped, and the filter stays untrusted, when the notice domain is
-in reset at that moment.
+The clear is skipped, and the filter stays untrusted, when the core domain has
+seen the notice domain in reset at any time during the walk.
+
+In a clear-all walk the filter of parity E-1 stays open, and the clear at the
+end of the walk discards every notice that it holds. Those are notices of epoch
+E-1 or earlier, which the walk treats as reported, because the system makes no
+write of epoch E+1 before every slice has sent the DONE of this walk
+(integration notes, section on system contracts).
 
 8.4 Walker
 ----------
@@ -507,24 +587,32 @@ any other version          invalidated
 =========================  ==================================================
 
 A set that needs no change is not written and counts as walked when it is read.
-Any other set counts as walked once its write is done. Tag writes to a set that
-the walker has read and not yet written wait until that write is done.
+Any other set counts as walked once its write is done.
 
 The order of the sets is not visible at the ports. An entry of epoch E-1 is
-usable before its set is walked exactly when it survives the walk.
+usable before its set is walked exactly when it survives the walk and the
+freeze has been acknowledged.
 
-After a core reset or a notice reset both filters are untrusted, so the next
-two walks are clear-all walks. An active walk becomes a clear-all walk, inline
-probes included, as soon as the core domain sees a notice reset. A clear-all
-walk reports every entry of epoch E-1 and so invalidates it, and it waits for
-nothing in the notice domain.
+8.5 Trusted filters
+-------------------
+
+A filter becomes trusted when it is cleared and opened at the end of an epoch
+walk. A core reset, a notice reset as seen by the core domain, and an EPOCH
+packet make both filters untrusted, so the next two walks are clear-all walks.
+An active walk becomes a clear-all walk, inline probes included, as soon as
+the core domain sees a notice reset, and it then skips its closing clear.
+
+A clear-all walk reports every entry of epoch E-1 and so invalidates it, and
+it waits for nothing in the notice domain.
 
 9 Ordering and conflicts
 ========================
 
 The cases below are every place where two operations can meet on one line or
 one resource, with the outcome or a statement that the order is free. Slot
-order is the order in which operations pass the tag slot.
+order is the order in which operations pass the tag slot. South, remote and
+fill operations take effect in slot order, and the forwards of one outbound
+channel leave in slot order too.
 
 .. list-table::
    :header-rows: 1
@@ -539,28 +627,45 @@ order is the order in which operations pass the tag slot.
      - The READ returns the line as it was before the WRITE.
    * - Partial WRITE after a WRITE, same line
      - The merge starts from the line that the earlier WRITE left.
-   * - READ, WRITE or FILL after a partial WRITE, same set
-     - It waits for the slot after the write-back (slot n+3 at the earliest)
-       and sees the merged line. Partial writes to one set run at one every
-       three cycles, and to varying sets at one every two.
-   * - READ of a line with an open miss entry
-     - It joins the entry and gets the FILL data. Up to four ids share one
-       entry. A fifth READ waits at the slot, and the south requests behind it
-       wait too.
-   * - READs of one missing line in consecutive slots
-     - One entry and one fill request.
+   * - READ, WRITE or FILL after a partial WRITE in slot n, same set
+     - It takes slot n+3 at the earliest and sees the merged line. Partial
+       writes to one set run at one every three cycles, and to varying sets
+       at one every two.
+   * - Walker write and a partial WRITE's write-back, same set
+     - Both go ahead in the same cycle. The walker writes only tags.
+   * - READs of one missing line
+     - The first opens an entry and sends one fill request, and up to three
+       more join it, also in consecutive slots. A fifth READ waits at the
+       slot, and the south requests behind it wait too. Every waiting id gets
+       the FILL data.
    * - WRITE to a line with an open miss entry
-     - The entry becomes deliver-only. Its waiting READs get the FILL data,
-       which may predate the write. A READ after the WRITE opens a new entry,
-       whose fill request follows the forward on the same channel and so
-       returns the written data.
+     - The entry becomes deliver-only when the WRITE reaches the second stage
+       after the slot. Its FILL answers every waiting READ, with data that may
+       predate the WRITE, and is not installed. A READ after the WRITE opens a
+       new entry, whose fill request follows the forward on the same channel
+       and so returns the written data.
    * - READ after a WRITE miss to the same line
      - The fill request follows the forward on the same channel, so the READ
        returns the written data even when the channel is held.
-   * - WALK_START against open misses
-     - Every open entry, and every READ in the two stages after the slot that
-       will open one, becomes deliver-only. Their READs get the FILL data, and
-       later READs open new entries.
+   * - READ against the FILL of its line
+     - A READ granted before the FILL's first slot joins the entry. A READ
+       granted after it hits the installed line, or opens a new entry when the
+       FILL was not installed.
+   * - FILL after a WRITE of its line, within two slots
+     - The FILL is delivered and not installed.
+   * - WALK_START or EPOCH against open misses
+     - Every open entry becomes deliver-only. Its READs get the FILL data, and
+       later READs open new entries. WAY_DISABLE leaves open entries as they
+       are.
+   * - WRITE to an entry of version E or E-1
+     - The entry is updated, whatever the probe and the walk state.
+   * - READ of an entry of version E-1 in a set not yet walked
+     - Usable only when the walk is not clear-all, the freeze has been
+       acknowledged and the probe does not report the line. Otherwise the READ
+       misses, and the FILL replaces the entry in its own way.
+   * - FILL of a line with a stale entry
+     - Installed in the stale entry's way. When that way is disabled, the
+       FILL is delivered only.
    * - Remote READ and south READ of one home line
      - Slot order. A remote READ never joins or opens a miss entry, so both
        may be outstanding at memory, and the order of their answers is free.
@@ -579,34 +684,32 @@ order is the order in which operations pass the tag slot.
      - When its chosen way has been disabled since the lookup, the FILL is
        delivered only. With every way disabled, every miss is delivered only.
    * - FILL whose entry is not open
-     - Accepted and dropped, with no install and no response.
-   * - FILL of a line with a stale entry
-     - Installed in the stale entry's way.
-   * - READ of a line whose FILL is being installed
-     - It returns the FILL data, either as a waiting id of the entry or from
-       the installed line.
+     - Taken and dropped, with no install and no response.
    * - Lookup against the walker's write of its set
      - The walked state is judged when the lookup reads the tags. A tag write
        waits while the walker has read the set and not yet written it.
    * - Notice against a boundary
-     - A notice goes to the filter of its epoch parity. While that filter is
-       frozen or being cleared, the notice waits with notice_ready low, and
-       all later notices wait behind it.
+     - A notice goes to the filter of its epoch parity. A freeze is
+       acknowledged only after every notice accepted for that filter is
+       written. While the filter is frozen or being cleared, the notice waits
+       with notice_ready low, and all later notices wait behind it.
    * - CONFIG against south traffic
-     - In slot order. EPOCH and WAY_DISABLE wait until the walker is idle, and
-       WALK_START also until the last epoch walk's clear is done. The south
-       requests behind a waiting packet wait, and fabric traffic and fills go
-       on. Requests behind a WALK_START see the new epoch.
+     - In slot order. EPOCH, WAY_DISABLE and WALK_START wait as given in
+       section 5.3, and the south requests behind a waiting packet wait with
+       it, while fabric traffic and fills go on. Requests behind a WALK_START
+       see the new epoch.
    * - OWN_CHIPLET and SEEDS against traffic
-     - Applied at the slot, for operations in later slots. SEEDS affect only
-       the next filter opened.
+     - Applied in the cycle after the slot, for operations in later slots.
+       SEEDS affect only the next filter opened.
    * - READ or WRITE before the first OWN_CHIPLET
      - Answered with ERROR, no effect. fab_in_ready[0] is low until
        OWN_CHIPLET has been applied.
    * - South responses
-     - The order is free across ids. A DONE of a WALK_START or WAY_DISABLE may
-       follow responses to later requests, and an ACK may follow the DATA of a
-       later READ of the same line, which returns the written data.
+     - The order is free across ids. Within the data queue responses leave in
+       slot order, and within the status queue ACKs leave in the order of
+       their forwards' transfers. A DONE of a WALK_START or WAY_DISABLE may
+       follow responses to later requests, and an ACK may follow the DATA of
+       a later READ of the same line, which returns the written data.
    * - Outbound requests
      - Channel 0 and channel 2 each carry their messages in slot order. The
        order between channels 0, 1 and 2 is free.
@@ -614,7 +717,8 @@ order is the order in which operations pass the tag slot.
      - Performed in arrival order on channel 0. The order between inbound
        requests, FILLs and south requests is set by the slot priority.
    * - Write ACK against the forward
-     - ACK is never sent before the forward's transfer on the fabric.
+     - ACK is never sent before the forward's transfer on the fabric, and the
+       local update is done by then.
 
 10 Resets
 =========
@@ -630,12 +734,13 @@ Reset          Effect
 rst_core_n     Queues, miss table and fill staging empty. E, way disables and seeds zero,
                own chiplet unknown, both filters untrusted, no walk. After release a sweep
                of the 256 sets invalidates every tag. The notice domain sees the reset,
-               restarts its handshake, clears both filters and then raises notice_ready.
+               restarts its handshakes, clears both filters and then raises notice_ready.
                Responses to requests accepted before the reset are never sent.
 rst_notice_n   Both filters are lost and cleared, and both handshakes restart from zero.
-               The core domain marks both filters untrusted, turns an active walk into a
-               clear-all walk and starts clear-all walks while the notice domain is in
-               reset. South and fabric traffic go on.
+               The core domain drops any pending freeze or clear and marks both filters
+               untrusted. A walk during which the core domain sees the notice domain in
+               reset is clear-all from then on and skips its closing clear, and a walk
+               that starts in that time freezes nothing. South and fabric traffic go on.
 =============  ===============================================================================
 
 The readies during and after each reset are given below. A valid output is low
@@ -644,16 +749,20 @@ while its domain is in reset.
 ==============  =============================================================================
 Ready           Low while
 ==============  =============================================================================
-xbar_req_ready  core reset and the tag sweep
-fab_in_ready    core reset and the tag sweep, and bit 0 also until OWN_CHIPLET is applied
-notice_ready    notice reset, core reset as seen by the notice domain, and the clear of
-                both filters that follows either
+xbar_req_ready  core reset and the tag sweep, so it rises about 260 clk_core cycles
+                after rst_core_n is released
+fab_in_ready    as xbar_req_ready, and bit 0 also until OWN_CHIPLET is applied
+notice_ready    notice reset, or core reset as seen by the notice domain, and then 4 cycles
+                and the clear of both filters in 64 cycles, all on clk_notice
 ==============  =============================================================================
 
 A request accepted in the first cycle after a ready rises is served normally.
-The fabric drops messages in flight to the slice when rst_core_n asserts, and it
-discards replies to requests that the slice sent before the reset (see the
-integration notes, section on system contracts).
+The system applies a core reset only while no write to or from the slice is in
+flight on the fabric. The fabric drops messages in flight to the slice when
+rst_core_n asserts, and it discards replies to requests that the slice sent
+before the reset. While the notice domain is in reset, the notice source may
+drop the notices for the slice (integration notes, section on system
+contracts).
 
 11 Configuration state
 ======================
@@ -669,7 +778,8 @@ epoch E          6       0            EPOCH, WALK_START
 seed masks       348     0            SEEDS, for the next filter opened
 filter masks     2x348   0            copied from the seed masks when a filter is opened
 way disables     4       0            WAY_DISABLE
-filter trusted   2       0            set when a filter is cleared and opened at a walk end
+filter trusted   2       0            set when a filter is cleared and opened at a walk end,
+                                      cleared by EPOCH and by either reset
 ===============  ======  ===========  ========================================================
 
 With all masks zero both hashes are zero, so every notice sets bit 0 of its row

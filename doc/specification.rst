@@ -17,15 +17,15 @@ walker visits every set, clearing the entries that the filter reports and
 moving the others into the new epoch. A lookup ahead of the walker probes the
 frozen filter itself.
 
-The design is one level, the module ``l2s``, implemented flat. It has about
-56,000 standard cells and 14 SRAM macros in ASAP7 and runs at 937.5 ps
-(1.067 GHz). A flat block keeps the one-cycle tag compare inside one timing
-graph. Its sign-off configuration is ``signoff/l2s.toml`` with the limits in
-``signoff/l2s.limits.toml``.
+The design is one level, the module ``l2s``, implemented flat, with 14 SRAM
+macros in ASAP7 at 937.5 ps (1.067 GHz). Its first synthesis gave 58,519 cells
+with one fill staging entry (section 4.2). A flat block keeps the tag
+pipeline inside one timing graph. Its sign-off configuration is
+``signoff/l2s.toml`` with the limits in ``signoff/l2s.limits.toml``.
 
-Everything seen at the ports, including encodings, ordering rules and the
-effect of each reset, is specified in *Icefield-L2S slice interface* and is
-not repeated here. The protocol and the tag pipeline are model-checked as
+Everything seen at the ports, including encodings, ordering rules, stalls and
+the effect of each reset, is specified in *Icefield-L2S slice interface* and
+is not repeated here. The protocol and the tag pipeline are model-checked as
 described in *Protocol model checking*.
 
 2 Operation
@@ -46,9 +46,13 @@ served at the tag slot like local requests.
 
 Notices arrive on their own clock. Each notice sets two bits in one row of the
 open filter. A boundary is a configuration packet, WALK_START, which
-increments the epoch, freezes the filter of the ending epoch and starts the
-walker. When the walk ends, the notice side clears that filter and opens it for
-the epoch after next.
+increments the epoch and starts the walker. The walk freezes the filter of the
+ending epoch when that filter is trusted, which means that it was cleared at
+the end of its previous walk with no reset or EPOCH packet since. Otherwise
+the walk is a clear-all walk, which treats every entry of the ending epoch as
+reported. When the walk ends, the notice side clears that filter and opens it
+for the epoch after next, unless the notice domain was in reset during the
+walk.
 
 3 Pipeline
 ==========
@@ -63,45 +67,61 @@ edge is in stage A during the following cycle.
 Stage  Work
 =====  ============================================================================
 A      port registers, fill staging, remote request intake
-T0     slot arbitration and space reservation, tag read or write, frozen-filter
+T0     slot arbitration and place reservation, tag read or write, frozen-filter
        row read, compare against open misses
-T1     tag and filter rows registered, request hashes computed
-T2     tag compare, home and version check, probe, victim choice, way select into
-       the two data-macro enables of the hit way, outbound enqueue
+T1     tag and filter rows from the macros, request hashes, tag, home and version
+       compares, probe and usable flags, all registered at the end of the cycle
+T2     way select from the registered flags into the two data-macro enables of
+       the hit way, victim choice, outbound enqueue
 T3     data macro output, 4:1 way mux in each half-line channel, read register,
        partial-write merge
-T4     response queue and outbound response queue written, merged line written
+T4     data response queue and outbound response queue written, merged line
+       written
 =====  ============================================================================
 
-A read hit accepted at edge n is in the response queue at edge n+6 and is
-valid at the port from that edge, one cycle within the 7-cycle limit.
+A response bypasses the data queue into the port register when the queue is
+empty, which keeps a read hit within the limit of 7 cycles (section 3.6).
 
 3.2 Slot arbitration
 --------------------
 
 The slot serves the walker, fill installs, remote requests and south requests,
-in that order of priority, and gives the walker at most every other slot while
-any other source waits. An operation is granted only after it has reserved
-space in every queue that it may write, counted as free entries less the
-operations in T0 to T2 (T0 to T4 for the response queues) that will write the
-queue. Inbound requests reserve only outbound channels 1 and 2, so they never
-wait for channel 0, which may be held by a slice that waits for this one. A
-source whose next operation lacks space lets a lower source go ahead, and each
+in that order of priority. After the walker takes a slot while another source
+is eligible, it yields the next one, so it takes every other slot while others
+wait and every slot otherwise. An operation is
+granted only after it has reserved a place in every queue that it may write.
+Each reservation compares a registered count of entries in use with the
+operations in flight that will write the queue. The places of each source are
+listed in the interface, section on the tag slot.
+
+Inbound requests reserve only outbound channels 1 and 2, so they never wait
+for channel 0, which may be held by a slice that waits for this one. A source
+whose next operation lacks a place lets a lower source go ahead, and each
 source keeps its own order.
+
+A configuration packet takes two slots. It is granted with T1 and T2 empty and
+applied in the next cycle, in which nothing is granted, so no operation is in
+flight when it changes the epoch, the disables or the own chiplet.
 
 3.3 Hazards
 -----------
 
-The pipeline has no bypass. Three interlocks keep it correct.
+No data is forwarded between pipeline stages. These interlocks keep the
+pipeline correct.
 
 * The compare against open misses at T0 covers the miss table and the
   operations in T1 and T2, so two lookups of one missing line cannot both
-  allocate.
+  allocate. The room for a further waiting id is judged on 16 address bits,
+  which can only hold a read back.
 * A partial write in slot n writes its merged line with the data access of
-  slot n+2, and slot n+1 takes no operation on the same set.
-* The walker reads a set and writes it in a later slot. Tag writes to a set
-  that it has read and not yet written wait, and a lookup judges the walked
-  state of its set at T0.
+  slot n+2, and the slot reserves that access whether the write hits or
+  misses. Slot n+1 takes no operation on the same set, and slot n+2 serves
+  only the walker, which touches only the tags.
+* The walker reads a set and writes it in a later slot. Tag writes and fill
+  installs to a set that it has read and not yet written wait, and a lookup
+  judges the walked state of its set at T0.
+* A read waits at the slot unless a free miss entry is sure to be left for it,
+  even when it will hit, because the hit is known only at T1.
 
 A partial write therefore costs two data accesses, which gives one every two
 cycles to varying sets and one every three to one set.
@@ -113,36 +133,88 @@ Write forwards, fill requests and forwarded remote reads enter the outbound
 request queues at T2, in slot order. Channel 0 (slices of other chiplets) and
 channel 2 (this chiplet's memory) have separate queues, and a fill request
 therefore never overtakes an earlier forward of its line on the same channel.
-A south write holds its response queue entry until its forward has been
-transferred, and only then is its ACK sent.
+A south write reserves an ACK place at the slot, and its ACK enters the status
+queue one cycle after its forward has been transferred.
+
+The outbound port presents the head of one channel at a time, by round robin
+with a preference for channels that were ready in the previous cycle, and it
+may change channel after a cycle without a transfer.
+
+3.5 Response queues
+-------------------
+
+The south port is fed by two queues. The data queue (8 entries) is written
+only at T4, with read hits, one fill delivery for each waiting id, the
+immediate DONE of configuration packets and ERROR. The status queue (12
+entries) holds ACKs and the DONE of walks and way-clear walks, which arrive
+independently of the pipeline. When both hold a response, the port takes them
+in turn, and a presented response is held until it is taken.
+
+3.6 Measured rates
+------------------
+
+The rates below were measured in directed simulation of the RTL, before the
+testbench's workload run, which replaces them.
+
+=============================  ==================================
+Figure                         Directed RTL simulation
+=============================  ==================================
+read hits                      1.0 per cycle
+full-line write hits           1.0 per cycle
+partial writes, varying sets   0.50 per cycle
+partial writes, one set        0.34 per cycle
+read hit latency               6 cycles, acceptance to transfer
+=============================  ==================================
 
 4 Units
 =======
 
-Each unit is one module. The cell counts are estimates that set the budget
-and are replaced at the first synthesis.
+4.1 Modules
+-----------
 
-=================  ==============================================================  ==========
-Module             Contents                                                        Cells
-=================  ==============================================================  ==========
-l2s                top level, port registers                                       1,500
-l2s_tag_pipe       slot arbiter, tag read, compare, version check, probe, select   3,500
-l2s_hash           one pair of H3 hashes, six instances                            700 each
-l2s_walker         set pointer, rules per way, tag write-back                      800
-l2s_miss_table     16 entries with four waiting ids, line compare, fill requests   3,500
-l2s_fill_stage     FILL_ENTRIES fill staging entries (3, range 1 to 3)             3,000
-l2s_data_path      write mux, way mux, merge and read register per half-line       6,000
-l2s_rsp_queue      south response queue, 8 entries                                 7,500
-l2s_fab_out        outbound queues for channels 0, 1 and 2, inbound intake         6,000
-l2s_epoch_ctrl     epoch, seeds, way disables, configuration, filter handshakes    1,500
-l2s_notice         notice intake, hash, filter write and clear, handshakes         1,800
-wrappers           tag, data and Bloom RAMs, clock gate, synchronizer, reset sync  100
-repair             hold buffers, clock tree, register hold (section 9.5)           17,000
-=================  ==============================================================  ==========
+Each unit is one module, as listed below.
+
+=================  ==============================================================
+Module             Contents
+=================  ==============================================================
+l2s                top level, port registers
+l2s_tag_pipe       slot arbiter, tag read, compares, version check, probe, select
+l2s_hash           one pair of H3 hashes, six instances
+l2s_walker         set pointer, rules per way, tag write-back
+l2s_miss_table     16 entries with four waiting ids, line compare, fill requests
+l2s_fill_stage     FILL_ENTRIES fill staging entries (1 by default, 1 to 3)
+l2s_data_path      write mux, way mux, merge and read register per half-line
+l2s_rsp_queue      data queue of 8 entries and status queue of 12
+l2s_fab_out        outbound queues for channels 0, 1 and 2, inbound intake
+l2s_epoch_ctrl     epoch, seeds, way disables, configuration, filter handshakes
+l2s_notice         notice intake, hash, filter write and clear, handshakes
+wrappers           tag, data and Bloom RAMs, clock gate, synchronizer, reset sync
+=================  ==============================================================
 
 The six hash instances serve the lookup, the four ways of the walker and the
-notice port. The total is about 56,000 cells. l2s_tag_pipe holds the tightest
-path and is written first.
+notice port.
+
+4.2 First synthesis
+-------------------
+
+The plan estimated about 39,000 cells of logic per unit, and 17,000 more for
+hold buffers, clock tree and repair (section 9.5). The first synthesis of the full
+RTL at SS on the restricted cell list gave the figures below, with both ends
+of the FILL_ENTRIES range (run record *Fill-staging size from the first full
+synthesis*). The synthesis is flat, so it gives no count per unit. Cell counts
+include the 14 macros, and the area is that of cells and macros.
+
+============  ========  ===========  ==========  ================
+FILL_ENTRIES  Cells     Registers    Area (um2)  Estimated slack
+============  ========  ===========  ==========  ================
+1             58,519    20,850       34,338      +2 ps
+3             60,571    21,974       34,830      0 ps
+============  ========  ===========  ==========  ================
+
+Both counts lie well above the logic estimate, mainly because the outbound
+and response queues hold about 12,000 wide data flops. One entry lies nearest
+the planned 50,000 cells and is the default. Fills then back-pressure the
+fabric's response channel as soon as one fill waits for the tag slot.
 
 5 Memories
 ==========
@@ -162,9 +234,9 @@ fakeregfile_64x64   2      8.36 x 28.0   write clk_notice, read clk_core  Bloom 
 The kit's behavioural model of the register file has the wrong ports, so the
 project supplies its own. Read data of every macro is valid only in the cycle
 after an enabled access, and no logic relies on it holding. Each macro has only
-a typical Liberty view (setup and hold 50 ps, clock to output 218 ps for the
-data macro), which sign-off derates by 10%. Every figure below that rests on
-these views is an estimate.
+a typical Liberty view (setup and hold 50 ps, clock to output 218 ps), which
+sign-off derates by 10%. Every figure below that rests on these views is an
+estimate.
 
 6 Clocks, resets and modes
 ==========================
@@ -214,12 +286,19 @@ Each handshake is a two-phase toggle pair. The core domain flips its request
 toggle only when the previous acknowledge has been seen, and it holds the
 filter select and masks stable until the matching acknowledge returns.
 
-For a freeze, the notice side stops taking notices for the named filter and
-flips its acknowledge once its last write into that filter is done. The core
-domain then lets the walker and inline probes read it. For a clear, the
-notice side writes zero into the 64 rows, copies the masks, opens the filter
-for the epoch after next and flips its acknowledge. The filter is then
-trusted.
+The core domain keeps one trusted bit per filter. It requests a freeze only
+for a trusted filter and only while the notice domain is up. The notice side
+then stops taking notices for that filter and flips its acknowledge once every
+notice that it has accepted for the filter is written. Until the acknowledge
+is seen, inline probes report every line and the walker holds its first
+probe. For a clear, the notice side writes zero into the 64 rows, copies the
+masks, opens the filter for the epoch after next and flips its acknowledge,
+and the core domain marks the filter trusted.
+
+A walk whose filter is not trusted freezes nothing and leaves the filter open
+during the walk, and its closing clear discards what the filter took. The
+interface, section on walk start, gives the system contract that makes this
+safe.
 
 6.4 Resets
 ----------
@@ -232,17 +311,17 @@ A core reset alone empties every queue, the miss table and fill staging, sets
 the epoch, way disables and seed masks to zero, and forgets the own chiplet.
 After release the tag pipeline sweeps all 256 sets to invalidate every tag
 before xbar_req_ready and fab_in_ready rise. The notice domain sees the core
-reset through its synchronizer, returns both toggles to zero, clears both
-filters and then raises notice_ready. Both filters are untrusted, so the first
-two walks after a core reset are clear-all walks.
+reset through its synchronizer and restarts.
 
-A notice reset alone loses both open filters. The notice domain returns its
-toggles to zero and clears both filters before notice_ready rises. The core
-domain sees the reset through its synchronizer, returns its own toggles to
-zero, drops any pending handshake and marks both filters untrusted. An active
-walk becomes a clear-all walk, inline probes included, and a walk that starts
-while the notice domain is in reset is clear-all, freezes nothing and skips
-its clear. South and fabric traffic go on throughout.
+A notice reset alone loses both filters. After any restart the notice side
+returns its toggles to zero, waits a few cycles, clears both filters and only
+then raises notice_ready. When the core domain sees the notice domain go down,
+it returns its own toggles to zero, drops any pending handshake and clears
+both trusted bits. An active walk becomes a clear-all walk, inline probes
+included, and skips its closing clear, so the filter that it would have
+cleared stays untrusted until its next walk. South and fabric traffic go on
+throughout. An EPOCH packet clears both trusted bits too. The timing of each
+reset at the ports is given in the interface, section on resets.
 
 No ready is high while the logic behind its port is in reset or sweeping, and
 no valid output is high during its own domain's reset.
@@ -262,8 +341,13 @@ and one on clk_notice, inserted after synthesis. Every flop is a scan flop.
 
 Utilization counts cells, taps and macros over the core less the keep-out,
 which is a hard blockage. The sign-off figure divides by the whole core, so the
-project measures its own figure with a script. The first outline follows from
-the estimated areas below.
+project measures its own figure with a script.
+
+The first outline, 318 x 212 um, was sized from an estimate of 9,000 um2 of
+cells. The first placement of the full RTL held about 13,400 um2 of cells and
+taps, and the check read 59.9% against the target of 52% (run record
+*Utilization of the first outline estimate*). The outline now follows from
+the placed areas below.
 
 =====================================  ================================
 Item                                   Area (um2)
@@ -272,17 +356,19 @@ Item                                   Area (um2)
 8 data macros, 33.25 x 84.0            22,344
 2 Bloom macros, 8.36 x 28.0            468
 macros                                 24,312
-cells and taps, 56,000 cells           9,000 (estimate)
-total                                  33,312
+cells and taps, first placement        13,400
+total, first placement                 37,720
 =====================================  ================================
 
-At 52% utilization the usable area is 33,312 / 0.52 = 64,062 um2. The keep-out
-removes 0.20 x 0.25 = 5% of the core, so the core is 64,062 / 0.95 = 67,434 um2.
-A 1.5:1 rectangle of that area has a height of (67,434 / 1.5)^0.5 = 212 um and
-a width of 318 um. This is taken as the die outline, and the core margin of
-about 1 um is neglected. The keep-out is then 0.20 x 318 = 63.6 um wide and
-0.25 x 212 = 53 um high. The outline is fixed at RTL freeze from the measured
-cell area by the same arithmetic.
+At 52% utilization the core less the keep-out must be 37,720 / 0.52 = 72,540
+um2. The keep-out removes 0.20 x 0.25 = 5% of the core, so the core is
+72,540 / 0.95 = 76,360 um2. A 1.5:1 rectangle of that area is
+(76,360 / 1.5)^0.5 = 226 um high and 338 um wide. The outline is rounded up to
+342 x 228 um, where the same placement reads 51.8% with a core margin of
+about 1 um. The keep-out is then 0.20 x 342 = 68.4 um wide and
+0.25 x 228 = 57 um high. The clock tree and hold buffers add to the area, so
+the outline is fixed at RTL freeze from the area measured then, by the same
+arithmetic.
 
 7.2 Placement
 -------------
@@ -301,11 +387,11 @@ to scale, with the orientation of each macro.
 ::
 
         west edge: notice_*                     east edge: clocks, resets, scan
-        |<--------------------------------- 318 um --------------------------------->|
-        +------------------------------------------------------------+---------------+  212 um
+        |<--------------------------------- 342 um --------------------------------->|
+        +------------------------------------------------------------+---------------+  228 um
         | north band: fill staging, outbound queues                  |   keep-out    |
-        | fab_* 255:0 over A            fab_* 511:256 over B         |   64 x 53 um  |
-        |+-------+       +-------++--+   +--++-------+       +-------++---------------+  159 um
+        | fab_* 255:0 over A            fab_* 511:256 over B         |   68 x 57 um  |
+        |+-------+       +-------++--+   +--++-------+       +-------++---------------+  171 um
         || w2 lo |       | w3 lo ||t2|   |t3|| w2 hi |       | w3 hi |               |
         || R180  |   A   |  MX   ||  |   |  || R180  |   B   |  MX   |               |
         |+-------+   A   +-------++--+   +--++-------+   B   +-------+   east band:  |
@@ -321,10 +407,10 @@ to scale, with the orientation of each macro.
         +----------------------------------------------------------------------------+  0
 
 Each stack of two data macros is 168 um high and is centred on the core, which
-leaves about 22 um each for the north and south bands. Across the width the
+leaves about 29 um each for the north and south bands. Across the width the
 macro columns run from the west edge of the core to the west edge of the
-keep-out, 253 um. The four data columns take 133 um and the two tag columns
-17.9 um, and with a 24 um gap in the spine about 39 um remain for each
+keep-out, 272.5 um. The four data columns take 133 um and the two tag columns
+17.9 um, and with a 24 um gap in the spine about 49 um remain for each
 channel. The east band lies south of the keep-out and no wider than it, so
 no macro column reaches beneath the keep-out.
 
@@ -336,13 +422,13 @@ Bloom macros. The pins per edge are given below.
 =====  ==========================  =====  =======================  ==============
 Edge   Signals                     Pins   Length (um)              Layers
 =====  ==========================  =====  =======================  ==============
-north  fab_out_*, fab_in_*         1,275  254, west of keep-out    M5, M7
-south  xbar_req_*, xbar_rsp_*      1,155  318                      M5, M7
-west   notice_*                    37     212                      M6
-east   clocks, resets, scan        39     159, below keep-out      M6
+north  fab_out_*, fab_in_*         1,275  273, west of keep-out    M5, M7
+south  xbar_req_*, xbar_rsp_*      1,155  342                      M5, M7
+west   notice_*                    37     228                      M6
+east   clocks, resets, scan        39     171, below keep-out      M6
 =====  ==========================  =====  =======================  ==============
 
-At a 48 nm M5 pitch the 254 um of the north edge hold about 5,300 tracks, so
+At a 48 nm M5 pitch the 273 um of the north edge hold about 5,700 tracks, so
 1,275 pins on two layers leave room for a pitch of several tracks.
 
 8 Power grid
@@ -359,8 +445,8 @@ The bump map is an assumption until chip integration confirms it. Each rail is
 fed by one bump with a 16 um pad in every 40 x 40 um cell, placed on a
 crossing of that rail's M8 and M9 lines. VDD bumps are then at about
 (12 + 40i, 12 + 40j) um and VSS bumps at about (32 + 40i, 32 + 40j) um, which
-gives 40 of each inside the outline. Each bump feeds the mesh through the
-strap crossings under its pad.
+gives 54 VDD and 40 VSS bumps inside the outline. Each bump feeds the mesh
+through the strap crossings under its pad.
 
 Static IR drop is limited to 2% per rail. The sign-off analysis runs at the
 typical corner, so the limit is taken of the typical supply of 0.7 V, which
@@ -373,9 +459,9 @@ logic power comes from the activity of the sustained workload run.
 9 Budgets
 =========
 
-No figure in this section has been measured yet. All rest on Liberty values at
-the stated corner and on estimated loads and wires, and those that involve the
-macros rest on typical-only views.
+Unless a run is named, the figures in this section rest on Liberty values at
+the stated corner and on estimated loads and wires, and those that involve
+the macros rest on typical-only views.
 
 9.1 Port budgets
 ----------------
@@ -399,34 +485,48 @@ For example, a fab_* input has 937.5 - 470 - 28 - 50 = 389.5 ps left. The
 outbound channel mux after the queue head registers must fit in the 345 ps of
 fab_* outputs. Port registers stay within 30 ps of the mean clock arrival.
 
-9.2 Tag compare
----------------
+9.2 Tag compare and way select
+------------------------------
 
-T2 is the tightest cycle. It runs from the registered tag and filter rows
-through the compare, version check and probe, and the way select, to the
-enables of the two data macros of the hit way, up to 130 um away. The budget
-below allocates the cycle at SS.
+The tag compare is split over two cycles. In T1 the tag and filter rows leave
+the macros and go through the compares, the probe and the usable-entry logic
+into registers beside the spine. T2 is then a few gates from those registers
+to the enables of the two data macros of the hit way, up to 130 um away. The
+budget below allocates T1 at SS.
 
 =====  ========================================================================
-ps     Item
+ps     T1 item
 =====  ========================================================================
-95     register clock to output
+240    macro clock to output, 218 ps with the 10% derate
+20     wire from the macro pins in the spine to the compare logic
 350    probe, with hash decode and 64:1 bit select for both bits (the 21-bit
        tag compare, about 200 ps, runs beside it)
 90     usable-entry logic over tag, home, version and probe
-90     way select into the enables
+50     register setup
+30     clock skew between macro and register
+28     setup uncertainty
+808    total
+=====  ========================================================================
+
+The budget below allocates T2 at SS.
+
+=====  ========================================================================
+ps     T2 item
+=====  ========================================================================
+95     register clock to output
+90     way select from the registered flags into the enables
 100    wire of up to 130 um with repeaters
 30     hold buffers on the enable pins
 30     clock skew between register and macro
 55     macro setup, 50 ps with the 10% derate
 28     setup uncertainty
-868    total
+428    total
 =====  ========================================================================
 
-This leaves about 70 ps of 937.5 and rests on the typical-only macro view. The
-probe branch is the longest. If synthesis confirms it, the two filter bits of
-a lookup are selected in T1, where the row and the request hashes are already
-present, and T2 receives a single probe bit.
+T1 leaves about 130 ps and T2 about 510 ps of 937.5. Both rest on the
+typical-only macro views. The first synthesis estimated +2 ps on the worst
+path of the whole block, including wires, clock tree and port buffers (run
+record *Fill-staging size from the first full synthesis*).
 
 9.3 Queue depths
 ----------------
@@ -439,10 +539,12 @@ entries let one forward enter each cycle while the channel is ready. This is
 why channels 0 and 2 have four entries each. A register stage between the
 head and the bus would add a cycle and need a fifth entry.
 
-The south response queue follows the same rule over T0 to T4 and one cycle at
-the port, six cycles in all. Six entries sustain one response a cycle, and the
-two further entries of the 8-entry queue absorb the four responses of a fill
-that arrives during a run of hits.
+The data queue follows the same rule over T0 to T4 and one cycle at the port,
+six cycles in all, so six of its 8 entries sustain one response a cycle while
+the port serves only the data queue. A fill takes one slot and one data queue
+place for each waiting id. The status
+queue has 12 entries. South writes may hold up to 10 ACK places, counting the
+ACKs still to come, and the rest is left for the DONE of a walk.
 
 9.4 Walk time
 -------------
@@ -462,9 +564,10 @@ DONE through the response queue                                   3
 total                                                             529
 ================================================================  ==========
 
-The limit of 530 cycles is met by one cycle, so the walker must take every
-slot while nothing else waits and the handshake must not add cycles beyond
-its two synchronizers. A clear-all walk has no freeze handshake.
+In directed simulation of the RTL an unloaded walk took 524 cycles with the
+freeze handshake and 518 cycles as a clear-all walk, within the limit of 530.
+A WALK_START sent right after the previous one took 551 cycles, since it waits
+for that walk and its clear. The testbench's walk run replaces these figures.
 
 9.5 Buffers and hold
 --------------------
