@@ -9,7 +9,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
+.PHONY: model signoff all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -182,6 +182,18 @@ test:
 # Every step runs, also after a failure, and the run fails if any step did.
 ci:
 	@MAKE="$(MAKE)" scripts/ci.sh test function place equiv early check xcheck
+
+# ----------------------------------------------------------------------------
+# Outside CI: protocol models and the whole sign-off from a clean checkout
+# ----------------------------------------------------------------------------
+model:
+	bash protocol/run.sh
+
+signoff: $(BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 4
+	bash tools/sim/xcheck.sh
+	bash tools/sim/scan_shift.sh $(BUILD)/6_final.def $(BUILD)/reports/scan_chains.txt
+	python3 scripts/check_celllist.py $(BUILD)/6_final.def $(BUILD)/celllist/allowed.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -95,6 +95,7 @@ module l2s_epoch_ctrl
   logic         clear_select_q;
   logic         clear_pending_q;
   logic         walk_lost_q;
+  logic         notice_starting_q;
   logic         done_valid_q;
   logic [7:0]   done_id_q;
   logic         disable_clean_q;
@@ -205,6 +206,7 @@ module l2s_epoch_ctrl
       clear_select_q   <= 1'b0;
       clear_pending_q  <= 1'b0;
       walk_lost_q      <= 1'b0;
+      notice_starting_q <= 1'b1;
       done_valid_q     <= 1'b0;
       done_id_q        <= '0;
       disable_clean_q  <= 1'b1;
@@ -267,8 +269,15 @@ module l2s_epoch_ctrl
       // A notice domain in reset loses both filters; the toggles restart from zero
       // A notice reset during a walk also skips its closing clear, because the
       // restarted notice side may have taken notices that the clear would lose.
+      // The restart that follows a core reset is no notice reset, so a walk that
+      // runs while it completes still ends with its clear. The notice side is
+      // down long before the sweep ends, so an up seen after the sweep is the
+      // restarted one and not a stale level from before the reset.
+      if (core_up_q & notice_up_sync) begin
+        notice_starting_q <= 1'b0;
+      end
       if (notice_down) begin
-        walk_lost_q      <= walk_active_q;
+        walk_lost_q      <= walk_active_q & ~notice_starting_q;
         trusted_q        <= 2'b00;
         clear_all_q      <= 1'b1;
         freeze_wait_q    <= 1'b0;

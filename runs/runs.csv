@@ -18,3 +18,6 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 008_route_to_gds,RTL 05:35,route,17.2,0.0,10.1,0,0,39846,100547,8bcbe29
 008_route_to_gds,RTL 05:35,eco,28.7,0.0,11.5,,0,40083,103448,8bcbe29
 008_route_to_gds,RTL 05:35,finish,28.9,0.0,11.5,,0,40083,103448,8bcbe29
+008_route_to_gds,RTL 05:35 port buffers,cts,0.0,0.0,10.0,,,39361,95296,8bcbe29
+008_route_to_gds,RTL 05:35 port buffers,route,16.2,0.0,10.0,0,0,39761,99659,8bcbe29
+008_route_to_gds,RTL 05:35 port buffers,finish,32.0,0.0,5.9,,0,39761,99659,8bcbe29

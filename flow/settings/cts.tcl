@@ -5,12 +5,14 @@
 # Tree cells, all on the restricted list (LVT)
 set clock_buffers       {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer   BUFx24_ASAP7_75t_L
-set clock_macro_buffer  BUFx4_ASAP7_75t_L
 
-# Skew bound over gated and free sinks together, and the slew aim at the
-# register clock pins (ps, slow corner)
+# Skew bound over gated and free sinks together (ps)
 set clock_max_skew      25.0
-set clock_max_slew      60.0
+
+# Slew aim at the register clock pins, at the slow corner (ps). Sign-off
+# holds the typical corner to 60 ps; an aim of 60 left a far sink of a
+# routed leaf at 60.6, so the aim keeps a quarter in hand for leaf wires.
+set clock_max_slew      45.0
 
 # Trunk rule: double spacing. The kit's width tables allow no double width
 # (M4 goes from 0.024 to 0.120 um), and the router writes a wider rule as a

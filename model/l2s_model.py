@@ -1,0 +1,1307 @@
+#!/usr/bin/env python3
+# ============================================================================
+# l2s_model.py   Transaction-level reference model and case writer
+# ============================================================================
+"""Reference model of one slice at the level of port transactions.
+
+Writes the directed cases of the testbench into tests/cases/ with
+`python3 model/l2s_model.py --out tests/cases`.  Each case file holds the
+stimulus and, from this model, every response and outbound message that the
+ports must show.
+"""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+# ============================================================================
+# Encodings
+# ============================================================================
+
+OP_READ, OP_WRITE, OP_CONFIG, OP_RESERVED = 0, 1, 2, 3
+ST_DATA, ST_ACK, ST_DONE, ST_ERROR = 0, 1, 2, 3
+CFG_OWN_CHIPLET, CFG_EPOCH, CFG_SEEDS, CFG_WAY_DISABLE, CFG_WALK_START = 0, 1, 2, 3, 4
+OUT_READ, OUT_WRITE, OUT_DATA = 0, 1, 2
+IN_READ, IN_WRITE, IN_FILL, IN_RESERVED = 0, 1, 2, 3
+VC_SLICE, VC_RSP, VC_MEMORY = 0, 1, 2
+
+CMD_END = 0
+CMD_REQUEST = 1
+CMD_EXPECT_RSP = 2
+CMD_FAB_IN = 3
+CMD_EXPECT_OUT = 4
+CMD_NOTICE = 5
+CMD_OTHER_WRITE = 6
+CMD_WAIT = 7
+CMD_DELAY = 8
+CMD_HOLD = 9
+CMD_RESET = 10
+CMD_RELEASE = 11
+CMD_FILLS = 12
+CMD_MARK = 13
+CMD_OWN = 14
+
+FULL_MASK = (1 << 64) - 1
+LINE_BITS = 512
+WAYS = 4
+SETS = 256
+WAITERS = 4
+MISS_ENTRIES = 16
+
+# ============================================================================
+# Line patterns, shared with the testbench package
+# ============================================================================
+
+M32 = 0xFFFFFFFF
+
+
+def mix32(x):
+    y = (x ^ (x >> 16)) & M32
+    y = (y * 0x7FEB352D) & M32
+    y = y ^ (y >> 15)
+    y = (y * 0x846CA68B) & M32
+    y = y ^ (y >> 16)
+    return y & M32
+
+
+def initial_line(line):
+    seed = mix32(((line & M32) ^ (((line >> 32) & 3) * 0x9E3779B9)) & M32)
+    value = 0
+    for word in range(16):
+        value |= mix32((seed + word * 0x632BE5AB) & M32) << (32 * word)
+    return value
+
+
+def mask_bits(mask):
+    bits = 0
+    for byte in range(64):
+        if (mask >> byte) & 1:
+            bits |= 0xFF << (8 * byte)
+    return bits
+
+
+def merge(old, data, mask):
+    bits = mask_bits(mask)
+    return (old & ~bits) | (data & bits)
+
+
+def random_line(rng):
+    return rng.getrandbits(LINE_BITS)
+
+
+def partial_mask(rng):
+    mask = rng.getrandbits(64)
+    if mask == FULL_MASK:
+        mask ^= 1 << rng.randrange(64)
+    return mask
+
+
+# ============================================================================
+# Address fields
+# ============================================================================
+
+
+def make_line(tag, set_index, select):
+    """Line address [39:6] from tag [39:19], set [18:11] and slice select [10:6]."""
+    return (tag << 13) | (set_index << 5) | select
+
+
+def set_of(line):
+    return (line >> 5) & 0xFF
+
+
+def tag_of(line):
+    return line >> 13
+
+
+def hash_bits(line, seeds, which):
+    """Six-bit H3 hash over address bits [39:11] with the seed masks of one hash."""
+    key = line >> 5
+    value = 0
+    for bit in range(6):
+        value |= (bin(key & seeds[6 * which + bit]).count("1") & 1) << bit
+    return value
+
+
+def filter_row(line):
+    return (line >> 7) & 0x3F
+
+
+def seeds_payload(seeds):
+    payload = CFG_SEEDS
+    for index, seed in enumerate(seeds):
+        payload |= (seed & ((1 << 29) - 1)) << (16 + 29 * index)
+    return payload
+
+
+# ============================================================================
+# Slice state
+# ============================================================================
+
+
+class Entry:
+    def __init__(self, line, home, version, data):
+        self.line = line
+        self.home = home
+        self.version = version
+        self.data = data
+
+
+class BloomFilter:
+    def __init__(self):
+        self.rows = [0] * 64
+        self.seeds = [0] * 12
+        self.open = True
+        self.trusted = False
+
+    def clear(self, seeds):
+        self.rows = [0] * 64
+        self.seeds = list(seeds)
+
+    def add(self, line):
+        row = filter_row(line)
+        self.rows[row] |= (1 << hash_bits(line, self.seeds, 0)) | (1 << hash_bits(line, self.seeds, 1))
+
+    def reports(self, line):
+        row = self.rows[filter_row(line)]
+        return bool((row >> hash_bits(line, self.seeds, 0)) & 1) and bool((row >> hash_bits(line, self.seeds, 1)) & 1)
+
+
+class MissEntry:
+    def __init__(self, line, home, version, data, victim):
+        self.line = line
+        self.home = home
+        self.version = version & 63
+        self.data = data
+        self.victim = victim
+        self.waiters = 1
+        self.deliver_only = False
+
+
+class SetState:
+    def __init__(self):
+        self.ways = [None] * WAYS
+        self.uncertain = False
+        self.maybe = {}
+
+
+class ModelError(Exception):
+    pass
+
+
+class Slice:
+    """Outcome of each operation in tag-slot order; walks complete at once."""
+
+    def __init__(self):
+        self.memory = {}
+        self.core_reset()
+        self.notice_in_reset = False
+
+    # -- resets ---------------------------------------------------------------
+
+    def core_reset(self):
+        self.own = None
+        self.epoch = 0
+        self.disables = 0
+        self.seeds = [0] * 12
+        self.sets = [SetState() for _ in range(SETS)]
+        self.misses = []
+        self.waiting = []
+        self.filters = [BloomFilter(), BloomFilter()]
+        self.reopen = None
+        self.deferred_notices = []
+
+    def notice_reset(self, held):
+        for bloom in self.filters:
+            bloom.clear(self.seeds)
+            bloom.open = True
+            bloom.trusted = False
+        self.deferred_notices = []
+        self.notice_in_reset = held
+
+    def notice_release(self):
+        self.notice_in_reset = False
+
+    # -- memory ---------------------------------------------------------------
+
+    def home_value(self, line):
+        return self.memory.get(line, initial_line(line))
+
+    def write_home(self, line, data, mask):
+        self.memory[line] = merge(self.home_value(line), data, mask)
+
+    # -- lookup ---------------------------------------------------------------
+
+    def enabled(self, way):
+        return not (self.disables >> way) & 1
+
+    def usable(self, entry, line, home):
+        return entry.line == line and entry.home == home and entry.version == self.epoch
+
+    def lookup(self, line, home):
+        """Returns ('hit', way), ('maybe', entry) or ('miss', None)."""
+        state = self.sets[set_of(line)]
+        if state.uncertain:
+            entry = state.maybe.get(line)
+            if entry is not None and self.usable(entry, line, home):
+                return ("maybe", entry)
+            return ("miss", None)
+        for way in range(WAYS):
+            entry = state.ways[way]
+            if entry is not None and self.enabled(way) and self.usable(entry, line, home):
+                return ("hit", way)
+        return ("miss", None)
+
+    def choose_victim(self, line):
+        """Victim way at lookup, or None when every way is disabled, or 'uncertain'."""
+        state = self.sets[set_of(line)]
+        enabled = [way for way in range(WAYS) if self.enabled(way)]
+        if not enabled:
+            return None
+        if state.uncertain:
+            return "uncertain"
+        for way in enabled:
+            entry = state.ways[way]
+            if entry is not None and entry.line == line:
+                return way
+        invalid = [way for way in enabled if state.ways[way] is None]
+        unusable = [way for way in enabled if state.ways[way] is not None and state.ways[way].version != self.epoch]
+        pending = [miss.victim for miss in self.misses if set_of(miss.line) == set_of(line)]
+        if invalid:
+            choice = invalid[0]
+            if unusable and unusable[0] < choice:
+                return "uncertain"
+            if choice in pending:
+                return "uncertain"
+            return choice
+        if unusable:
+            return "uncertain"
+        if len(enabled) == 1:
+            return enabled[0]
+        return "uncertain"
+
+    def make_uncertain(self, set_index):
+        state = self.sets[set_index]
+        if not state.uncertain:
+            state.maybe = {entry.line: entry for entry in state.ways if entry is not None}
+            state.ways = [None] * WAYS
+            state.uncertain = True
+
+    def install(self, miss, version):
+        state = self.sets[set_of(miss.line)]
+        entry = Entry(miss.line, miss.home, version, miss.data)
+        if miss.victim == "uncertain" or state.uncertain:
+            self.make_uncertain(set_of(miss.line))
+            state.maybe[miss.line] = entry
+            return
+        for way in range(WAYS):
+            other = state.ways[way]
+            if other is not None and other.line == miss.line and way != miss.victim:
+                raise ModelError("duplicate tag at install")
+        state.ways[miss.victim] = entry
+
+    def update_local(self, line, home, data, mask):
+        kind, where = self.lookup(line, home)
+        if kind == "hit":
+            entry = self.sets[set_of(line)].ways[where]
+            entry.data = merge(entry.data, data, mask)
+        elif kind == "maybe":
+            where.data = merge(where.data, data, mask)
+
+    # -- fills ------------------------------------------------------------------
+
+    def resolve_fills(self):
+        """Fills arrive and are installed where allowed."""
+        for miss in self.misses:
+            if miss.deliver_only or miss.version != self.epoch or miss.victim is None:
+                continue
+            if miss.victim != "uncertain" and not self.enabled(miss.victim):
+                continue
+            self.install(miss, miss.version)
+        self.misses = []
+
+    # -- walks ------------------------------------------------------------------
+
+    def finish_reopen(self):
+        if self.reopen is None:
+            return
+        parity = self.reopen
+        self.reopen = None
+        bloom = self.filters[parity]
+        if self.notice_in_reset:
+            bloom.trusted = False
+        else:
+            bloom.clear(self.seeds)
+            bloom.open = True
+            bloom.trusted = True
+        pending, self.deferred_notices = self.deferred_notices, []
+        for line, notice_parity in pending:
+            self.notice(line, notice_parity)
+
+    def walk(self):
+        self.finish_reopen()
+        new_epoch = (self.epoch + 1) & 63
+        parity = self.epoch & 1
+        bloom = self.filters[parity]
+        clear_all = (not bloom.trusted) or self.notice_in_reset
+        if not clear_all:
+            bloom.open = False
+        for miss in self.misses:
+            miss.deliver_only = True
+
+        def keep(entry, way):
+            if way is not None and not self.enabled(way):
+                return False
+            if entry.version == new_epoch:
+                return True
+            if entry.version == self.epoch:
+                if clear_all or bloom.reports(entry.line):
+                    return False
+                entry.version = new_epoch
+                return True
+            return False
+
+        for state in self.sets:
+            if state.uncertain:
+                state.maybe = {line: entry for line, entry in state.maybe.items() if keep(entry, None)}
+            else:
+                for way in range(WAYS):
+                    entry = state.ways[way]
+                    if entry is not None and not keep(entry, way):
+                        state.ways[way] = None
+        self.epoch = new_epoch
+        self.reopen = parity
+
+    def clear_disabled(self):
+        for state in self.sets:
+            if state.uncertain:
+                if self.disables == 0xF:
+                    state.maybe = {}
+                    state.uncertain = False
+                continue
+            for way in range(WAYS):
+                if not self.enabled(way):
+                    state.ways[way] = None
+
+    # -- notices ----------------------------------------------------------------
+
+    def notice(self, line, parity):
+        if self.notice_in_reset:
+            raise ModelError("notice sent while the notice domain is in reset")
+        bloom = self.filters[parity]
+        if not bloom.open or self.reopen == parity:
+            self.deferred_notices.append((line, parity))
+            return
+        bloom.add(line)
+
+
+# ============================================================================
+# Case writer: stimulus and expectations in one record stream
+# ============================================================================
+
+
+def record(command, a=0, b=0, c=0, d=0, e=0, count=0, addr=0, mask=0, data=0):
+    value = (command & 0xFF) | ((a & 0xFF) << 8) | ((b & 0xFF) << 16) | ((c & 0xFF) << 24)
+    value |= ((d & 0xFF) << 32) | ((e & 0xFF) << 40) | ((count & M32) << 48)
+    value |= (addr & ((1 << 40) - 1)) << 80
+    value |= (mask & FULL_MASK) << 128
+    value |= (data & ((1 << LINE_BITS) - 1)) << 256
+    return value
+
+
+class CaseWriter:
+    """Drives the model and writes the records that the testbench replays."""
+
+    def __init__(self, own=2, select=0x13, seed=1):
+        self.model = Slice()
+        self.records = []
+        self.rng = random.Random(seed)
+        self.own_chiplet = own
+        self.select = select
+        self.fills_held = False
+        self.version_offset = 0
+        self.cases = 0
+        self.emit(CMD_OWN, c=own)
+        self.emit(CMD_FILLS, a=2, count=(60 << 16) | 60)
+
+    # -- records ----------------------------------------------------------------
+
+    def emit(self, command, **fields):
+        self.records.append(record(command, **fields))
+
+    def mark(self, name):
+        self.cases += 1
+        text = name.encode()[:63]
+        self.emit(CMD_MARK, data=int.from_bytes(text, "little"))
+
+    def byte_addr(self, line):
+        return (line << 6) | self.rng.randrange(64)
+
+    def expect_rsp(self, ident, status, data=0, check=True):
+        self.emit(CMD_EXPECT_RSP, b=ident, c=status, e=1 if check else 0, data=data)
+
+    def expect_out(self, vc, kind, dest, line, ident=0, version=0, reply=0, mask=0, data=0,
+                   id_wild=False, check_data=False, optional=False, check_reply=False, inbound=False):
+        flags = (1 if id_wild else 0) | (2 if check_data else 0) | (4 if optional else 0) | (8 if check_reply else 0)
+        flags |= 16 if inbound else 0
+        self.emit(CMD_EXPECT_OUT, a=(vc & 3) | ((kind & 3) << 2), b=ident, c=dest, d=version, e=reply,
+                  count=flags, addr=line << 6, mask=mask, data=data)
+
+    def line(self, tag, set_index):
+        return make_line(tag, set_index, self.select)
+
+    # -- routing ----------------------------------------------------------------
+
+    def route(self, home):
+        own = self.model.own
+        if home != own:
+            return VC_SLICE, home
+        return VC_MEMORY, 8 | own
+
+    # -- south requests -----------------------------------------------------------
+
+    def request(self, op, ident, line, home=0, mask=0, data=0):
+        self.emit(CMD_REQUEST, a=op, b=ident, c=home, addr=self.byte_addr(line), mask=mask, data=data)
+
+    def read(self, ident, line, home):
+        self.request(OP_READ, ident, line, home)
+        model = self.model
+        if model.own is None:
+            self.expect_rsp(ident, ST_ERROR)
+            return
+        kind, where = model.lookup(line, home)
+        if kind == "hit":
+            self.expect_rsp(ident, ST_DATA, model.sets[set_of(line)].ways[where].data)
+            return
+        if kind == "maybe":
+            if where.data != model.home_value(line):
+                raise ModelError("case leaves a line whose value depends on a replacement")
+            self.expect_rsp(ident, ST_DATA, where.data)
+            self.fill_request(line, home, optional=True)
+            return
+        for miss in model.misses:
+            if miss.line == line and miss.home == home and not miss.deliver_only:
+                if miss.waiters < WAITERS:
+                    miss.waiters += 1
+                    self.expect_rsp(ident, ST_DATA, miss.data)
+                    return
+                raise ModelError("fifth reader of a line; use waiting_reader()")
+        if len(model.misses) >= MISS_ENTRIES:
+            raise ModelError("miss table full in a case")
+        victim = model.choose_victim(line)
+        data = model.home_value(line)
+        model.misses.append(MissEntry(line, home, model.epoch + self.version_offset, data, victim))
+        self.fill_request(line, home)
+        self.expect_rsp(ident, ST_DATA, data)
+
+    def fill_request(self, line, home, optional=False):
+        vc, dest = self.route(home)
+        self.expect_out(vc, OUT_READ, dest, line, version=self.model.epoch, reply=self.model.own,
+                        id_wild=True, optional=optional, check_reply=True)
+
+    def write(self, ident, line, home, mask, data):
+        self.request(OP_WRITE, ident, line, home, mask, data)
+        model = self.model
+        if model.own is None:
+            self.expect_rsp(ident, ST_ERROR)
+            return
+        vc, dest = self.route(home)
+        self.expect_out(vc, OUT_WRITE, dest, line, ident=ident, version=model.epoch, mask=mask, data=data,
+                        check_data=True)
+        model.update_local(line, home, data, mask)
+        model.write_home(line, data, mask)
+        for miss in model.misses:
+            if miss.line == line:
+                miss.deliver_only = True
+        self.expect_rsp(ident, ST_ACK)
+
+    def config(self, ident, payload, status=ST_DONE):
+        self.request(OP_CONFIG, ident, 0, self.rng.randrange(8), self.rng.getrandbits(64), payload)
+        self.expect_rsp(ident, status)
+
+    def own(self, ident, chiplet):
+        payload = CFG_OWN_CHIPLET | (chiplet << 8) | (self.rng.getrandbits(400) << 16)
+        self.config(ident, payload)
+        self.model.own = chiplet
+
+    def set_epoch(self, ident, epoch):
+        self.config(ident, CFG_EPOCH | (epoch << 8))
+        self.model.finish_reopen()
+        self.model.epoch = epoch
+
+    def set_seeds(self, ident, seeds):
+        self.config(ident, seeds_payload(seeds))
+        self.model.seeds = list(seeds)
+
+    def random_seeds(self):
+        return [self.rng.getrandbits(29) for _ in range(12)]
+
+    def disable_ways(self, ident, mask):
+        self.config(ident, CFG_WAY_DISABLE | (mask << 8))
+        self.model.finish_reopen()
+        self.model.disables = mask
+        self.model.clear_disabled()
+
+    def walk_start(self, ident):
+        self.config(ident, CFG_WALK_START)
+        self.model.walk()
+
+    def bad_config(self, ident, kind):
+        self.config(ident, kind, status=ST_ERROR)
+
+    def reserved_op(self, ident, line):
+        self.request(OP_RESERVED, ident, line, self.rng.randrange(8), self.rng.getrandbits(64),
+                     random_line(self.rng))
+        self.expect_rsp(ident, ST_ERROR)
+
+    # -- inbound fabric -------------------------------------------------------------
+
+    def fab_in(self, vc, kind, ident, src, line, version=0, home=0, mask=0, data=0):
+        self.emit(CMD_FAB_IN, a=(vc & 1) | ((kind & 3) << 2), b=ident, c=src, d=version, e=home,
+                  addr=line << 6, mask=mask, data=data)
+
+    def remote_read(self, ident, src, line):
+        model = self.model
+        self.fab_in(0, IN_READ, ident, src, line, home=model.own)
+        kind, where = model.lookup(line, model.own)
+        if kind == "maybe":
+            raise ModelError("remote read of a line whose presence is unknown")
+        if kind == "hit":
+            data = model.sets[set_of(line)].ways[where].data
+            self.expect_out(VC_RSP, OUT_DATA, src, line, ident=ident, version=model.epoch, mask=FULL_MASK,
+                            data=data, check_data=True, inbound=True)
+        else:
+            self.expect_out(VC_MEMORY, OUT_READ, 8 | model.own, line, ident=ident, version=model.epoch,
+                            reply=src, check_reply=True, inbound=True)
+
+    def remote_write(self, ident, src, line, mask, data):
+        model = self.model
+        self.fab_in(0, IN_WRITE, ident, src, line, home=model.own, mask=mask, data=data)
+        self.expect_out(VC_MEMORY, OUT_WRITE, 8 | model.own, line, ident=ident, version=model.epoch, mask=mask,
+                        data=data, check_data=True, inbound=True)
+        model.update_local(line, model.own, data, mask)
+        model.write_home(line, data, mask)
+        for miss in model.misses:
+            if miss.line == line:
+                miss.deliver_only = True
+
+    def stale_fill(self, ident, line, version):
+        """A fill whose miss entry is not valid: accepted and dropped."""
+        self.fab_in(1, IN_FILL, ident, self.model.own or 0, line, version=version, home=self.model.own or 0,
+                    mask=FULL_MASK, data=random_line(self.rng))
+
+    # -- notices and writes elsewhere -----------------------------------------------------
+
+    def other_write(self, line, mask, data):
+        self.emit(CMD_OTHER_WRITE, addr=line << 6, mask=mask, data=data)
+        self.model.write_home(line, data, mask)
+
+    def notice(self, line, parity):
+        self.emit(CMD_NOTICE, addr=(line << 6) | self.rng.randrange(64), d=parity)
+        self.model.notice(line, parity)
+
+    # -- pacing, back-pressure and resets -----------------------------------------------
+
+    def wait(self, quiet=20):
+        self.emit(CMD_WAIT, count=quiet)
+        if not self.fills_held:
+            self.model.resolve_fills()
+        self.model.finish_reopen()
+
+    def wait_requests(self, quiet=5):
+        """Waits for reads and writes, leaving walks to run on."""
+        self.emit(CMD_WAIT, a=1, count=quiet)
+        if not self.fills_held:
+            self.model.resolve_fills()
+
+    def delay(self, cycles):
+        self.emit(CMD_DELAY, count=cycles)
+
+    def hold(self, channel, cycles):
+        self.emit(CMD_HOLD, a=channel, count=cycles)
+
+    def hold_fills(self):
+        self.emit(CMD_FILLS, a=1)
+        self.fills_held = True
+
+    def release_fills(self):
+        self.emit(CMD_FILLS, a=0)
+        self.fills_held = False
+        self.model.resolve_fills()
+
+    def fill_version_offset(self, offset):
+        self.emit(CMD_FILLS, a=3, d=offset & 0xFF)
+        self.version_offset = offset
+
+    def fill_latency(self, low, high):
+        self.emit(CMD_FILLS, a=2, count=(high << 16) | low)
+
+    def reset_core(self, cycles=20):
+        self.emit(CMD_RESET, a=0, count=cycles)
+        self.model.core_reset()
+
+    def reset_notice(self, cycles=20):
+        self.emit(CMD_RESET, a=1, count=cycles)
+        self.model.notice_reset(held=False)
+
+    def hold_notice_reset(self):
+        self.emit(CMD_RESET, a=1, count=0)
+        self.model.notice_reset(held=True)
+
+    def release_notice_reset(self):
+        self.emit(CMD_RELEASE, a=1)
+        self.model.notice_release()
+
+    # -- output -----------------------------------------------------------------------
+
+    def write_file(self, path, title):
+        lines = [
+            "// Generated by model/l2s_model.py; do not edit.",
+            f"// {title}",
+            f"// {self.cases} cases, {len(self.records)} records, 768 bits each",
+        ]
+        lines += [f"{value:0192x}" for value in self.records + [record(CMD_END)]]
+        Path(path).write_text("\n".join(lines) + "\n")
+
+
+# ============================================================================
+# Common steps
+# ============================================================================
+
+
+class Ids:
+    def __init__(self):
+        self.next = 0
+
+    def __call__(self):
+        ident = self.next
+        self.next = (self.next + 1) & 0x7F
+        return ident
+
+
+def start(writer, ids, seeds=None):
+    writer.own(ids(), writer.own_chiplet)
+    writer.set_seeds(ids(), seeds if seeds is not None else writer.random_seeds())
+    writer.wait()
+
+
+def other_chiplet(writer, own):
+    return (own + 1 + writer.rng.randrange(7)) & 7
+
+
+def fresh_tag(writer, used):
+    while True:
+        tag = writer.rng.getrandbits(21)
+        if tag not in used:
+            used.add(tag)
+            return tag
+
+
+def fresh_set(writer):
+    """A set that holds nothing, so that the victim is way 0."""
+    while True:
+        set_index = writer.rng.randrange(256)
+        state = writer.model.sets[set_index]
+        if not state.uncertain and all(entry is None for entry in state.ways):
+            if all(set_of(miss.line) != set_index for miss in writer.model.misses):
+                return set_index
+
+
+def read_all(writer, ids, lines, chunk=12):
+    """Reads of (line, home) pairs, waiting after each chunk to stay inside the miss table."""
+    for index, (line, home) in enumerate(lines):
+        writer.read(ids(), line, home)
+        if index % chunk == chunk - 1:
+            writer.wait()
+    writer.wait()
+
+
+def walk_now(writer, ids):
+    writer.walk_start(ids())
+    writer.wait()
+
+
+def two_walks(writer, ids):
+    """The two walks after a reset clear everything and leave both filters trusted."""
+    walk_now(writer, ids)
+    walk_now(writer, ids)
+
+
+# ============================================================================
+# Cases: same line and same set
+# ============================================================================
+
+
+def cases_same_line(writer):
+    ids = Ids()
+    rng = writer.rng
+    own = writer.own_chiplet
+    used = set()
+    start(writer, ids)
+
+    # Partial write then a second access to the same line, back to back
+    for follow in ("read", "partial", "full", "read_other_set"):
+        for home in (own, other_chiplet(writer, own)):
+            writer.mark(f"R1 partial write then {follow}, home {home}")
+            line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+            writer.read(ids(), line, home)
+            writer.wait()
+            writer.write(ids(), line, home, partial_mask(rng), random_line(rng))
+            if follow == "read":
+                writer.read(ids(), line, home)
+            elif follow == "partial":
+                writer.write(ids(), line, home, partial_mask(rng), random_line(rng))
+                writer.read(ids(), line, home)
+            elif follow == "full":
+                writer.write(ids(), line, home, FULL_MASK, random_line(rng))
+                writer.read(ids(), line, home)
+            else:
+                other = writer.line(fresh_tag(writer, used), (set_of(line) + 1) & 0xFF)
+                writer.read(ids(), other, home)
+                writer.read(ids(), line, home)
+            writer.wait()
+            writer.read(ids(), line, home)
+            writer.wait()
+
+    # Partial write streams to one set and to alternating sets
+    writer.mark("R1 partial write stream to one set")
+    home = other_chiplet(writer, own)
+    base = rng.randrange(256)
+    lines = [writer.line(fresh_tag(writer, used), base) for _ in range(4)]
+    for line in lines:
+        writer.read(ids(), line, home)
+        writer.wait()
+    for step in range(12):
+        writer.write(ids(), lines[step % 2], home, partial_mask(rng), random_line(rng))
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+
+    # Partial write racing a fill into the same way; only way 3 enabled
+    for gap in range(0, 5):
+        writer.mark(f"R1 partial write and fill into one way, gap {gap}")
+        writer.disable_ways(ids(), 0x7)
+        writer.wait()
+        set_index = rng.randrange(256)
+        first = writer.line(fresh_tag(writer, used), set_index)
+        second = writer.line(fresh_tag(writer, used), set_index)
+        writer.read(ids(), first, home)
+        writer.wait()
+        writer.hold_fills()
+        writer.read(ids(), second, home)
+        writer.wait(quiet=30)
+        writer.release_fills()
+        writer.delay(gap)
+        writer.write(ids(), first, home, partial_mask(rng), random_line(rng))
+        writer.wait()
+        writer.read(ids(), second, home)
+        writer.read(ids(), first, home)
+        writer.wait()
+        writer.disable_ways(ids(), 0)
+        writer.wait()
+
+    # Write miss then read of the line with the request channel held
+    for home in (other_chiplet(writer, own), own):
+        channel = VC_SLICE if home != own else VC_MEMORY
+        for mask in (FULL_MASK, partial_mask(rng)):
+            writer.mark(f"R2 write miss then read, channel {channel} held")
+            line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+            writer.hold(channel, 20)
+            writer.write(ids(), line, home, mask, random_line(rng))
+            writer.read(ids(), line, home)
+            writer.wait()
+
+    # Forward order: write then read miss of the line, several lines interleaved (second review, case 3)
+    writer.mark("case 3 forwards and fill requests keep tag-slot order")
+    home = other_chiplet(writer, own)
+    lines = [writer.line(fresh_tag(writer, used), rng.randrange(256)) for _ in range(4)]
+    writer.hold(VC_SLICE, 30)
+    for line in lines:
+        writer.write(ids(), line, home, partial_mask(rng), random_line(rng))
+        writer.read(ids(), line, home)
+    writer.wait()
+    writer.mark("case 3 remote write then south read miss of a home line")
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    writer.hold(VC_MEMORY, 25)
+    writer.remote_write(0x90, other_chiplet(writer, own), line, partial_mask(rng), random_line(rng))
+    writer.delay(3)
+    writer.read(ids(), line, own)
+    writer.wait()
+
+    # Same-line reads join one miss entry; a fifth waits at the slot
+    for readers in (2, 4):
+        writer.mark(f"R5 {readers} reads of one missing line")
+        line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+        home = rng.choice([own, other_chiplet(writer, own)])
+        for _ in range(readers):
+            writer.read(ids(), line, home)
+        writer.wait()
+        writer.read(ids(), line, home)
+        writer.wait()
+
+    writer.mark("R5 write to a line with a read outstanding")
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    home = other_chiplet(writer, own)
+    writer.read(ids(), line, home)
+    writer.write(ids(), line, home, FULL_MASK, random_line(rng))
+    writer.read(ids(), line, home)
+    writer.read(ids(), line, home)
+    writer.wait()
+    writer.read(ids(), line, home)
+    writer.wait()
+
+    # Duplicate tags: same-line reads to a full set, then writes and reads of it
+    writer.mark("R4 same-line reads to a full set")
+    set_index = rng.randrange(256)
+    home = other_chiplet(writer, own)
+    resident = [writer.line(fresh_tag(writer, used), set_index) for _ in range(4)]
+    for line in resident:
+        writer.read(ids(), line, home)
+        writer.wait()
+    newcomer = writer.line(fresh_tag(writer, used), set_index)
+    writer.read(ids(), newcomer, home)
+    writer.read(ids(), newcomer, home)
+    writer.read(ids(), newcomer, home)
+    writer.wait()
+    writer.write(ids(), newcomer, home, partial_mask(rng), random_line(rng))
+    writer.wait()
+    for _ in range(2):
+        writer.read(ids(), newcomer, home)
+        for line in resident:
+            writer.read(ids(), line, home)
+        writer.wait()
+
+    writer.mark("R4 stale entry replaced in its own way")
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    home = other_chiplet(writer, own)
+    writer.read(ids(), line, home)
+    writer.wait()
+    writer.read(ids(), line, (home + 1) & 7 if ((home + 1) & 7) != own else (home + 2) & 7)
+    writer.wait()
+    writer.read(ids(), line, home)
+    writer.wait()
+
+    # Lookups racing the walker: every line kept by the walk must hit
+    writer.mark("R4 lookups beside the walker")
+    two_walks(writer, ids)
+    lines = []
+    for index in range(48):
+        line = writer.line(fresh_tag(writer, used), (index * 5 + 3) & 0xFF)
+        lines.append((line, rng.choice([own, other_chiplet(writer, own)])))
+    read_all(writer, ids, lines)
+    writer.walk_start(ids())
+    read_all(writer, ids, lines)
+    writer.walk_start(ids())
+    read_all(writer, ids, list(reversed(lines)))
+
+
+# ============================================================================
+# Cases: configuration
+# ============================================================================
+
+
+def cases_config(writer):
+    ids = Ids()
+    rng = writer.rng
+    own = writer.own_chiplet
+    used = set()
+
+    writer.mark("D5 requests before own chiplet fail")
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    writer.read(ids(), line, own)
+    writer.write(ids(), line, other_chiplet(writer, own), FULL_MASK, random_line(rng))
+    writer.wait()
+    start(writer, ids)
+
+    writer.mark("reserved op and config kinds")
+    writer.reserved_op(ids(), line)
+    for kind in (5, 6, 9, 15):
+        writer.bad_config(ids(), kind)
+    writer.wait()
+
+    writer.mark("epoch number")
+    home = other_chiplet(writer, own)
+    lines = [writer.line(fresh_tag(writer, used), rng.randrange(256)) for _ in range(4)]
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+    writer.set_epoch(ids(), 17)
+    writer.wait()
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+    writer.set_epoch(ids(), 63)
+    writer.wait()
+    two_walks(writer, ids)
+    for line in lines:
+        writer.read(ids(), line, home)
+        writer.write(ids(), line, own, partial_mask(rng), random_line(rng))
+    writer.wait()
+
+    writer.mark("R9 fill into a way disabled after lookup")
+    set_index = fresh_set(writer)
+    line = writer.line(fresh_tag(writer, used), set_index)
+    writer.hold_fills()
+    writer.read(ids(), line, home)
+    writer.wait(quiet=30)
+    writer.disable_ways(ids(), 0x1)
+    writer.wait(quiet=10)
+    writer.release_fills()
+    writer.wait()
+    writer.disable_ways(ids(), 0x0)
+    writer.wait()
+    writer.read(ids(), line, home)
+    writer.wait()
+    writer.read(ids(), line, home)
+    writer.wait()
+
+    writer.mark("way disables clear their ways and steer victims")
+    set_index = fresh_set(writer)
+    lines = [writer.line(fresh_tag(writer, used), set_index) for _ in range(4)]
+    for line in lines:
+        writer.read(ids(), line, home)
+        writer.wait()
+    writer.disable_ways(ids(), 0x5)
+    writer.wait()
+    for line in lines:
+        writer.read(ids(), line, home)
+        writer.wait()
+    writer.disable_ways(ids(), 0x0)
+    writer.wait()
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+
+    writer.mark("every way disabled: misses delivered only")
+    writer.disable_ways(ids(), 0xF)
+    writer.wait()
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    for _ in range(2):
+        writer.read(ids(), line, own)
+        writer.wait()
+    writer.write(ids(), line, own, FULL_MASK, random_line(rng))
+    writer.read(ids(), line, own)
+    writer.wait()
+    writer.remote_read(0x91, other_chiplet(writer, own), line)
+    writer.wait()
+    writer.disable_ways(ids(), 0x0)
+    writer.wait()
+
+    writer.mark("seeds of the next filter")
+    seeds = writer.random_seeds()
+    writer.set_seeds(ids(), seeds)
+    walk_now(writer, ids)
+    lines = [writer.line(fresh_tag(writer, used), rng.randrange(256)) for _ in range(24)]
+    read_all(writer, ids, [(line, home) for line in lines])
+    writer.set_seeds(ids(), writer.random_seeds())
+    for line in lines[:8]:
+        data = random_line(rng)
+        writer.other_write(line, FULL_MASK, data)
+        writer.notice(line, writer.model.epoch & 1)
+    writer.wait()
+    walk_now(writer, ids)
+    read_all(writer, ids, [(line, home) for line in lines])
+
+    writer.mark("own chiplet changes routing")
+    writer.own(ids(), (own + 3) & 7)
+    writer.emit(CMD_OWN, c=(own + 3) & 7)
+    writer.wait()
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    writer.read(ids(), line, (own + 3) & 7)
+    writer.write(ids(), line, (own + 3) & 7, partial_mask(rng), random_line(rng))
+    writer.read(ids(), line, own)
+    writer.wait()
+    writer.own(ids(), own)
+    writer.emit(CMD_OWN, c=own)
+    writer.wait()
+
+
+# ============================================================================
+# Cases: notices, walks and epochs
+# ============================================================================
+
+
+def cases_boundary(writer):
+    ids = Ids()
+    rng = writer.rng
+    own = writer.own_chiplet
+    used = set()
+    start(writer, ids)
+    two_walks(writer, ids)
+
+    # Replica written elsewhere: noticed lines miss after the boundary, others hit
+    writer.mark("stale replicas across a boundary, hash over bits 39:11")
+    lines = []
+    for index in range(64):
+        lines.append((writer.line(fresh_tag(writer, used), rng.randrange(256)),
+                      rng.choice([own, other_chiplet(writer, own)])))
+    read_all(writer, ids, lines)
+    for line, home in lines[:16]:
+        writer.other_write(line, partial_mask(rng), random_line(rng))
+        writer.notice(line, writer.model.epoch & 1)
+    writer.wait()
+    writer.walk_start(ids())
+    read_all(writer, ids, list(reversed(lines)))
+
+    # Notices carry the slice select; addresses with another select must not alias
+    writer.mark("notice address with its own slice select")
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    writer.read(ids(), line, other_chiplet(writer, own))
+    writer.wait()
+    alias = (line & ~0x1F) | ((writer.select ^ 0x0A) & 0x1F)
+    writer.other_write(line, FULL_MASK, random_line(rng))
+    writer.notice(alias, writer.model.epoch & 1)
+    writer.wait()
+    walk_now(writer, ids)
+    writer.read(ids(), line, other_chiplet(writer, own))
+    writer.wait()
+
+    # R3: a write at a non-home chiplet reaches the home slice; home and third chiplet read it
+    writer.mark("R3 remote write, boundary, reads at the home and a third chiplet")
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    writer.read(ids(), line, own)
+    writer.wait()
+    writer.remote_write(0xA0, other_chiplet(writer, own), line, partial_mask(rng), random_line(rng))
+    writer.notice(line, writer.model.epoch & 1)
+    writer.wait()
+    walk_now(writer, ids)
+    writer.read(ids(), line, own)
+    writer.remote_read(0xA1, other_chiplet(writer, own), line)
+    writer.wait()
+    writer.remote_read(0xA2, other_chiplet(writer, own), line)
+    writer.wait()
+
+    # R10: home entries follow the version rule and the filter
+    writer.mark("R10 home line written elsewhere")
+    homes = [writer.line(fresh_tag(writer, used), rng.randrange(256)) for _ in range(8)]
+    for line in homes:
+        writer.read(ids(), line, own)
+    writer.wait()
+    for line in homes[:4]:
+        writer.remote_write(0xA3, other_chiplet(writer, own), line, FULL_MASK, random_line(rng))
+        writer.notice(line, writer.model.epoch & 1)
+        writer.wait()
+    writer.walk_start(ids())
+    for line in homes:
+        writer.read(ids(), line, own)
+    writer.wait()
+
+    # R6: notices of the next epoch while its walk-start waits behind a loaded walk
+    writer.mark("R6 next-epoch notices while walk-start is held")
+    lines = [(writer.line(fresh_tag(writer, used), rng.randrange(256)), other_chiplet(writer, own))
+             for _ in range(12)]
+    for line, home in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+    writer.walk_start(ids())
+    for line, home in lines:
+        writer.read(ids(), line, home)
+    writer.wait_requests()
+    writer.walk_start(ids())
+    for line, home in lines[:6]:
+        writer.other_write(line, FULL_MASK, random_line(rng))
+        writer.notice(line, writer.model.epoch & 1)
+    for line, home in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+    writer.walk_start(ids())
+    for line, home in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+
+    # Second review, case 4: a fill requested before the boundary is not installed after it
+    writer.mark("case 4 fill from before walk-start is delivered only")
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    home = other_chiplet(writer, own)
+    writer.fill_version_offset(1)
+    writer.hold_fills()
+    writer.read(ids(), line, home)
+    writer.wait(quiet=30)
+    writer.fill_version_offset(0)
+    writer.other_write(line, FULL_MASK, random_line(rng))
+    writer.notice(line, writer.model.epoch & 1)
+    writer.wait(quiet=10)
+    writer.walk_start(ids())
+    writer.delay(5)
+    writer.release_fills()
+    writer.wait()
+    writer.read(ids(), line, home)
+    writer.wait()
+
+    writer.mark("case 4 read after walk-start does not join the old entry")
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    writer.hold_fills()
+    writer.read(ids(), line, home)
+    writer.wait(quiet=30)
+    writer.other_write(line, FULL_MASK, random_line(rng))
+    writer.notice(line, writer.model.epoch & 1)
+    writer.wait(quiet=10)
+    writer.walk_start(ids())
+    writer.read(ids(), line, home)
+    writer.wait(quiet=30)
+    writer.release_fills()
+    writer.wait()
+    writer.read(ids(), line, home)
+    writer.wait()
+
+    # Fill versions: a fill of another epoch is delivered and not installed
+    writer.mark("fill with a version other than the current epoch")
+    writer.fill_version_offset(-1)
+    line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+    writer.read(ids(), line, home)
+    writer.wait()
+    writer.fill_version_offset(0)
+    writer.read(ids(), line, home)
+    writer.wait()
+    writer.read(ids(), line, home)
+    writer.wait()
+
+    # Versions two epochs old are cleared without a probe
+    writer.mark("entries older than the previous epoch")
+    lines = [(writer.line(fresh_tag(writer, used), rng.randrange(256)), home) for _ in range(6)]
+    for line, home_chiplet in lines:
+        writer.read(ids(), line, home_chiplet)
+    writer.wait()
+    writer.set_epoch(ids(), (writer.model.epoch + 2) & 63)
+    writer.wait()
+    walk_now(writer, ids)
+    for line, home_chiplet in lines:
+        writer.read(ids(), line, home_chiplet)
+    writer.wait()
+
+
+# ============================================================================
+# Cases: notice reset
+# ============================================================================
+
+
+def cases_reset_notice(writer):
+    ids = Ids()
+    rng = writer.rng
+    own = writer.own_chiplet
+    used = set()
+    start(writer, ids)
+    two_walks(writer, ids)
+
+    # R7: the lost filter is not trusted by probes of a clear-all walk
+    writer.mark("R7 notice, notice reset, walk-start, read ahead of the walker")
+    home = other_chiplet(writer, own)
+    lines = [writer.line(fresh_tag(writer, used), 255 - index) for index in range(8)]
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+    for line in lines[:4]:
+        writer.other_write(line, FULL_MASK, random_line(rng))
+        writer.notice(line, writer.model.epoch & 1)
+    writer.wait()
+    writer.reset_notice(cycles=8)
+    writer.delay(20)
+    writer.walk_start(ids())
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+
+    # R8: notice reset held across walk-starts with reads queued behind them
+    writer.mark("R8 walk-start while the notice domain is held in reset")
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+    writer.hold_notice_reset()
+    writer.delay(10)
+    writer.walk_start(ids())
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.walk_start(ids())
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+    writer.release_notice_reset()
+    writer.delay(200)
+    two_walks(writer, ids)
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+    for line in lines[:3]:
+        writer.other_write(line, FULL_MASK, random_line(rng))
+        writer.notice(line, writer.model.epoch & 1)
+    writer.wait()
+    walk_now(writer, ids)
+    for line in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+
+
+# ============================================================================
+# Cases: protocol, one each from the review findings at the ports
+# ============================================================================
+
+
+def cases_protocol(writer):
+    ids = Ids()
+    rng = writer.rng
+    own = writer.own_chiplet
+    used = set()
+    start(writer, ids)
+    two_walks(writer, ids)
+
+    for round_index in range(6):
+        writer.mark(f"mixed writers of one line, round {round_index}")
+        writer.fill_latency(10 + 20 * round_index, 10 + 20 * round_index)
+        replica = writer.line(fresh_tag(writer, used), rng.randrange(256))
+        home_line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+        home = other_chiplet(writer, own)
+        writer.read(ids(), replica, home)
+        writer.read(ids(), home_line, own)
+        writer.wait()
+        writer.write(ids(), replica, home, partial_mask(rng), random_line(rng))
+        writer.remote_write(0xB0 + round_index, other_chiplet(writer, own), home_line, partial_mask(rng),
+                            random_line(rng))
+        writer.wait()
+        writer.read(ids(), replica, home)
+        writer.read(ids(), home_line, own)
+        writer.remote_read(0xB8 + round_index, other_chiplet(writer, own), home_line)
+        writer.wait()
+        writer.other_write(replica, partial_mask(rng), random_line(rng))
+        writer.notice(replica, writer.model.epoch & 1)
+        writer.wait()
+        writer.walk_start(ids())
+        writer.read(ids(), replica, home)
+        writer.read(ids(), home_line, own)
+        writer.wait()
+        writer.hold(VC_SLICE, 15)
+        writer.write(ids(), replica, home, FULL_MASK, random_line(rng))
+        writer.read(ids(), replica, home)
+        writer.wait()
+    writer.fill_latency(60, 60)
+
+
+CASES = {
+    "same_line": (cases_same_line, "same-line and same-set cases"),
+    "config": (cases_config, "configuration cases"),
+    "boundary": (cases_boundary, "notice, walk and epoch cases"),
+    "reset_notice": (cases_reset_notice, "notice reset cases"),
+    "protocol": (cases_protocol, "protocol cases"),
+}
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default="tests/cases", help="folder for the case files")
+    parser.add_argument("--seed", type=int, default=7)
+    args = parser.parse_args(argv)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name, (builder, title) in CASES.items():
+        writer = CaseWriter(seed=args.seed + len(name))
+        builder(writer)
+        writer.write_file(out / f"{name}.hex", title)
+        print(f"{name}: {writer.cases} cases, {len(writer.records)} records")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

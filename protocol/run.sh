@@ -1,0 +1,118 @@
+#!/bin/bash
+# ============================================================================
+# run.sh        Build and run the protocol model checks
+# ============================================================================
+#
+# Usage: protocol/run.sh [configuration ...]
+#
+# A configuration sets constants of one model. Those marked "pass" must
+# explore their whole state space without an error. The others switch one
+# rule back to an earlier form of the specification and must stop on the
+# recorded error. Any other outcome, a time-out included, fails the run.
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(dirname "$here")
+work="$root/build/protocol"
+threads=4
+limit=300
+
+mkdir -p "$work" || exit 1
+command -v rumur > /dev/null || { echo "rumur not found (apt-get install rumur)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Configurations: name, model, expected result, constant settings
+# ----------------------------------------------------------------------------
+
+configs=(
+  "epochs|messages|pass|RESET_LIMIT=0 EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1"
+  "joins|messages|pass|CHIPLETS=2 RESET_LIMIT=0 EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=3 READ_LIMIT=2"
+  "notice_reset|messages|pass|CORE_RESETS=false EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=1 RESETS_LAST=1"
+  "core_reset|messages|pass|NOTICE_RESETS=false EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=0 RESETS_LAST=1"
+  "channels|messages|pass|LINES=2 CHIPLETS=2 BOUNDARIES=false RESET_LIMIT=0 QUEUE_DEPTH=1 FILL_INBOX=2 VALUES=4 READ_LIMIT=2 READERS_LAST=1 WRITERS_LAST=1 RESETS_LAST=1"
+  "shared_memory_channel|messages|deadlock|LINES=2 CHIPLETS=2 BOUNDARIES=false RESET_LIMIT=0 QUEUE_DEPTH=1 FILL_INBOX=2 VALUES=4 READ_LIMIT=2 READERS_LAST=1 WRITERS_LAST=1 RESETS_LAST=1 MEMORY_CHANNEL=false"
+  "joins_across_walk_start|messages|stale data|CHIPLETS=2 RESET_LIMIT=0 EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=3 READ_LIMIT=2 WALK_MARKS_MISSES=false"
+  "clear_all_without_freeze|messages|stale data|CORE_RESETS=false EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=1 RESETS_LAST=1 CLEAR_ALL_FREEZES=false"
+  "reset_clear_opens_none|messages|deadlock|CORE_RESETS=false EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=1 RESETS_LAST=1 RESET_OPENS_BOTH=false"
+  "walk_start_before_done|messages|stale data|RESET_LIMIT=0 EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 SYSTEM_WAITS_DONE=false"
+  "reset_drops_requests|messages|fabric dropped|NOTICE_RESETS=false EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=0 RESETS_LAST=1 QUIESCED_RESET=false"
+)
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+
+selected=("$@")
+failures=0
+summary=()
+
+for entry in "${configs[@]}"; do
+  IFS='|' read -r name model expect settings <<< "$entry"
+  if [ ${#selected[@]} -gt 0 ] && [[ ! " ${selected[*]} " =~ " $name " ]]; then
+    continue
+  fi
+
+  source_file="$here/l2s_$model.m"
+  variant="$work/$name.m"
+  cp "$source_file" "$variant"
+  for setting in $settings; do
+    key=${setting%%=*}
+    value=${setting#*=}
+    if ! grep -Eq "^  $key +: " "$variant"; then
+      echo "$name: no constant $key in $source_file"
+      failures=$((failures + 1))
+      continue 2
+    fi
+    sed -i -E "s/^(  $key +: ).*;/\1$value;/" "$variant"
+  done
+
+  echo "== $name ($model, expect $expect)"
+  if ! rumur --threads $threads --pack-state off --deadlock-detection stuck --colour off \
+         --output "$work/$name.c" "$variant" \
+     || ! cc -std=c11 -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread; then
+    echo "$name: build failed"
+    failures=$((failures + 1))
+    summary+=("$(printf '%-26s %-9s %12s %6s  %s' "$name" "$model" "-" "-" "BUILD FAILED")")
+    continue
+  fi
+
+  start=$(date +%s)
+  timeout $limit "$work/$name" > "$work/$name.log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  states=$(grep -Eo '^[[:space:]]*[0-9]+ states' "$work/$name.log" | tail -1 | tr -dc '0-9')
+  error=$(grep -A2 'error trace for the error' "$work/$name.log" | sed -n 3p | sed 's/^[[:space:]]*//')
+
+  if [ $status -eq 124 ]; then
+    result="TIMEOUT after ${limit}s"
+  elif [ "$expect" = "pass" ]; then
+    if [ $status -eq 0 ] && grep -q 'No error found' "$work/$name.log"; then
+      result="pass"
+    else
+      result="FAIL: ${error:-exit $status}"
+    fi
+  else
+    if [ $status -ne 0 ] && grep -A2 'error trace for the error' "$work/$name.log" | grep -q "$expect"; then
+      result="counterexample as recorded: $error"
+    else
+      result="FAIL: expected '$expect', got ${error:-exit $status}"
+    fi
+  fi
+  case $result in
+    pass|counterexample*) ;;
+    *) failures=$((failures + 1)) ;;
+  esac
+  echo "$name: $result (${states:-?} states, ${seconds}s, log $work/$name.log)"
+  summary+=("$(printf '%-26s %-9s %12s %6s  %s' "$name" "$model" "${states:-?}" "${seconds}s" "$result")")
+done
+
+echo
+printf '%-26s %-9s %12s %6s  %s\n' "configuration" "model" "states" "time" "result"
+printf '%s\n' "${summary[@]}"
+echo
+if [ $failures -gt 0 ]; then
+  echo "model checks: $failures failed"
+  exit 1
+fi
+echo "model checks: all as expected"
