@@ -9,7 +9,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: model signoff all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
+.PHONY: model signoff signoff-run scan-final celllist-final floorplan-final sources-final all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -189,11 +189,28 @@ ci:
 model:
 	bash protocol/run.sh
 
+# The own checks cover what the sign-off command does not measure. Each runs,
+# also after a failure, and the target fails if any did.
+SIGNOFF_CHECKS = signoff-run scan-final celllist-final floorplan-final sources-final xcheck
+
 signoff: $(BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 4
-	bash tools/sim/xcheck.sh
-	bash tools/sim/scan_shift.sh $(BUILD)/6_final.def $(BUILD)/reports/scan_chains.txt
+	@MAKE="$(MAKE)" scripts/ci.sh $(SIGNOFF_CHECKS)
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full
+
+scan-final:
+	SCAN_DIR=$(BUILD)/scan_final bash tools/sim/scan_shift.sh $(BUILD)/6_final.def $(BUILD)/reports/scan_chains.txt
+
+celllist-final:
 	python3 scripts/check_celllist.py $(BUILD)/6_final.def $(BUILD)/celllist/allowed.txt
+
+floorplan-final:
+	python3 scripts/check_floorplan.py --report $(BUILD)/reports/floorplan_final.json \
+	    --def $(BUILD)/6_final.def --settings flow/settings
+
+sources-final:
+	python3 scripts/bump_sources.py --check $(BUILD)/6_final.def $(SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD)

@@ -173,8 +173,8 @@ of its own M8 and M9 lines.
 ======  ==================================  =======
 Supply  Bump positions in the block (um)    Count
 ======  ==================================  =======
-VDD     about (12 + 40i, 12 + 40j)          54
-VSS     about (32 + 40i, 32 + 40j)          40
+VDD     about (31 + 40i, 31 + 40j)          40
+VSS     about (11 + 40i, 11 + 40j)          54
 ======  ==================================  =======
 
 The static IR drop inside the block is at most 2% of the 0.7 V typical supply

@@ -17,8 +17,10 @@ ASPECT_TOLERANCE = 0.01
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_ONLY_LAYERS = {"M8", "M9"}
 SUPPLY_NETS = {"VDD", "VSS"}
+KEEPOUT_LAYERS = {"M1", "M2", "M3", "M4", "M5"}
 SLVT_SHARE = 32.0
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
+FILL_CELLS = ("FILLER",)
 SCAN_CHAINS = 17
 NOTICE_CHAIN = 16
 HALF_LINE = 256
@@ -131,6 +133,7 @@ def read_def(path):
 
     nets = {}
     routed_layers = {}
+    routed_wires = {}
     for record in sections["NETS"].split(";\n"):
         name = re.search(r"^\s*-\s+(\S+)", record)
         if not name:
@@ -138,8 +141,18 @@ def read_def(path):
         net = name.group(1).replace("\\", "")
         nets[net] = [(a.replace("\\", ""), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", record)]
         routed_layers[net] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d)", record))
+        wires = []
+        for layer, coords in re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+\d+)?\s*\)\s*)+)", record):
+            points = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", coords)
+            xs, ys = [], []
+            for x, y in points:
+                xs.append(xs[-1] if x == "*" else int(x) / scale)
+                ys.append(ys[-1] if y == "*" else int(y) / scale)
+            wires.append((layer, min(xs), min(ys), max(xs), max(ys)))
+        routed_wires[net] = wires
     design["nets"] = nets
     design["routed_layers"] = routed_layers
+    design["routed_wires"] = routed_wires
 
     special = {}
     for record in sections["SPECIALNETS"].split(";\n"):
@@ -232,12 +245,23 @@ def check(design, sizes, settings):
           f"{len(low_shapes)} supply shapes on M1 to M5 in the keep-out" +
           (f", such as {low_shapes[0]}" if low_shapes else ""))
 
+    low_wires = []
+    for net, wires in design["routed_wires"].items():
+        for layer, *box in wires:
+            if layer in KEEPOUT_LAYERS and overlaps(box, keepout):
+                low_wires.append(f"{net} {layer}")
+    judge("keepout_wires", not low_wires,
+          f"{len(low_wires)} signal wires on M1 to M5 in the keep-out" +
+          (f", such as {low_wires[0]}" if low_wires else ""))
+
     # Utilization by the specification's definition
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     keepout_core = (max(0.0, min(core[2], keepout[2]) - max(core[0], keepout[0])) *
                     max(0.0, min(core[3], keepout[3]) - max(core[1], keepout[1])))
     used = 0.0
     for component in design["components"].values():
+        if component[0].startswith(FILL_CELLS):
+            continue
         width, height, _ = sizes[component[0]]
         used += width * height
     utilization = 100.0 * used / (core_area - keepout_core)

@@ -21,7 +21,7 @@ def test_bad_layout_fails():
     result = run_check(BAD_LAYOUT)
     assert result.returncode == 1, result.stdout + result.stderr
     failed = {line.split()[1] for line in result.stdout.splitlines() if line.startswith("FAIL")}
-    expected = {"keepout_cells", "keepout_shapes", "macro_orientation", "pin_sides",
+    expected = {"keepout_cells", "keepout_shapes", "keepout_wires", "macro_orientation", "pin_sides",
                 "scan_flops", "scan_chains"}
     assert expected <= failed, result.stdout
 

@@ -38,6 +38,7 @@ END SPECIALNETS
 NETS 3 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_core_reset_sync.stage1_q SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_core_reset_sync.stage1_q QN ) + USE SIGNAL ;
-    - xbar_rsp_data[300] ( PIN xbar_rsp_data[300] ) ( stray_buffer Y ) + USE SIGNAL ;
+    - xbar_rsp_data[300] ( PIN xbar_rsp_data[300] ) ( stray_buffer Y ) + USE SIGNAL
+      + ROUTED M3 ( 280000 200000 ) ( 290000 * ) ;
 END NETS
 END DESIGN
