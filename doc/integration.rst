@@ -72,9 +72,9 @@ Before any slice receives the WALK_START of epoch E, the system ensures that:
 
 A write of epoch E+1 is taken only by a slice that has received the
 WALK_START of epoch E+1, so the first rule means that no write of epoch E+1
-exists anywhere while a slice still walks into epoch E. A slice whose filter
-is not trusted walks without freezing it and clears it at the end of the walk,
-and that clear would otherwise discard notices of epoch E+1.
+exists anywhere while a slice still walks into epoch E. Notices of epoch E+1
+that reach a slice before its closing clear wait at the notice port until the
+filter is open again.
 
 Every write made on one chiplet is reported as a notice to the slice with the
 same slice select on each of the other seven chiplets, the line's home

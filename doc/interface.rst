@@ -551,23 +551,29 @@ last epoch walk is done or was skipped. It then takes effect:
 
 1. E is incremented.
 2. Every open miss entry becomes deliver-only.
-3. If the filter of parity E-1 is trusted and the notice domain is not in
-   reset, it is frozen. The notice side acknowledges the freeze once every
-   notice that it has accepted for that filter is written. Until then inline
-   probes report every line, and the walker waits before its first probe.
-   Otherwise the walk is a clear-all walk and freezes nothing.
+3. If the notice domain is not in reset, the filter of parity E-1 is frozen,
+   whether it is trusted or not. The notice side acknowledges the freeze once
+   every notice that it has accepted for that filter is written. Until then
+   inline probes report every line, and the walker waits before its first set
+   read. If the filter is not trusted, or the notice domain is in reset, the
+   walk is a clear-all walk.
 4. The walker visits every set.
 
-DONE is sent when the walk ends. The filter of parity E-1 is then cleared and
-opened for epoch E+1 with the masks last configured, and it becomes trusted.
-The clear is skipped, and the filter stays untrusted, when the core domain has
-seen the notice domain in reset at any time during the walk.
+DONE is sent when the walk ends. If the walk froze its filter and the core
+domain has not seen the notice domain in reset since, the filter of parity E-1
+is then cleared and opened for epoch E+1 with the masks last configured, and
+it becomes trusted. Otherwise the clear is skipped, and the filter stays open
+and untrusted.
 
-In a clear-all walk the filter of parity E-1 stays open, and the clear at the
-end of the walk discards every notice that it holds. Those are notices of epoch
-E-1 or earlier, which the walk treats as reported, because the system makes no
-write of epoch E+1 before every slice has sent the DONE of this walk
-(integration notes, section on system contracts).
+A frozen filter takes no notice until its clear has opened it again. Notices
+of epoch E+1 can arrive as soon as every slice has sent its DONE, which may be
+before the clear has started, and they wait for it. A filter that was not
+frozen is not cleared, because it may already hold notices of epoch E+1.
+
+A walk that starts while the notice side restarts after a core reset freezes
+its filter as soon as the core domain sees the notice domain up, provided that
+at least two sets remain to be read. The walker holds those reads until the
+freeze is acknowledged, and the walk then ends with its clear.
 
 8.4 Walker
 ----------
@@ -597,13 +603,15 @@ freeze has been acknowledged.
 -------------------
 
 A filter becomes trusted when it is cleared and opened at the end of an epoch
-walk. A core reset, a notice reset as seen by the core domain, and an EPOCH
-packet make both filters untrusted, so the next two walks are clear-all walks.
-An active walk becomes a clear-all walk, inline probes included, as soon as
-the core domain sees a notice reset, and it then skips its closing clear.
+walk that froze it. A core reset, a notice reset as seen by the core domain,
+and an EPOCH packet make both filters untrusted, so the next two walks are
+clear-all walks. An active walk becomes a clear-all walk, inline probes
+included, as soon as the core domain sees a notice reset. It then drops its
+freeze and skips its closing clear, so that filter stays untrusted.
 
-A clear-all walk reports every entry of epoch E-1 and so invalidates it, and
-it waits for nothing in the notice domain.
+A clear-all walk reports every entry of epoch E-1 and so invalidates it. It
+waits for the freeze acknowledge when the notice domain is up, and never for
+the end of a notice reset.
 
 9 Ordering and conflicts
 ========================
@@ -735,6 +743,7 @@ rst_core_n     Queues, miss table and fill staging empty. E, way disables and se
                own chiplet unknown, both filters untrusted, no walk. After release a sweep
                of the 256 sets invalidates every tag. The notice domain sees the reset,
                restarts its handshakes, clears both filters and then raises notice_ready.
+               A walk that starts before then freezes its filter later (section 8.3).
                Responses to requests accepted before the reset are never sent.
 rst_notice_n   Both filters are lost and cleared, and both handshakes restart from zero.
                The core domain drops any pending freeze or clear and marks both filters

@@ -47,12 +47,13 @@ served at the tag slot like local requests.
 Notices arrive on their own clock. Each notice sets two bits in one row of the
 open filter. A boundary is a configuration packet, WALK_START, which
 increments the epoch and starts the walker. The walk freezes the filter of the
-ending epoch when that filter is trusted, which means that it was cleared at
-the end of its previous walk with no reset or EPOCH packet since. Otherwise
-the walk is a clear-all walk, which treats every entry of the ending epoch as
-reported. When the walk ends, the notice side clears that filter and opens it
-for the epoch after next, unless the notice domain was in reset during the
-walk.
+ending epoch whenever the notice domain is up. When that filter is not
+trusted, which means that it was not cleared at the end of its previous walk
+or that a reset or EPOCH packet came since, the walk is a clear-all walk,
+which treats every entry of the ending epoch as reported. When the walk ends,
+the notice side clears the frozen filter and opens it for the epoch after
+next. A filter that was not frozen, or whose freeze was lost to a notice
+reset, is not cleared.
 
 3 Pipeline
 ==========
@@ -286,19 +287,24 @@ Each handshake is a two-phase toggle pair. The core domain flips its request
 toggle only when the previous acknowledge has been seen, and it holds the
 filter select and masks stable until the matching acknowledge returns.
 
-The core domain keeps one trusted bit per filter. It requests a freeze only
-for a trusted filter and only while the notice domain is up. The notice side
-then stops taking notices for that filter and flips its acknowledge once every
-notice that it has accepted for the filter is written. Until the acknowledge
-is seen, inline probes report every line and the walker holds its first
-probe. For a clear, the notice side writes zero into the 64 rows, copies the
-masks, opens the filter for the epoch after next and flips its acknowledge,
-and the core domain marks the filter trusted.
+The core domain keeps one trusted bit per filter. It requests a freeze at
+every walk start while the notice domain is up, for an untrusted filter too,
+whose walk is then a clear-all walk. The notice side then stops taking notices
+for that filter and flips its acknowledge once every notice that it has
+accepted for the filter is written. Until the acknowledge is seen, inline
+probes report every line and the walker holds its first set read. For a
+clear, the notice side writes zero into the 64 rows, copies the masks, opens
+the filter for the epoch after next and flips its acknowledge, and the core
+domain marks the filter trusted. The clear is requested only at the end of a
+walk that still holds its freeze.
 
-A walk whose filter is not trusted freezes nothing and leaves the filter open
-during the walk, and its closing clear discards what the filter took. The
-interface, section on walk start, gives the system contract that makes this
-safe.
+Every walk freezes its filter because the closing clear is requested with DONE.
+Notices of the next epoch can arrive once the system has every DONE, and a
+filter left open would take them before the clear request crosses to the
+notice domain. The clear would then discard them and mark the filter trusted,
+and the walk after next would keep lines written elsewhere. The protocol
+model stops on this stale data when the freeze is left out (Protocol model
+checking, configuration clear_all_without_freeze).
 
 6.4 Resets
 ----------
@@ -311,17 +317,22 @@ A core reset alone empties every queue, the miss table and fill staging, sets
 the epoch, way disables and seed masks to zero, and forgets the own chiplet.
 After release the tag pipeline sweeps all 256 sets to invalidate every tag
 before xbar_req_ready and fab_in_ready rise. The notice domain sees the core
-reset through its synchronizer and restarts.
+reset through its synchronizer and restarts. A walk that starts before the
+restart has finished requests its freeze once the core domain sees the notice
+domain up, provided that at least two sets remain to be read, and the walker
+holds those reads until the acknowledge. The walk then ends with its clear, so
+the two walks after a core reset leave both filters trusted.
 
 A notice reset alone loses both filters. After any restart the notice side
 returns its toggles to zero, waits a few cycles, clears both filters and only
 then raises notice_ready. When the core domain sees the notice domain go down,
 it returns its own toggles to zero, drops any pending handshake and clears
 both trusted bits. An active walk becomes a clear-all walk, inline probes
-included, and skips its closing clear, so the filter that it would have
-cleared stays untrusted until its next walk. South and fabric traffic go on
-throughout. An EPOCH packet clears both trusted bits too. The timing of each
-reset at the ports is given in the interface, section on resets.
+included, drops its freeze and skips its closing clear, so the filter that it
+would have cleared stays untrusted until its next walk. South and fabric
+traffic go on throughout. An EPOCH packet clears both trusted bits too. The
+timing of each reset at the ports is given in the interface, section on
+resets.
 
 No ready is high while the logic behind its port is in reset or sweeping, and
 no valid output is high during its own domain's reset.
@@ -444,8 +455,8 @@ pass over it. The block's supply pins are the M9 lines.
 The bump map is an assumption until chip integration confirms it. Each rail is
 fed by one bump with a 16 um pad in every 40 x 40 um cell, placed on a
 crossing of that rail's M8 and M9 lines. VDD bumps are then at about
-(12 + 40i, 12 + 40j) um and VSS bumps at about (32 + 40i, 32 + 40j) um, which
-gives 54 VDD and 40 VSS bumps inside the outline. Each bump feeds the mesh
+(31 + 40i, 31 + 40j) um and VSS bumps at about (11 + 40i, 11 + 40j) um, which
+gives 40 VDD and 54 VSS bumps inside the outline. Each bump feeds the mesh
 through the strap crossings under its pad.
 
 Static IR drop is limited to 2% per rail. The sign-off analysis runs at the
@@ -564,10 +575,10 @@ DONE through the response queue                                   3
 total                                                             529
 ================================================================  ==========
 
-In directed simulation of the RTL an unloaded walk took 524 cycles with the
-freeze handshake and 518 cycles as a clear-all walk, within the limit of 530.
-A WALK_START sent right after the previous one took 551 cycles, since it waits
-for that walk and its clear. The testbench's walk run replaces these figures.
+In the testbench's walk run every unloaded walk took 524 cycles, the first two
+of them clear-all walks, which take the freeze handshake too, and the workload
+run reports 523 cycles, within the limit of 530. A WALK_START sent right after
+the previous one took 1,118 cycles, since it waits for that walk and its clear.
 
 9.5 Buffers and hold
 --------------------

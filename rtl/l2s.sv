@@ -769,6 +769,7 @@ module l2s
     .config_data        (south_config_data),
     .walk_finished      (walk_finished),
     .sweeping           (walk_sweeping),
+    .walk_read_pointer  (walk_read_pointer),
     .notice_up_raw      (notice_up),
     .freeze_ack_raw     (freeze_ack),
     .clear_ack_raw      (clear_ack),

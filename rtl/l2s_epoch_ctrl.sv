@@ -17,6 +17,7 @@ module l2s_epoch_ctrl
   // Walker
   input  logic         walk_finished,
   input  logic         sweeping,
+  input  logic [8:0]   walk_read_pointer,
 
   // From the notice domain, unsynchronised
   input  logic         notice_up_raw,
@@ -94,7 +95,8 @@ module l2s_epoch_ctrl
   logic         clear_request_q;
   logic         clear_select_q;
   logic         clear_pending_q;
-  logic         walk_lost_q;
+  logic         walk_frozen_q;
+  logic         walk_late_q;
   logic         notice_starting_q;
   logic         done_valid_q;
   logic [7:0]   done_id_q;
@@ -111,6 +113,7 @@ module l2s_epoch_ctrl
   logic       apply_disable;
   logic       apply_walk;
   logic       ending_filter;
+  logic       ending_trusted;
   logic       freeze_now;
 
   assign apply_own     = config_apply & (config_kind == CONFIG_OWN_CHIPLET);
@@ -119,9 +122,12 @@ module l2s_epoch_ctrl
   assign apply_disable = config_apply & (config_kind == CONFIG_WAY_DISABLE);
   assign apply_walk    = config_apply & (config_kind == CONFIG_WALK_START);
 
-  // The walk of epoch E+1 probes the filter that gathered epoch E
-  assign ending_filter = epoch_q[0];
-  assign freeze_now    = trusted_q[ending_filter] & notice_up_sync;
+  // The walk of epoch E+1 probes the filter that gathered epoch E. It freezes
+  // that filter even when it is untrusted, so that notices of epoch E+2 wait
+  // for the closing clear instead of being wiped by it.
+  assign ending_filter  = epoch_q[0];
+  assign ending_trusted = trusted_q[ending_filter] & notice_up_sync;
+  assign freeze_now     = notice_up_sync;
 
   assign start_epoch_walk   = apply_walk;
   assign start_disable_walk = apply_disable;
@@ -133,8 +139,14 @@ module l2s_epoch_ctrl
   logic freeze_acked;
   logic clear_acked;
   logic notice_down;
+  logic late_freeze;
 
   assign notice_down  = ~notice_up_sync;
+
+  // A walk that starts while the notice side restarts after a core reset
+  // freezes its filter once that side is up. The walker holds its remaining
+  // reads for the acknowledge, so the filter is closed before DONE is sent.
+  assign late_freeze  = walk_late_q & notice_up_sync & (walk_read_pointer < 9'd255);
   assign freeze_acked = freeze_wait_q & (freeze_ack_sync == freeze_request_q);
   assign clear_acked  = clear_pending_q & (clear_ack_sync == clear_request_q);
 
@@ -177,7 +189,7 @@ module l2s_epoch_ctrl
   // Seeds a filter was opened with, held while the notice side uses them.
   // They are read only once the filter is trusted, so they need no reset.
   always_ff @(posedge clk) begin
-    if (rst_n & walk_finished & walk_epoch_q & notice_up_sync & ~walk_lost_q) begin
+    if (rst_n & walk_finished & walk_epoch_q & notice_up_sync & walk_frozen_q) begin
       seeds_filter_q[freeze_select_q] <= seeds_next_q;
     end
   end
@@ -205,7 +217,8 @@ module l2s_epoch_ctrl
       clear_request_q  <= 1'b0;
       clear_select_q   <= 1'b0;
       clear_pending_q  <= 1'b0;
-      walk_lost_q      <= 1'b0;
+      walk_frozen_q    <= 1'b0;
+      walk_late_q      <= 1'b0;
       notice_starting_q <= 1'b1;
       done_valid_q     <= 1'b0;
       done_id_q        <= '0;
@@ -218,14 +231,24 @@ module l2s_epoch_ctrl
         walk_epoch_q             <= 1'b1;
         walk_id_q                <= config_id;
         freeze_select_q          <= ending_filter;
-        walk_lost_q              <= 1'b0;
+        walk_frozen_q            <= freeze_now;
+        walk_late_q              <= ~freeze_now & notice_starting_q;
         trusted_q[ending_filter] <= 1'b0;
-        clear_all_q              <= ~freeze_now;
+        clear_all_q              <= ~ending_trusted;
         freeze_wait_q            <= freeze_now;
         if (freeze_now) begin
           freeze_request_q <= ~freeze_request_q;
         end
       end
+
+      // Late freeze
+      if (late_freeze) begin
+        walk_frozen_q    <= 1'b1;
+        walk_late_q      <= 1'b0;
+        freeze_wait_q    <= 1'b1;
+        freeze_request_q <= ~freeze_request_q;
+      end
+
       // An epoch set by configuration leaves the filters' parities meaningless
       if (apply_epoch) begin
         trusted_q <= 2'b00;
@@ -245,12 +268,13 @@ module l2s_epoch_ctrl
       // Walk end: answer the packet and clear the walked filter
       if (walk_finished) begin
         walk_active_q <= 1'b0;
+        walk_late_q   <= 1'b0;
         done_valid_q  <= 1'b1;
         done_id_q     <= walk_id_q;
         if (~walk_epoch_q) begin
           disable_clean_q <= 1'b1;
         end
-        if (walk_epoch_q & notice_up_sync & ~walk_lost_q) begin
+        if (walk_epoch_q & notice_up_sync & walk_frozen_q) begin
           clear_request_q <= ~clear_request_q;
           clear_select_q  <= freeze_select_q;
           clear_pending_q <= 1'b1;
@@ -266,18 +290,21 @@ module l2s_epoch_ctrl
         trusted_q[clear_select_q] <= 1'b1;
       end
 
-      // A notice domain in reset loses both filters; the toggles restart from zero
-      // A notice reset during a walk also skips its closing clear, because the
-      // restarted notice side may have taken notices that the clear would lose.
-      // The restart that follows a core reset is no notice reset, so a walk that
-      // runs while it completes still ends with its clear. The notice side is
-      // down long before the sweep ends, so an up seen after the sweep is the
-      // restarted one and not a stale level from before the reset.
+      // A notice domain in reset loses both filters; the toggles restart from zero.
+      // A walk that did not keep its freeze skips its closing clear, because the
+      // restarted notice side reopens the filter and may take notices of the
+      // next epoch that the clear would lose. The restart that follows a core
+      // reset is no notice reset, so it leaves a late freeze pending. The
+      // notice side is down long before the sweep ends, so an up seen after the
+      // sweep is the restarted one and not a stale level from before the reset.
       if (core_up_q & notice_up_sync) begin
         notice_starting_q <= 1'b0;
       end
       if (notice_down) begin
-        walk_lost_q      <= walk_active_q & ~notice_starting_q;
+        walk_frozen_q    <= 1'b0;
+        if (~notice_starting_q) begin
+          walk_late_q <= 1'b0;
+        end
         trusted_q        <= 2'b00;
         clear_all_q      <= 1'b1;
         freeze_wait_q    <= 1'b0;
@@ -312,7 +339,7 @@ module l2s_epoch_ctrl
   assign clear_all     = clear_all_q;
   assign frozen_select = freeze_select_q;
   assign probe_seeds   = probe_seeds_q;
-  assign freeze_wait_next = (apply_walk & freeze_now) | (freeze_wait_q & ~freeze_acked & notice_up_sync);
+  assign freeze_wait_next = (apply_walk & freeze_now) | late_freeze | (freeze_wait_q & ~freeze_acked & notice_up_sync);
   assign disable_clean = disable_clean_q;
   assign done_valid    = done_valid_q;
   assign done_id       = done_id_q;
