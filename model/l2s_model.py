@@ -7,7 +7,8 @@
 Writes the directed cases of the testbench into tests/cases/ with
 `python3 model/l2s_model.py --out tests/cases`.  Each case file holds the
 stimulus and, from this model, every response and outbound message that the
-ports must show.
+ports must show.  Where the specification leaves an outcome to timing that the
+ports do not show, a response carries the other value that it may take.
 """
 
 import argparse
@@ -41,6 +42,7 @@ CMD_RELEASE = 11
 CMD_FILLS = 12
 CMD_MARK = 13
 CMD_OWN = 14
+CMD_EXPECT_ALT = 15
 
 FULL_MASK = (1 << 64) - 1
 LINE_BITS = 512
@@ -146,6 +148,8 @@ class Entry:
         self.home = home
         self.version = version
         self.data = data
+        self.kept_by_walk = -1
+        self.ambiguous = False
 
 
 class BloomFilter:
@@ -177,6 +181,10 @@ class MissEntry:
         self.victim = victim
         self.waiters = 1
         self.deliver_only = False
+        self.route = None
+        self.expects = []
+        self.writes = 0
+        self.requested = False
 
 
 class SetState:
@@ -197,6 +205,8 @@ class Slice:
         self.memory = {}
         self.core_reset()
         self.notice_in_reset = False
+        self.notice_restarting = False
+        self.reset_since_walk = False
 
     # -- resets ---------------------------------------------------------------
 
@@ -211,6 +221,9 @@ class Slice:
         self.filters = [BloomFilter(), BloomFilter()]
         self.reopen = None
         self.deferred_notices = []
+        self.walks = 0
+        self.walk_settled = True
+        self.early_misses = {}
 
     def notice_reset(self, held):
         for bloom in self.filters:
@@ -219,9 +232,12 @@ class Slice:
             bloom.trusted = False
         self.deferred_notices = []
         self.notice_in_reset = held
+        self.notice_restarting = not held
+        self.reset_since_walk = True
 
     def notice_release(self):
         self.notice_in_reset = False
+        self.notice_restarting = True
 
     # -- memory ---------------------------------------------------------------
 
@@ -301,18 +317,26 @@ class Slice:
                 raise ModelError("duplicate tag at install")
         state.ways[miss.victim] = entry
 
-    def update_local(self, line, home, data, mask):
+    def update_local(self, line, home, data, mask, full=False):
         kind, where = self.lookup(line, home)
         if kind == "hit":
             entry = self.sets[set_of(line)].ways[where]
             entry.data = merge(entry.data, data, mask)
+            if full:
+                entry.ambiguous = False
         elif kind == "maybe":
             where.data = merge(where.data, data, mask)
 
     # -- fills ------------------------------------------------------------------
 
+    def installs(self, miss):
+        if miss.deliver_only or miss.version != self.epoch or miss.victim is None:
+            return False
+        return miss.victim == "uncertain" or self.enabled(miss.victim)
+
     def resolve_fills(self):
         """Fills arrive and are installed where allowed."""
+        self.early_misses = {}
         for miss in self.misses:
             if miss.deliver_only or miss.version != self.epoch or miss.victim is None:
                 continue
@@ -329,7 +353,7 @@ class Slice:
         parity = self.reopen
         self.reopen = None
         bloom = self.filters[parity]
-        if self.notice_in_reset:
+        if self.reset_since_walk:
             bloom.trusted = False
         else:
             bloom.clear(self.seeds)
@@ -339,13 +363,24 @@ class Slice:
         for line, notice_parity in pending:
             self.notice(line, notice_parity)
 
+    def freeze_dependent(self, entry):
+        """Kept by the walk still running: a lookup misses until the freeze acknowledge is seen."""
+        return not self.walk_settled and entry.kept_by_walk == self.walks
+
+    def settle_walk(self):
+        self.walk_settled = True
+
     def walk(self):
         self.finish_reopen()
+        self.walks += 1
+        self.walk_settled = False
         new_epoch = (self.epoch + 1) & 63
         parity = self.epoch & 1
         bloom = self.filters[parity]
-        clear_all = (not bloom.trusted) or self.notice_in_reset
-        if not clear_all:
+        down = self.notice_in_reset or self.notice_restarting
+        clear_all = (not bloom.trusted) or down
+        self.reset_since_walk = False
+        if not down:
             bloom.open = False
         for miss in self.misses:
             miss.deliver_only = True
@@ -359,6 +394,7 @@ class Slice:
                 if clear_all or bloom.reports(entry.line):
                     return False
                 entry.version = new_epoch
+                entry.kept_by_walk = self.walks
                 return True
             return False
 
@@ -371,7 +407,7 @@ class Slice:
                     if entry is not None and not keep(entry, way):
                         state.ways[way] = None
         self.epoch = new_epoch
-        self.reopen = parity
+        self.reopen = None if down else parity
 
     def clear_disabled(self):
         for state in self.sets:
@@ -410,6 +446,28 @@ def record(command, a=0, b=0, c=0, d=0, e=0, count=0, addr=0, mask=0, data=0):
     return value
 
 
+class ExpectedResponse:
+    """A response record and the other data that the specification allows for it."""
+
+    def __init__(self, ident, status, data, check):
+        self.ident = ident
+        self.status = status
+        self.data = data
+        self.check = check
+        self.alternatives = []
+
+    def allow(self, data):
+        if data != self.data and data not in self.alternatives:
+            if len(self.alternatives) == 2:
+                raise ModelError("more than two possible values for one response")
+            self.alternatives.append(data)
+
+    def records(self):
+        yield record(CMD_EXPECT_RSP, b=self.ident, c=self.status, e=1 if self.check else 0, data=self.data)
+        for data in self.alternatives:
+            yield record(CMD_EXPECT_ALT, b=self.ident, data=data)
+
+
 class CaseWriter:
     """Drives the model and writes the records that the testbench replays."""
 
@@ -422,6 +480,7 @@ class CaseWriter:
         self.fills_held = False
         self.version_offset = 0
         self.cases = 0
+        self.restart_elapsed = None
         self.emit(CMD_OWN, c=own)
         self.emit(CMD_FILLS, a=2, count=(60 << 16) | 60)
 
@@ -439,12 +498,15 @@ class CaseWriter:
         return (line << 6) | self.rng.randrange(64)
 
     def expect_rsp(self, ident, status, data=0, check=True):
-        self.emit(CMD_EXPECT_RSP, b=ident, c=status, e=1 if check else 0, data=data)
+        expected = ExpectedResponse(ident, status, data, check)
+        self.records.append(expected)
+        return expected
 
     def expect_out(self, vc, kind, dest, line, ident=0, version=0, reply=0, mask=0, data=0,
-                   id_wild=False, check_data=False, optional=False, check_reply=False, inbound=False):
+                   id_wild=False, check_data=False, optional=False, check_reply=False, inbound=False,
+                   early=False):
         flags = (1 if id_wild else 0) | (2 if check_data else 0) | (4 if optional else 0) | (8 if check_reply else 0)
-        flags |= 16 if inbound else 0
+        flags |= (16 if inbound else 0) | (32 if early else 0)
         self.emit(CMD_EXPECT_OUT, a=(vc & 3) | ((kind & 3) << 2), b=ident, c=dest, d=version, e=reply,
                   count=flags, addr=line << 6, mask=mask, data=data)
 
@@ -461,19 +523,28 @@ class CaseWriter:
 
     # -- south requests -----------------------------------------------------------
 
-    def request(self, op, ident, line, home=0, mask=0, data=0):
-        self.emit(CMD_REQUEST, a=op, b=ident, c=home, addr=self.byte_addr(line), mask=mask, data=data)
+    def request(self, op, ident, line, home=0, mask=0, data=0, early=False):
+        self.emit(CMD_REQUEST, a=op, b=ident, c=home, d=1 if early else 0, addr=self.byte_addr(line), mask=mask,
+                  data=data)
 
     def read(self, ident, line, home):
-        self.request(OP_READ, ident, line, home)
         model = self.model
         if model.own is None:
+            self.request(OP_READ, ident, line, home)
             self.expect_rsp(ident, ST_ERROR)
             return
         kind, where = model.lookup(line, home)
         if kind == "hit":
-            self.expect_rsp(ident, ST_DATA, model.sets[set_of(line)].ways[where].data)
+            entry = model.sets[set_of(line)].ways[where]
+            if entry.ambiguous:
+                raise ModelError("read of a line whose data depends on when the freeze was acknowledged")
+            if model.freeze_dependent(entry):
+                self.early_read(ident, line, home, entry)
+                return
+            self.request(OP_READ, ident, line, home)
+            self.expect_rsp(ident, ST_DATA, entry.data)
             return
+        self.request(OP_READ, ident, line, home)
         if kind == "maybe":
             if where.data != model.home_value(line):
                 raise ModelError("case leaves a line whose value depends on a replacement")
@@ -484,21 +555,84 @@ class CaseWriter:
             if miss.line == line and miss.home == home and not miss.deliver_only:
                 if miss.waiters < WAITERS:
                     miss.waiters += 1
-                    self.expect_rsp(ident, ST_DATA, miss.data)
+                    miss.expects.append(self.expect_rsp(ident, ST_DATA, miss.data))
                     return
-                raise ModelError("fifth reader of a line; use waiting_reader()")
-        if len(model.misses) >= MISS_ENTRIES:
+                if self.fills_held or not model.installs(miss):
+                    raise ModelError("fifth reader of a line whose fill will not be installed")
+                # The fifth READ waits at the slot until the entry is freed and then hits the installed line
+                miss.expects.append(self.expect_rsp(ident, ST_DATA, miss.data))
+                return
+        if len(model.misses) + len(model.early_misses) >= MISS_ENTRIES:
             raise ModelError("miss table full in a case")
         victim = model.choose_victim(line)
         data = model.home_value(line)
-        model.misses.append(MissEntry(line, home, model.epoch + self.version_offset, data, victim))
+        miss = MissEntry(line, home, model.epoch + self.version_offset, data, victim)
+        miss.route = self.route(home)
+        model.misses.append(miss)
         self.fill_request(line, home)
-        self.expect_rsp(ident, ST_DATA, data)
+        miss.expects.append(self.expect_rsp(ident, ST_DATA, data))
 
-    def fill_request(self, line, home, optional=False):
+    def racing_read(self, ident, line, home):
+        """READ of a line whose open entry may or may not have started its FILL; no fill is installed."""
+        model = self.model
+        if self.version_offset == 0 or model.lookup(line, home)[0] != "miss":
+            raise ModelError("racing read needs a fill that is not installed")
+        self.request(OP_READ, ident, line, home)
+        self.expect_rsp(ident, ST_DATA, model.home_value(line))
+        self.fill_request(line, home, optional=True)
+
+    def early_read(self, ident, line, home, entry):
+        """READ of an entry that the running walk keeps (interface, sections on usable entries and walk start).
+
+        Before the core domain sees the freeze acknowledge the READ misses and refetches the line into the
+        entry's own way. After it, the entry is usable and hits. The testbench tells the two apart by the
+        fill request and checks the data of each outcome.
+        """
+        model = self.model
+        if line in model.early_misses:
+            raise ModelError("second read of one line before the freeze acknowledge")
+        if len(model.misses) + len(model.early_misses) >= MISS_ENTRIES:
+            raise ModelError("miss table full in a case")
+        fetched = model.home_value(line)
+        model.early_misses[line] = ident
+        self.request(OP_READ, ident, line, home, early=True)
+        expected = self.expect_rsp(ident, ST_DATA, entry.data)
+        expected.alternatives.append(fetched)
+        self.fill_request(line, home, optional=True, early=ident)
+        entry.kept_by_walk = -1
+        if fetched != entry.data:
+            entry.ambiguous = True
+
+    def fill_request(self, line, home, optional=False, early=None):
         vc, dest = self.route(home)
-        self.expect_out(vc, OUT_READ, dest, line, version=self.model.epoch, reply=self.model.own,
-                        id_wild=True, optional=optional, check_reply=True)
+        self.expect_out(vc, OUT_READ, dest, line, ident=early or 0, version=self.model.epoch, reply=self.model.own,
+                        id_wild=True, optional=optional, check_reply=True, early=early is not None)
+
+    def write_races_fills(self, line, route):
+        """A write that may reach the home before a fill request of its line that is still outstanding.
+
+        Both orders are allowed when the two travel on different channels or to different homes, so the
+        READs waiting on that fill may see the line with or without the write (interface, ordering table,
+        WRITE to a line with an open miss entry).
+        """
+        model = self.model
+        if line in model.early_misses:
+            raise ModelError("write to a line read before the freeze acknowledge, with its fill outstanding")
+        racing = []
+        for miss in model.misses:
+            if miss.line != line:
+                continue
+            if route != miss.route and not miss.requested:
+                if miss.writes:
+                    raise ModelError("a racing write after another write to a line with a fill outstanding")
+                racing.append(miss)
+            miss.writes += 1
+        return racing
+
+    def allow_written(self, racing, line):
+        for miss in racing:
+            for expected in miss.expects:
+                expected.allow(self.model.home_value(line))
 
     def write(self, ident, line, home, mask, data):
         self.request(OP_WRITE, ident, line, home, mask, data)
@@ -509,8 +643,10 @@ class CaseWriter:
         vc, dest = self.route(home)
         self.expect_out(vc, OUT_WRITE, dest, line, ident=ident, version=model.epoch, mask=mask, data=data,
                         check_data=True)
-        model.update_local(line, home, data, mask)
+        racing = self.write_races_fills(line, (vc, dest))
+        model.update_local(line, home, data, mask, mask == FULL_MASK)
         model.write_home(line, data, mask)
+        self.allow_written(racing, line)
         for miss in model.misses:
             if miss.line == line:
                 miss.deliver_only = True
@@ -545,7 +681,22 @@ class CaseWriter:
 
     def walk_start(self, ident):
         self.config(ident, CFG_WALK_START)
+        self.notice_state()
         self.model.walk()
+
+    def notice_state(self):
+        """The notice side is up about 75 cycles after its reset ends, once both filters are clear."""
+        if self.restart_elapsed is None or self.model.notice_in_reset:
+            return
+        if self.restart_elapsed >= 150:
+            self.model.notice_restarting = False
+            self.restart_elapsed = None
+        elif self.restart_elapsed >= 40:
+            raise ModelError("walk start too close to the end of a notice restart")
+
+    def elapse(self, cycles):
+        if self.restart_elapsed is not None:
+            self.restart_elapsed += cycles
 
     def bad_config(self, ident, kind):
         self.config(ident, kind, status=ST_ERROR)
@@ -568,7 +719,10 @@ class CaseWriter:
         if kind == "maybe":
             raise ModelError("remote read of a line whose presence is unknown")
         if kind == "hit":
-            data = model.sets[set_of(line)].ways[where].data
+            entry = model.sets[set_of(line)].ways[where]
+            if entry.ambiguous or model.freeze_dependent(entry):
+                raise ModelError("remote read of a line whose outcome depends on the freeze acknowledge")
+            data = entry.data
             self.expect_out(VC_RSP, OUT_DATA, src, line, ident=ident, version=model.epoch, mask=FULL_MASK,
                             data=data, check_data=True, inbound=True)
         else:
@@ -580,8 +734,10 @@ class CaseWriter:
         self.fab_in(0, IN_WRITE, ident, src, line, home=model.own, mask=mask, data=data)
         self.expect_out(VC_MEMORY, OUT_WRITE, 8 | model.own, line, ident=ident, version=model.epoch, mask=mask,
                         data=data, check_data=True, inbound=True)
-        model.update_local(line, model.own, data, mask)
+        racing = self.write_races_fills(line, (VC_MEMORY, 8 | model.own))
+        model.update_local(line, model.own, data, mask, mask == FULL_MASK)
         model.write_home(line, data, mask)
+        self.allow_written(racing, line)
         for miss in model.misses:
             if miss.line == line:
                 miss.deliver_only = True
@@ -595,7 +751,9 @@ class CaseWriter:
 
     def other_write(self, line, mask, data):
         self.emit(CMD_OTHER_WRITE, addr=line << 6, mask=mask, data=data)
+        racing = self.write_races_fills(line, None)
         self.model.write_home(line, data, mask)
+        self.allow_written(racing, line)
 
     def notice(self, line, parity):
         self.emit(CMD_NOTICE, addr=(line << 6) | self.rng.randrange(64), d=parity)
@@ -603,20 +761,31 @@ class CaseWriter:
 
     # -- pacing, back-pressure and resets -----------------------------------------------
 
+    def requests_sent(self):
+        for miss in self.model.misses:
+            miss.requested = True
+
     def wait(self, quiet=20):
         self.emit(CMD_WAIT, count=quiet)
+        self.elapse(quiet)
+        self.requests_sent()
         if not self.fills_held:
             self.model.resolve_fills()
         self.model.finish_reopen()
+        self.model.settle_walk()
 
     def wait_requests(self, quiet=5):
         """Waits for reads and writes, leaving walks to run on."""
         self.emit(CMD_WAIT, a=1, count=quiet)
+        self.requests_sent()
         if not self.fills_held:
             self.model.resolve_fills()
 
     def delay(self, cycles):
         self.emit(CMD_DELAY, count=cycles)
+        self.elapse(cycles)
+        if cycles >= 20:
+            self.requests_sent()
 
     def hold(self, channel, cycles):
         self.emit(CMD_HOLD, a=channel, count=cycles)
@@ -644,6 +813,7 @@ class CaseWriter:
     def reset_notice(self, cycles=20):
         self.emit(CMD_RESET, a=1, count=cycles)
         self.model.notice_reset(held=False)
+        self.restart_elapsed = 0
 
     def hold_notice_reset(self):
         self.emit(CMD_RESET, a=1, count=0)
@@ -652,16 +822,23 @@ class CaseWriter:
     def release_notice_reset(self):
         self.emit(CMD_RELEASE, a=1)
         self.model.notice_release()
+        self.restart_elapsed = 0
 
     # -- output -----------------------------------------------------------------------
+
+    def count_records(self):
+        return sum(1 + len(item.alternatives) if isinstance(item, ExpectedResponse) else 1 for item in self.records)
 
     def write_file(self, path, title):
         lines = [
             "// Generated by model/l2s_model.py; do not edit.",
             f"// {title}",
-            f"// {self.cases} cases, {len(self.records)} records, 768 bits each",
+            f"// {self.cases} cases, {self.count_records()} records, 768 bits each",
         ]
-        lines += [f"{value:0192x}" for value in self.records + [record(CMD_END)]]
+        values = []
+        for item in self.records + [record(CMD_END)]:
+            values += item.records() if isinstance(item, ExpectedResponse) else [item]
+        lines += [f"{value:0192x}" for value in values]
         Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -894,6 +1071,63 @@ def cases_same_line(writer):
     read_all(writer, ids, lines)
     writer.walk_start(ids())
     read_all(writer, ids, list(reversed(lines)))
+
+    # A fifth and sixth reader wait at the slot until the entry is freed, then hit the installed line
+    for readers in (5, 6):
+        writer.mark(f"R5 {readers} reads of one missing line")
+        line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+        home = rng.choice([own, other_chiplet(writer, own)])
+        for _ in range(readers):
+            writer.read(ids(), line, home)
+        writer.read(ids(), writer.line(fresh_tag(writer, used), rng.randrange(256)), home)
+        writer.wait()
+
+    # Four readers in most miss entries at once
+    writer.mark("R5 four readers of each of 14 missing lines")
+    lines = [(writer.line(fresh_tag(writer, used), rng.randrange(256)), rng.choice([own, other_chiplet(writer, own)]))
+             for _ in range(14)]
+    for line, home in lines:
+        for _ in range(4):
+            writer.read(ids(), line, home)
+    writer.wait()
+    for line, home in lines:
+        writer.read(ids(), line, home)
+    writer.wait()
+
+    # Joins in the last entries of the miss table, taken one by one so that no READ waits for the stages
+    for count in (15, 16):
+        writer.mark(f"R5 four readers in miss entry {count - 1}")
+        writer.hold_fills()
+        lines = [(writer.line(fresh_tag(writer, used), rng.randrange(256)), rng.choice([own, other_chiplet(writer, own)]))
+                 for _ in range(count)]
+        for line, home in lines:
+            writer.read(ids(), line, home)
+            writer.delay(4)
+        for _ in range(3):
+            writer.read(ids(), *lines[-1])
+            writer.delay(4)
+        writer.release_fills()
+        writer.wait()
+
+    # READs racing FILLs that are not installed, in all 16 entries: a READ granted before a FILL's
+    # first slot joins its entry, a later one opens a new entry with its own fill request
+    for spacing in (1, 2, 3):
+        for offset in (0, 2):
+            writer.mark(f"R5 reads racing fills that are not installed, spacing {spacing}, offset {offset}")
+            writer.fill_version_offset(-1)
+            writer.hold_fills()
+            lines = [(writer.line(fresh_tag(writer, used), rng.randrange(256)),
+                      rng.choice([own, other_chiplet(writer, own)])) for _ in range(16)]
+            for line, home in lines:
+                writer.read(ids(), line, home)
+                writer.delay(4)
+            writer.release_fills()
+            writer.delay(offset)
+            for line, home in lines:
+                writer.racing_read(ids(), line, home)
+                writer.delay(spacing)
+            writer.wait()
+            writer.fill_version_offset(0)
 
 
 # ============================================================================
@@ -1173,6 +1407,55 @@ def cases_boundary(writer):
         writer.read(ids(), line, home_chiplet)
     writer.wait()
 
+    # Notices of the new epoch during a walk, while the other filter is probed and then cleared
+    two_walks(writer, ids)
+    for round_index in range(2):
+        writer.mark(f"new-epoch notices during a walk reach the next walk, epoch {writer.model.epoch}")
+        lines = [(writer.line(fresh_tag(writer, used), rng.randrange(256)), rng.choice([own, other_chiplet(writer, own)]))
+                 for _ in range(10)]
+        read_all(writer, ids, lines)
+        writer.walk_start(ids())
+        for line, home_chiplet in lines[:5]:
+            writer.other_write(line, FULL_MASK, random_line(rng))
+            writer.notice(line, writer.model.epoch & 1)
+        writer.wait()
+        walk_now(writer, ids)
+        read_all(writer, ids, lines)
+        walk_now(writer, ids)
+
+    # Notices of the ending epoch still arriving when the freeze reaches the notice side. Those taken
+    # before it are written first; later ones, and the new epoch's notices queued behind them, wait for
+    # the closing clear. The filler notices use a row that holds nothing, so their timing changes no
+    # probe result.
+    for round_index in range(2):
+        writer.mark(f"notices of the ending epoch meet the freeze, round {round_index}")
+        if writer.model.epoch & 1 == round_index:
+            walk_now(writer, ids)
+        lines = [(writer.line(fresh_tag(writer, used), rng.randrange(256)),
+                  rng.choice([own, other_chiplet(writer, own)])) for _ in range(12)]
+        read_all(writer, ids, lines)
+        held = {filter_row(entry.line) for state in writer.model.sets for entry in state.ways if entry is not None}
+        held |= {filter_row(line) for state in writer.model.sets for line in state.maybe}
+        row = next(index for index in range(64) if index not in held)
+        fillers = [writer.line(fresh_tag(writer, used), row * 4 + rng.randrange(4)) for _ in range(32)]
+        ending = writer.model.epoch & 1
+        for line in fillers[:24]:
+            writer.notice(line, ending)
+        writer.walk_start(ids())
+        for line in fillers[24:]:
+            writer.notice(line, ending)
+        for line, home_chiplet in lines[:4]:
+            writer.other_write(line, FULL_MASK, random_line(rng))
+            writer.notice(line, writer.model.epoch & 1)
+        writer.delay(30)
+        for line, home_chiplet in lines[4:8]:
+            writer.notice(line, ending)
+        writer.wait()
+        walk_now(writer, ids)
+        read_all(writer, ids, lines)
+        walk_now(writer, ids)
+        read_all(writer, ids, lines)
+
 
 # ============================================================================
 # Cases: notice reset
@@ -1299,7 +1582,7 @@ def main(argv=None):
         writer = CaseWriter(seed=args.seed + len(name))
         builder(writer)
         writer.write_file(out / f"{name}.hex", title)
-        print(f"{name}: {writer.cases} cases, {len(writer.records)} records")
+        print(f"{name}: {writer.cases} cases, {writer.count_records()} records")
     return 0
 
 
