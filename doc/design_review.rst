@@ -198,8 +198,9 @@ column gives the state of the covering run.
      - high
      - The system sends the WALK_START of epoch E+1 to any slice only after
        every slice has sent the DONE of epoch E (integration notes, system
-       contracts). A walk that saw a notice reset skips its closing clear
-       (L2).
+       contracts). Every walk freezes its ending filter while the notice
+       domain is up, also a clear-all walk, and only a walk that holds its
+       freeze clears the filter at its end (L6).
      - message model in Protocol model checking, bench run reset_core (core
        reset in mid-traffic with a walk active or idle)
      - not yet run
@@ -209,8 +210,8 @@ column gives the state of the covering run.
        trusted.
      - high
      - A walk during which the core sees the notice domain in reset is
-       clear-all from then on and skips its closing clear, so the filter stays
-       untrusted and its next walk is clear-all too.
+       clear-all from then on, drops its freeze and skips its closing clear,
+       so the filter stays untrusted and its next walk is clear-all too.
      - bench run reset_notice (notice reset pulsed in mid-traffic, during a
        walk and during the clear after it, R8 walk-start while the notice
        domain is held in reset), message model in Protocol model checking
@@ -247,4 +248,20 @@ column gives the state of the covering run.
        (integration notes, system contracts).
      - bench run reset_core (core reset in mid-traffic, stale fill dropped),
        message model in Protocol model checking
+     - not yet run
+   * - L6. A clear-all walk left its ending filter open. Every slice sent its
+       DONE, the system started writes of the next epoch, and their notices
+       entered the open filter before the closing clear, which discarded
+       them. The filter became trusted, and a line written in that epoch
+       survived the next walk. Found by the message model after L1 and L2
+       were fixed.
+     - high
+     - Every walk freezes its ending filter while the notice domain is up,
+       so notices of the next epoch wait at the notice port for the clear. A
+       walk that holds no freeze skips its clear. A walk that starts while
+       the notice side restarts after a core reset freezes once that side is
+       up.
+     - message model in Protocol model checking (clear_all_without_freeze
+       must stop on stale data; notice_reset, core_reset and both_resets
+       pass), bench runs reset_core and reset_notice
      - not yet run

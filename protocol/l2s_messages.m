@@ -100,6 +100,8 @@ type
     froze        : boolean;
     trusted      : array[Parity] of boolean;
     notice_down  : boolean;
+    late         : boolean;
+    starting     : boolean;
   end;
 
   NoticeSide : record
@@ -601,6 +603,8 @@ begin
       s.trusted[0] := true;
       s.trusted[1] := true;
       s.notice_down := false;
+      s.late := false;
+      s.starting := false;
     end;
     notice[c].in_reset := false;
     notice[c].clear_needed := false;
@@ -992,9 +996,19 @@ ruleset c: Chiplet do
         begin_walk(c);
       else
         s.clear_all := true;
+        s.late := s.starting;
         begin_walk(c);
       endif;
     end;
+  end;
+
+  rule "late freeze"
+    slice[c].walk = WALKING & slice[c].late & !slice[c].notice_down & notice_running(c)
+  ==>
+  begin
+    notice[c].open[previous_epoch(slice[c].epoch) % 2] := false;
+    slice[c].froze := true;
+    slice[c].late := false;
   end;
 
   rule "walker"
@@ -1029,6 +1043,7 @@ ruleset c: Chiplet do
       endif;
       s.clear_all := false;
       s.froze := false;
+      s.late := false;
     end;
   end;
 
@@ -1100,6 +1115,7 @@ ruleset c: Chiplet do
       case WALKING:
         s.clear_all := true;
         s.froze := false;
+        s.late := s.late & s.starting;
       case CLEARING:
         s.walk := NO_WALK;
       else
@@ -1112,6 +1128,7 @@ ruleset c: Chiplet do
   ==>
   begin
     slice[c].notice_down := false;
+    slice[c].starting := false;
   end;
 
   -- The epoch register returns to zero, which is any epoch relative to the
@@ -1165,6 +1182,8 @@ ruleset c: Chiplet do
       s.trusted[0] := false;
       s.trusted[1] := false;
       s.notice_down := false;
+      s.late := false;
+      s.starting := true;
     end;
     notice[c].clear_needed := true;
     notice[c].open[0] := false;

@@ -27,7 +27,7 @@ const
   WALKER_INTERLOCK  : true;
   RESERVE_AT_T0     : true;
   FILL_SEES_WRITES  : true;
-  WALKER_CLEAR_ALL  : true;
+  WRITES_UNUSABLE   : true;
 
 type
   Way     : 0..WAYS-1;
@@ -55,14 +55,16 @@ type
     hit          : boolean;
     has_way      : boolean;
     way          : Way;
+    usable       : boolean;
     matched      : boolean;
     deliver_only : boolean;
     reader       : Reader;
+    base_stale   : boolean;
     entry        : MissId;
+    waiter       : Waiter;
     install      : boolean;
     fill_age     : Age;
     fill_stale   : boolean;
-    waiters      : array[Waiter] of Reader;
   end;
 
   Tag : record
@@ -81,6 +83,7 @@ type
     valid        : boolean;
     line         : Line;
     deliver_only : boolean;
+    closed       : boolean;
     has_way      : boolean;
     way          : Way;
     waiters      : array[Waiter] of Reader;
@@ -91,7 +94,9 @@ type
 
   Staged : record
     valid   : boolean;
+    offered : boolean;
     entry   : MissId;
+    waiter  : Waiter;
     current : boolean;
     age     : Age;
     stale   : boolean;
@@ -120,6 +125,7 @@ var
   victim_rr  : Way;
 
   walk          : WalkKind;
+  frozen        : boolean;
   walk_arrived  : boolean;
   walk_read     : boolean;
   walk_decided  : boolean;
@@ -128,7 +134,7 @@ var
   walker_change : boolean;
   walker_probed : array[Way] of boolean;
   walker_entry  : array[Way] of Tag;
-  walker_last   : boolean;
+  walker_yield  : boolean;
   clear_all     : boolean;
   reported      : array[Line] of boolean;
   clear_pending : boolean;
@@ -235,9 +241,6 @@ begin
     elsif stage[s].kind = FILL then
       if stage[s].line = l then
         stage[s].fill_age := older(stage[s].fill_age);
-        for i: Waiter do
-          age_reader(stage[s].waiters[i]);
-        end;
       endif;
     endif;
   end;
@@ -254,7 +257,21 @@ begin
   if tag[w].version = CURRENT then
     return true;
   endif;
-  return tag[w].version = PREVIOUS & walk = EPOCH_WALK & !walked & !clear_all & !reported[l];
+  return tag[w].version = PREVIOUS & walk = EPOCH_WALK & frozen & !walked & !clear_all
+         & !reported[l];
+end;
+
+-- A write updates an entry of the previous epoch whatever the probe says,
+-- because the walk may still keep it.
+function writable(w: Way; l: Line): boolean;
+begin
+  if !tag[w].valid | disabled[w] then
+    return false;
+  endif;
+  if tag[w].line != l then
+    return false;
+  endif;
+  return tag[w].version = CURRENT | tag[w].version = PREVIOUS;
 end;
 
 -- 0 none, 1 requests to other slices (vc 0), 2 requests to memory (vc 2)
@@ -278,7 +295,7 @@ begin
     return 1;
   endif;
   if k = FILL then
-    return WAITERS;
+    return 1;
   endif;
   return 0;
 end;
@@ -383,7 +400,7 @@ begin
   n := 0;
   for m: MissId do
     if miss[m].valid then
-      if miss[m].line = l & !miss[m].deliver_only then
+      if miss[m].line = l & !miss[m].deliver_only & !miss[m].closed then
         for i: Waiter do
           if miss[m].waiters[i].valid then
             n := n + 1;
@@ -402,11 +419,15 @@ begin
   return free_entries() > all_reads_ahead() & waiting_on(l) + reads_ahead(l) < WAITERS;
 end;
 
+-- The first probe of an epoch walk waits for the freeze acknowledge
 function walker_wants(): boolean;
 begin
-  return walk != NO_WALK & walk_arrived & (!walk_read | walk_decided);
+  return walk != NO_WALK & walk_arrived & (!walk_read | walk_decided)
+         & (walk_read | walk != EPOCH_WALK | frozen | clear_all);
 end;
 
+-- A partial write in T1 holds its set, and one in T2 leaves the slot to the
+-- walker while the merged line takes the data access.
 function partial_blocks(): boolean;
 begin
   return stage[2].kind = PARTIAL | (PARTIAL_INTERLOCK & stage[1].kind = PARTIAL);
@@ -417,7 +438,10 @@ begin
   if !staging.valid then
     return false;
   endif;
-  if WALKER_INTERLOCK & walk_read then
+  if !staging.offered then
+    return false;
+  endif;
+  if WALKER_INTERLOCK & walk_read & staging.waiter = 0 then
     return false;
   endif;
   return room(FILL, miss[staging.entry].line);
@@ -434,7 +458,13 @@ begin
     return false;
   endif;
   if south.kind = WALK_START | south.kind = WAY_DISABLE then
-    return walk = NO_WALK & !clear_pending & !done_pending;
+    if stage[1].kind != BUBBLE | stage[2].kind != BUBBLE then
+      return false;
+    endif;
+    if south.kind = WALK_START then
+      return walk = NO_WALK & !clear_pending & !done_pending;
+    endif;
+    return walk = NO_WALK & !done_pending;
   endif;
   if south.kind = READ & !read_can_go(south.line) then
     return false;
@@ -481,6 +511,7 @@ begin
   endif;
   done_pending := true;
   walk := NO_WALK;
+  frozen := false;
   walk_arrived := false;
   walk_read := false;
   walk_decided := false;
@@ -502,37 +533,55 @@ end;
 -- The tag compare, version check, probe and victim choice are evaluated on
 -- the rows read at T0 and the walked state of T0, which is what T2 sees.
 procedure lookup(var o: Op);
-var found: boolean;
+var found, decided: boolean;
 begin
   o.hit := false;
+  o.usable := false;
   o.has_way := false;
   for w: Way do
     if !o.has_way & usable(w, o.line) then
       o.hit := true;
+      o.usable := true;
       o.way := w;
       o.has_way := true;
     endif;
   end;
-
-  -- Victim: the enabled way with a stale copy of the line, else the first
-  -- enabled invalid way, else the round-robin pointer over enabled ways
-  if !o.hit & o.kind = READ then
+  if WRITES_UNUSABLE & is_write(o.kind) then
     for w: Way do
-      if !o.has_way & !disabled[w] & tag[w].valid then
+      if !o.has_way & writable(w, o.line) then
+        o.hit := true;
+        o.way := w;
+        o.has_way := true;
+      endif;
+    end;
+  endif;
+
+  -- Victim: the way of a stale copy of the line, delivered only when that
+  -- way is disabled, else the first enabled invalid way, else the
+  -- round-robin pointer over enabled ways
+  if !o.hit & o.kind = READ then
+    decided := false;
+    for w: Way do
+      if !decided & tag[w].valid then
         if tag[w].line = o.line then
-          o.way := w;
-          o.has_way := true;
+          decided := true;
+          if !disabled[w] then
+            o.way := w;
+            o.has_way := true;
+          endif;
         endif;
       endif;
     end;
     for w: Way do
-      if !o.has_way & !disabled[w] & !tag[w].valid then
+      if !decided & !disabled[w] & !tag[w].valid then
+        decided := true;
         o.way := w;
         o.has_way := true;
       endif;
     end;
     for i: Way do
-      if !o.has_way & !disabled[(victim_rr + i) % WAYS] then
+      if !decided & !disabled[(victim_rr + i) % WAYS] then
+        decided := true;
         o.way := (victim_rr + i) % WAYS;
         o.has_way := true;
         victim_rr := (o.way + 1) % WAYS;
@@ -540,11 +589,11 @@ begin
     end;
   endif;
 
-  -- Outstanding-line compare: the miss table and the reads in T1 and T2
+  -- Outstanding-line compare: the open entries and the reads in T1 and T2
   found := false;
   for m: MissId do
     if miss[m].valid then
-      if miss[m].line = o.line & !miss[m].deliver_only then
+      if miss[m].line = o.line & !miss[m].deliver_only & !miss[m].closed then
         found := true;
       endif;
     endif;
@@ -601,11 +650,6 @@ begin
         stage[s].deliver_only := true;
       endif;
     elsif stage[s].kind = FILL then
-      for i: Waiter do
-        if stage[s].waiters[i].valid then
-          stage[s].waiters[i].old_epoch := true;
-        endif;
-      end;
       if r.written[stage[s].line] then
         stage[s].fill_stale := true;
       endif;
@@ -613,6 +657,7 @@ begin
   end;
 
   walk := EPOCH_WALK;
+  frozen := false;
   walk_arrived := false;
   walk_read := false;
   walk_decided := false;
@@ -621,23 +666,42 @@ begin
   reported := r.reported;
 end;
 
+-- Configuration packets take effect in the cycle after their slot
+procedure apply_config();
+begin
+  if stage[1].kind = WALK_START then
+    begin_epoch_walk(south);
+  else
+    disabled := south.mask;
+    walk := DISABLE_WALK;
+    walk_arrived := false;
+    walk_read := false;
+    walk_decided := false;
+    walked := false;
+  endif;
+  undefine south;
+  south.valid := false;
+end;
+
 procedure grant(var o: Op);
-var last: boolean;
+var yield, blocked, others: boolean;
 begin
   undefine o;
   o.kind := BUBBLE;
-  last := walker_last;
-  walker_last := false;
+  yield := walker_yield;
+  walker_yield := false;
 
-  -- A partial write blocks the next slot for its set and takes the one
-  -- after for its merged write-back.
-  if partial_blocks() then
+  if stage[1].kind = WALK_START | stage[1].kind = WAY_DISABLE then
+    apply_config();
     return;
   endif;
 
+  blocked := partial_blocks();
+  others := !blocked & (fill_can_go() | remote_can_go() | south_can_go());
+
   -- Walker, every other slot while requests wait
-  if walker_wants() & !(last & (fill_can_go() | remote_can_go() | south_can_go())) then
-    walker_last := true;
+  if walker_wants() & !yield then
+    walker_yield := others;
     if !walk_read then
       o.kind := WALK_READ;
       walk_read := true;
@@ -661,7 +725,7 @@ begin
       for w: Way do
         -- A walk that turned clear-all since the read drops what it kept
         -- on the probe, as every inline probe now does.
-        if WALKER_CLEAR_ALL & clear_all & walker_probed[w] then
+        if clear_all & walker_probed[w] then
           walker_keep[w] := false;
         endif;
         -- Each changed way is written whole from the entry read earlier
@@ -680,13 +744,16 @@ begin
     return;
   endif;
 
-  -- Fill install: tag written now, data at T2
+  if blocked then
+    return;
+  endif;
+
+  -- Fill slot: the first installs the tag now and its data at T2, and
+  -- every slot answers one waiting id
   if fill_can_go() then
     o.kind := FILL;
     o.entry := staging.entry;
-    for i: Waiter do
-      clear_reader(o.waiters[i]);
-    end;
+    o.waiter := staging.waiter;
     alias m: miss[staging.entry] do
       if !m.valid then
         error "fill for an idle miss entry";
@@ -698,7 +765,7 @@ begin
       if m.has_way then
         o.way := m.way;
       endif;
-      o.install := !m.deliver_only & staging.current & m.has_way;
+      o.install := staging.waiter = 0 & !m.deliver_only & staging.current & m.has_way;
       if o.install then
         o.install := !disabled[m.way];
       endif;
@@ -712,8 +779,7 @@ begin
       tag[o.way].line := o.line;
       tag[o.way].version := CURRENT;
     endif;
-    undefine staging;
-    staging.valid := false;
+    staging.offered := false;
     return;
   endif;
 
@@ -736,26 +802,17 @@ begin
   -- South request or config packet, in order
   if south_can_go() then
     o.kind := south.kind;
-    switch o.kind
-    case WALK_START:
-      begin_epoch_walk(south);
-    case WAY_DISABLE:
-      disabled := south.mask;
-      walk := DISABLE_WALK;
-      walk_arrived := false;
-      walk_read := false;
-      walk_decided := false;
-      walked := false;
-    else
-      o.line := south.line;
-      new_reader(o.reader);
-      o.deliver_only := false;
-      lookup(o);
-      if is_write(o.kind) then
-        note_write(o.line);
-        o.reader.since := 0;
-      endif;
-    endswitch;
+    if o.kind = WALK_START | o.kind = WAY_DISABLE then
+      return;
+    endif;
+    o.line := south.line;
+    new_reader(o.reader);
+    o.deliver_only := false;
+    lookup(o);
+    if is_write(o.kind) then
+      note_write(o.line);
+      o.reader.since := 0;
+    endif;
     undefine south;
     south.valid := false;
   endif;
@@ -794,7 +851,7 @@ begin
   if o.matched then
     for m: MissId do
       if !joined & miss[m].valid then
-        if miss[m].line = o.line & !miss[m].deliver_only then
+        if miss[m].line = o.line & !miss[m].deliver_only & !miss[m].closed then
           for i: Waiter do
             if !joined & !miss[m].waiters[i].valid then
               miss[m].waiters[i] := o.reader;
@@ -814,6 +871,7 @@ begin
         miss[m].valid := true;
         miss[m].line := o.line;
         miss[m].deliver_only := o.deliver_only | !o.has_way;
+        miss[m].closed := false;
         miss[m].has_way := o.has_way;
         if o.has_way then
           miss[m].way := o.way;
@@ -851,10 +909,15 @@ begin
     enqueue_request(o.kind, o.line);
     if o.hit then
       if o.kind = PARTIAL then
-        -- The merge reads the line as it was before this write
+        -- The merge reads the line as it was before this write. An entry
+        -- that is written but not usable is either kept by the walk, and
+        -- then current, or dropped by it.
         merged := o.reader;
         merged.since := older(merged.since);
-        check_data(o.line, data[o.way].line, data[o.way].age, data[o.way].stale, merged);
+        if o.usable then
+          check_data(o.line, data[o.way].line, data[o.way].age, data[o.way].stale, merged);
+        endif;
+        o.base_stale := data[o.way].stale;
       else
         data[o.way].line := o.line;
         data[o.way].age := o.reader.since;
@@ -867,13 +930,23 @@ begin
       data[o.way].age := o.fill_age;
       data[o.way].stale := o.fill_stale;
     endif;
-    o.waiters := miss[o.entry].waiters;
-    for i: Waiter do
-      if o.waiters[i].valid then
-        check_data(o.line, o.line, o.fill_age, o.fill_stale, o.waiters[i]);
+    -- The first slot closes the entry, and the count of waiting ids decides
+    -- whether another slot follows
+    alias m: miss[o.entry] do
+      m.closed := true;
+      assert m.waiters[o.waiter].valid "fill slot without a waiting id";
+      check_data(o.line, o.line, o.fill_age, o.fill_stale, m.waiters[o.waiter]);
+      if o.waiter + 1 < WAITERS then
+        if m.waiters[o.waiter + 1].valid then
+          staging.waiter := o.waiter + 1;
+          staging.offered := true;
+          return;
+        endif;
       endif;
+      clear_miss(m);
     end;
-    clear_miss(miss[o.entry]);
+    undefine staging;
+    staging.valid := false;
   case WALK_READ:
     walk_decided := true;
     -- Sets that change nothing are not written
@@ -897,7 +970,6 @@ begin
 end;
 
 procedure stage_four(o: Op);
-var n: Count;
 begin
   switch o.kind
   case READ:
@@ -910,7 +982,7 @@ begin
     if o.hit then
       data[o.way].line := o.line;
       data[o.way].age := o.reader.since;
-      data[o.way].stale := false;
+      data[o.way].stale := o.base_stale;
     endif;
     respond(1);
   case REMOTE_READ:
@@ -919,13 +991,7 @@ begin
       out_response := out_response + 1;
     endif;
   case FILL:
-    n := 0;
-    for i: Waiter do
-      if o.waiters[i].valid then
-        n := n + 1;
-      endif;
-    end;
-    respond(n);
+    respond(1);
   else
   endswitch;
 end;
@@ -988,11 +1054,12 @@ begin
   staging.valid := false;
   victim_rr := 0;
   walk := NO_WALK;
+  frozen := false;
   walk_arrived := false;
   walk_read := false;
   walk_decided := false;
   walked := false;
-  walker_last := false;
+  walker_yield := false;
   clear_all := false;
   for l: Line do
     reported[l] := false;
@@ -1101,7 +1168,9 @@ ruleset m: MissId; current: boolean do
   ==>
   begin
     staging.valid := true;
+    staging.offered := true;
     staging.entry := m;
+    staging.waiter := 0;
     staging.current := current;
     staging.age := miss[m].fill_age;
     staging.stale := miss[m].fill_stale;
@@ -1118,6 +1187,13 @@ rule "walker reaches the set"
 ==>
 begin
   walk_arrived := true;
+end;
+
+rule "freeze acknowledged"
+  walk = EPOCH_WALK & !frozen & !clear_all
+==>
+begin
+  frozen := true;
 end;
 
 rule "notice reset seen"
@@ -1190,10 +1266,9 @@ end;
 -- Properties
 -- ----------------------------------------------------------------------------
 
-invariant "no two valid entries with one tag (R4)"
+invariant "no two valid entries with one tag"
   forall a: Way do forall b: Way do
-    (a < b & tag[a].valid & tag[b].valid & !disabled[a] & !disabled[b])
-      -> tag[a].line != tag[b].line
+    (a < b & tag[a].valid & tag[b].valid) -> tag[a].line != tag[b].line
   end end;
 
 invariant "no valid entry in a disabled way after its clear walk"

@@ -7,8 +7,9 @@
 #
 # A configuration sets constants of one model. Those marked "pass" must
 # explore their whole state space without an error. The others switch one
-# rule back to an earlier form of the specification and must stop on the
-# recorded error. Any other outcome, a time-out included, fails the run.
+# rule back to an earlier form of the specification, or one interlock off,
+# and must stop on the recorded error. Any other outcome, a time-out
+# included, fails the run.
 
 set -u
 
@@ -30,6 +31,7 @@ configs=(
   "joins|messages|pass|CHIPLETS=2 RESET_LIMIT=0 EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=3 READ_LIMIT=2"
   "notice_reset|messages|pass|CORE_RESETS=false EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=1 RESETS_LAST=1"
   "core_reset|messages|pass|NOTICE_RESETS=false EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=0 RESETS_LAST=1"
+  "both_resets|messages|pass|EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=1 RESETS_LAST=1 RESET_LIMIT=2"
   "channels|messages|pass|LINES=2 CHIPLETS=2 BOUNDARIES=false RESET_LIMIT=0 QUEUE_DEPTH=1 FILL_INBOX=2 VALUES=4 READ_LIMIT=2 READERS_LAST=1 WRITERS_LAST=1 RESETS_LAST=1"
   "shared_memory_channel|messages|deadlock|LINES=2 CHIPLETS=2 BOUNDARIES=false RESET_LIMIT=0 QUEUE_DEPTH=1 FILL_INBOX=2 VALUES=4 READ_LIMIT=2 READERS_LAST=1 WRITERS_LAST=1 RESETS_LAST=1 MEMORY_CHANNEL=false"
   "joins_across_walk_start|messages|stale data|CHIPLETS=2 RESET_LIMIT=0 EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=3 READ_LIMIT=2 WALK_MARKS_MISSES=false"
@@ -37,6 +39,19 @@ configs=(
   "reset_clear_opens_none|messages|deadlock|CORE_RESETS=false EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=1 RESETS_LAST=1 RESET_OPENS_BOTH=false"
   "walk_start_before_done|messages|stale data|RESET_LIMIT=0 EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 SYSTEM_WAITS_DONE=false"
   "reset_drops_requests|messages|fabric dropped|NOTICE_RESETS=false EVICTIONS=false QUEUE_DEPTH=1 FILL_INBOX=1 VALUES=2 READ_LIMIT=1 ORDER_CHECK=false READERS_FIRST=1 READERS_LAST=1 WRITERS_FIRST=2 WRITERS_LAST=2 RESETS_FIRST=0 RESETS_LAST=1 QUIESCED_RESET=false"
+
+  "lookups|pipeline|pass|WALK_STARTS=false WAY_DISABLES=false REMOTE_OPS=false NOTICE_RESETS=false OUTSTANDING_LIMIT=3"
+  "remote_requests|pipeline|pass|LINES=1 FILTER_PATTERNS=2 WALK_STARTS=false WAY_DISABLES=false NOTICE_RESETS=false"
+  "way_disables|pipeline|pass|WALK_STARTS=false REMOTE_OPS=false NOTICE_RESETS=false PARTIAL_WRITES=false"
+  "walks|pipeline|pass|WAY_DISABLES=false REMOTE_OPS=false PARTIAL_WRITES=false"
+  "walks_one_way|pipeline|pass|WAYS=1 WAY_DISABLES=false REMOTE_OPS=false FALSE_POSITIVES=true"
+  "walks_remote|pipeline|pass|WAYS=1 LINES=1 FILTER_PATTERNS=2 WAY_DISABLES=false OUTSTANDING_LIMIT=1"
+  "partial_without_interlock|pipeline|stale data|WALK_STARTS=false WAY_DISABLES=false REMOTE_OPS=false NOTICE_RESETS=false OUTSTANDING_LIMIT=3 PARTIAL_INTERLOCK=false"
+  "compare_without_flight|pipeline|stale data|WALK_STARTS=false WAY_DISABLES=false REMOTE_OPS=false NOTICE_RESETS=false OUTSTANDING_LIMIT=3 COMPARE_IN_FLIGHT=false"
+  "fill_ignores_writes|pipeline|stale data|WALK_STARTS=false WAY_DISABLES=false REMOTE_OPS=false NOTICE_RESETS=false OUTSTANDING_LIMIT=3 FILL_SEES_WRITES=false"
+  "reserve_after_slot|pipeline|queue overflow|WALK_STARTS=false WAY_DISABLES=false REMOTE_OPS=false NOTICE_RESETS=false OUTSTANDING_LIMIT=3 RESERVE_AT_T0=false"
+  "walker_without_interlock|pipeline|data of another line|WAYS=1 WAY_DISABLES=false REMOTE_OPS=false FALSE_POSITIVES=true WALKER_INTERLOCK=false"
+  "writes_skip_unusable|pipeline|stale data|WAYS=1 WAY_DISABLES=false REMOTE_OPS=false FALSE_POSITIVES=true WRITES_UNUSABLE=false"
 )
 
 # ----------------------------------------------------------------------------
@@ -46,6 +61,14 @@ configs=(
 selected=("$@")
 failures=0
 summary=()
+
+known=" $(for entry in "${configs[@]}"; do printf '%s ' "${entry%%|*}"; done)"
+for name in "${selected[@]}"; do
+  if [[ ! "$known" =~ " $name " ]]; then
+    echo "$name: no such configuration"
+    failures=$((failures + 1))
+  fi
+done
 
 for entry in "${configs[@]}"; do
   IFS='|' read -r name model expect settings <<< "$entry"
@@ -85,6 +108,7 @@ for entry in "${configs[@]}"; do
   error=$(grep -A2 'error trace for the error' "$work/$name.log" | sed -n 3p | sed 's/^[[:space:]]*//')
 
   if [ $status -eq 124 ]; then
+    states=$(grep -Eo '[0-9]+ states explored' "$work/$name.log" | tr -dc '0-9\n' | sort -n | tail -1)
     result="TIMEOUT after ${limit}s"
   elif [ "$expect" = "pass" ]; then
     if [ $status -eq 0 ] && grep -q 'No error found' "$work/$name.log"; then
