@@ -12,4 +12,5 @@ hardened in ASAP7 at 937.5 ps.
    interface
    integration
    model_checking
+   verification
    design_review
