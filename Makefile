@@ -197,7 +197,7 @@ signoff: $(BUILD)/6_final.gds
 	@MAKE="$(MAKE)" scripts/ci.sh $(SIGNOFF_CHECKS)
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/full
 
 scan-final:
 	SCAN_DIR=$(BUILD)/scan_final bash tools/sim/scan_shift.sh $(BUILD)/6_final.def $(BUILD)/reports/scan_chains.txt

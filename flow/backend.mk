@@ -2,7 +2,7 @@
 # backend.mk    Clock tree, routing, closing ECO, finish and hand-off views
 # ============================================================================
 
-.PHONY: cts route eco finish views picture
+.PHONY: cts route eco finish views picture clock-report
 
 BACKEND_THREADS ?= 6
 BACKEND_COMMON   = flow/corners.tcl
@@ -97,3 +97,19 @@ $(PICTURE): $(STAMPS)/picture.sum $(BUILD)/6_final.odb
 $(PICTURE): private THREADS = $(BACKEND_THREADS)
 
 picture: $(PICTURE)
+
+# ----------------------------------------------------------------------------
+# Clock sinks, one session a corner
+# ----------------------------------------------------------------------------
+CLOCK_REPORTS = $(BUILD)/reports/clock_sinks_ss.txt $(BUILD)/reports/clock_sinks_ff.txt
+
+$(BUILD)/reports/clock_sinks_%.txt: flow/clock_sinks.tcl $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS)
+	@echo "== clock sinks $*"
+	@$(FLOW_ENV) CLOCK_CORNER=$* $(call pnr_stage,flow/clock_sinks.tcl,$(LOGS)/clock_sinks_$*.log) \
+	    || { tail -20 $(LOGS)/clock_sinks_$*.log; exit 1; }
+	@cat $@
+$(BUILD)/reports/clock_sinks_%.txt: private THREADS = $(BACKEND_THREADS)
+$(BUILD)/reports/clock_sinks_ff.txt: $(BUILD)/reports/clock_sinks_ss.txt
+
+clock-report: $(CLOCK_REPORTS)

@@ -4,8 +4,8 @@
 # ============================================================================
 """Write or check the power sources block of the sign-off configuration.
 
-Each rail has a bump on every crossing of its own M8 and M9 lines. A bump
-with a 16 um pad feeds the mesh at points on both lines under the pad.
+Each rail has a bump on every crossing of its own M8 and M9 line bundles. A
+bump with a 16 um pad feeds the mesh at points on every line under the pad.
 """
 
 import argparse
@@ -43,24 +43,52 @@ def mesh_lines(def_path):
     return lines
 
 
-def feed_points(lines, net):
+def bundles(positions, gap_um):
+    """Group parallel lines of one rail whose centres lie within gap_um."""
+    groups = []
+    for position in sorted(positions):
+        if groups and position - groups[-1][-1] <= gap_um:
+            groups[-1].append(position)
+        else:
+            groups.append([position])
+    return groups
+
+
+def rail_bumps(lines, net):
     horizontal = lines.get((net, "M8"), [])
     vertical = lines.get((net, "M9"), [])
     if not horizontal or not vertical:
         raise SystemExit(f"net {net}: no M8 or no M9 mesh lines in the DEF")
+    columns = whole(bundles({x1 for x1, _, _, _ in vertical}, PAD_HALF_UM))
+    rows = whole(bundles({y1 for _, y1, _, _ in horizontal}, PAD_HALF_UM))
+    return columns, rows, horizontal, vertical
 
+
+def whole(groups):
+    """Bundles cut by the core edge carry no bump, whose pad would overhang."""
+    size = max(len(group) for group in groups)
+    return [group for group in groups if len(group) == size]
+
+
+def feed_points(lines, net):
+    columns, rows, horizontal, vertical = rail_bumps(lines, net)
     points = []
-    for x1, y1, x2, y2 in vertical:
-        for hx1, hy1, hx2, hy2 in horizontal:
-            if not (hx1 <= x1 <= hx2 and y1 <= hy1 <= y2):
-                continue
-            bump_x, bump_y = x1, hy1
-            for offset in POINT_OFFSETS_UM:
-                if y1 <= bump_y + offset <= y2:
-                    points.append(("M9", bump_x, bump_y + offset))
-            for offset in POINT_OFFSETS_UM:
-                if offset != 0.0 and hx1 <= bump_x + offset <= hx2:
-                    points.append(("M8", bump_x + offset, bump_y))
+    for column in columns:
+        for row in rows:
+            bump_x = sum(column) / len(column)
+            bump_y = sum(row) / len(row)
+            for x1, y1, x2, y2 in vertical:
+                if x1 not in column:
+                    continue
+                for offset in POINT_OFFSETS_UM:
+                    if y1 <= bump_y + offset <= y2:
+                        points.append(("M9", x1, bump_y + offset))
+            for x1, y1, x2, y2 in horizontal:
+                if y1 not in row:
+                    continue
+                for offset in POINT_OFFSETS_UM:
+                    if x1 <= bump_x + offset <= x2:
+                        points.append(("M8", bump_x + offset, y1))
     return points
 
 
@@ -68,7 +96,8 @@ def block(lines):
     rows = [BEGIN]
     for net in ("VDD", "VSS"):
         points = feed_points(lines, net)
-        bumps = len(lines[(net, "M8")]) * len(lines[(net, "M9")])
+        columns, bump_rows, _, _ = rail_bumps(lines, net)
+        bumps = len(columns) * len(bump_rows)
         rows.append(f"# {net}: {bumps} bumps")
         rows.append(f"sources.{net} = [")
         for layer, x, y in points:

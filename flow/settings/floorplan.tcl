@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Outline (um)
-set die_width          342.0
-set die_height         228.0
+set die_width          347.4
+set die_height         231.6
 set core_margin        1.08
 
 # Monitor keep-out in the north-east corner, as shares of the outline
