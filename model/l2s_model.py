@@ -409,6 +409,16 @@ class Slice:
         self.epoch = new_epoch
         self.reopen = None if down else parity
 
+    def set_epoch(self, epoch):
+        # EPOCH waits only for an idle walker, so the closing clear of the last walk may end after it.
+        # That filter stays untrusted all the same.
+        self.finish_reopen()
+        for bloom in self.filters:
+            bloom.trusted = False
+        for miss in self.misses:
+            miss.deliver_only = True
+        self.epoch = epoch
+
     def clear_disabled(self):
         for state in self.sets:
             if state.uncertain:
@@ -663,8 +673,7 @@ class CaseWriter:
 
     def set_epoch(self, ident, epoch):
         self.config(ident, CFG_EPOCH | (epoch << 8))
-        self.model.finish_reopen()
-        self.model.epoch = epoch
+        self.model.set_epoch(epoch)
 
     def set_seeds(self, ident, seeds):
         self.config(ident, seeds_payload(seeds))
@@ -903,6 +912,19 @@ def two_walks(writer, ids):
     """The two walks after a reset clear everything and leave both filters trusted."""
     walk_now(writer, ids)
     walk_now(writer, ids)
+
+
+def walks_after_epoch(writer, ids, lines):
+    """Two clear-all walks, then a trusted walk that keeps every line but one noticed."""
+    for _ in range(2):
+        walk_now(writer, ids)
+        read_all(writer, ids, lines)
+    line, _ = lines[4]
+    writer.other_write(line, FULL_MASK, random_line(writer.rng))
+    writer.notice(line, writer.model.epoch & 1)
+    writer.wait()
+    walk_now(writer, ids)
+    read_all(writer, ids, lines)
 
 
 # ============================================================================
@@ -1175,6 +1197,56 @@ def cases_config(writer):
         writer.read(ids(), line, home)
         writer.write(ids(), line, own, partial_mask(rng), random_line(rng))
     writer.wait()
+
+    # The FILL of the first entry carries the new epoch, so only its deliver-only mark keeps it out
+    writer.mark("L4 EPOCH makes open misses deliver-only")
+    line = writer.line(fresh_tag(writer, used), fresh_set(writer))
+    epoch = (writer.model.epoch + 5) & 63
+    writer.fill_version_offset((epoch - writer.model.epoch) & 63)
+    writer.hold_fills()
+    writer.read(ids(), line, home)
+    writer.wait(quiet=30)
+    writer.set_epoch(ids(), epoch)
+    writer.wait(quiet=10)
+    writer.read(ids(), line, home)
+    writer.wait(quiet=30)
+    writer.fill_version_offset(0)
+    writer.release_fills()
+    writer.wait()
+    for _ in range(2):
+        writer.read(ids(), line, home)
+        writer.wait()
+
+    # An EPOCH of the current number keeps every entry usable and still makes the next two walks clear-all
+    writer.mark("L4 EPOCH untrusts both filters, notices gathered before it")
+    two_walks(writer, ids)
+    epoch = writer.model.epoch
+    lines = [(writer.line(fresh_tag(writer, used), rng.randrange(256)), home) for _ in range(8)]
+    read_all(writer, ids, lines)
+    for line, _ in lines[:2]:
+        writer.other_write(line, FULL_MASK, random_line(rng))
+        writer.notice(line, epoch & 1)
+    for line, _ in lines[2:4]:
+        writer.notice(line, (epoch + 1) & 1)
+    writer.wait()
+    writer.set_epoch(ids(), epoch)
+    writer.wait()
+    read_all(writer, ids, lines[4:])
+    walks_after_epoch(writer, ids, lines)
+
+    # EPOCH right behind WALK_START is applied when the walk has ended, while its closing clear may run on
+    writer.mark("L4 EPOCH behind a walk waits for it, closing clear untrusted")
+    lines = [(writer.line(fresh_tag(writer, used), rng.randrange(256)), home) for _ in range(8)]
+    read_all(writer, ids, lines)
+    for line, _ in lines[:2]:
+        writer.other_write(line, FULL_MASK, random_line(rng))
+        writer.notice(line, writer.model.epoch & 1)
+    writer.wait()
+    writer.walk_start(ids())
+    writer.set_epoch(ids(), writer.model.epoch)
+    writer.wait()
+    read_all(writer, ids, lines)
+    walks_after_epoch(writer, ids, lines)
 
     writer.mark("R9 fill into a way disabled after lookup")
     set_index = fresh_set(writer)
