@@ -257,7 +257,9 @@ request behind it, while fabric traffic and fills go on.
 Kind  Name         Field                 Applied                               DONE sent
 ====  ===========  ====================  ====================================  =====================================
 0     OWN_CHIPLET  wdata[10:8]           at the slot                           when applied
-1     EPOCH        wdata[13:8]           when the walker is idle               when applied
+1     EPOCH        wdata[13:8]           when the walker is idle and the       when applied
+                                         clear after the last epoch walk
+                                         is done or skipped
 2     SEEDS        wdata[363:16]         at the slot                           when applied
 3     WAY_DISABLE  wdata[11:8]           when the walker is idle               when the disabled ways are cleared
 4     WALK_START   none                  when the walker is idle and the       when the walk has ended
@@ -274,7 +276,9 @@ fab_in_ready[0] stays low. Configuration packets are served normally.
 
 EPOCH sets the current epoch E. It also makes both filters untrusted, so the
 next two walks are clear-all walks (section 8.5), and it makes every open miss
-entry deliver-only. EPOCH is meant for initialization.
+entry deliver-only. It waits for the closing clear of the last walk, because
+that clear would otherwise mark its filter trusted again. EPOCH is meant for
+initialization.
 
 SEEDS holds the twelve 29-bit hash masks. The mask of hash h (0 or 1), bit b
 (0 to 5) is wdata[16 + 29 x (6h + b) +: 29], and its bit i selects line

@@ -35,12 +35,12 @@ package l2s_pkg;
   localparam logic [3:0] CONFIG_WALK_START  = 4'd4;
 
   // Request class, decoded when a request is taken in
-  localparam int CLASS_READ       = 0;
-  localparam int CLASS_WRITE      = 1;
-  localparam int CLASS_CONFIG     = 2;
-  localparam int CLASS_DEFERRED   = 3;
-  localparam int CLASS_WAITS_WALK = 4;
-  localparam int CLASS_WALK_START = 5;
+  localparam int CLASS_READ        = 0;
+  localparam int CLASS_WRITE       = 1;
+  localparam int CLASS_CONFIG      = 2;
+  localparam int CLASS_DEFERRED    = 3;
+  localparam int CLASS_WAITS_WALK  = 4;
+  localparam int CLASS_WAITS_CLEAR = 5;
 
   // Configuration payload fields in the write data
   localparam int CONFIG_VALUE_LSB = 8;

@@ -400,7 +400,7 @@ module l2s_tag_pipe
   // Configuration waits for an empty pipeline, so it takes effect between two slots
   assign config_deferred = south_class[CLASS_DEFERRED];
   assign config_held     = (south_class[CLASS_WAITS_WALK] & walk_active)
-                         | (south_class[CLASS_WALK_START] & (walk_active | clear_pending));
+                         | (south_class[CLASS_WAITS_CLEAR] & (walk_active | clear_pending));
   assign south_error     = ~south_read & ~south_write & ~south_config;
 
   always_comb begin
