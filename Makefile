@@ -152,7 +152,7 @@ $(BUILD)/pictures/place.png: $(BUILD)/3_3_place.odb flow/picture.tcl
 # ----------------------------------------------------------------------------
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT    ?= build/signoff
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 check: $(BUILD)/3_3_place.odb
 	python3 scripts/check_floorplan.py --report $(BUILD)/reports/floorplan.json \
