@@ -6,8 +6,8 @@ Icefield-L2S slice integration notes
 ========
 
 The slice is a hard block in ASAP7 with 14 SRAM macros, one of 32 on each
-compute chiplet. Its outline is 342 x 228 um until RTL freeze fixes it from
-the measured area. It connects to the chiplet crossbar on its
+compute chiplet. Its outline is 347.4 x 231.6 um (80,458 um2), fixed at RTL
+freeze from the measured area. It connects to the chiplet crossbar on its
 south edge, to the fabric router on its north edge and to the die-to-die
 adapter's notice stream on its west edge, and takes clocks, resets and scan on
 its east edge. Its ports and their rules are specified in *Icefield-L2S slice
@@ -158,7 +158,7 @@ netlist.
 6 Floorplan and power
 =====================
 
-The keep-out in the north-east corner, 68.4 um wide and 57 um high, is
+The keep-out in the north-east corner, 69.5 um wide and 57.9 um high, is
 reserved for the chiplet's process and thermal monitor. The block places no
 cells there and routes nothing on M1 to M5 over it, and it may route M6 to M9
 over it.

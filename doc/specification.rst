@@ -381,6 +381,12 @@ about 1 um. The keep-out is then 0.20 x 342 = 68.4 um wide and
 the outline is fixed at RTL freeze from the area measured then, by the same
 arithmetic.
 
+At RTL freeze the routed layout at 342 x 228 um read 53.7%, about 39,190 um2
+of cells, taps and macros. At 52% the core less the keep-out must be 75,370
+um2, and the 1.5:1 outline that gives it with the same margin and keep-out
+shares is 347.4 x 231.6 um (80,458 um2), with a keep-out of 69.5 x 57.9 um.
+The routed layout of the final RTL reads 51.6% there.
+
 7.2 Placement
 -------------
 
@@ -398,11 +404,11 @@ to scale, with the orientation of each macro.
 ::
 
         west edge: notice_*                     east edge: clocks, resets, scan
-        |<--------------------------------- 342 um --------------------------------->|
-        +------------------------------------------------------------+---------------+  228 um
+        |<-------------------------------- 347.4 um -------------------------------->|
+        +------------------------------------------------------------+---------------+  231.6 um
         | north band: fill staging, outbound queues                  |   keep-out    |
-        | fab_* 255:0 over A            fab_* 511:256 over B         |   68 x 57 um  |
-        |+-------+       +-------++--+   +--++-------+       +-------++---------------+  171 um
+        | fab_* 255:0 over A            fab_* 511:256 over B         |   69 x 58 um  |
+        |+-------+       +-------++--+   +--++-------+       +-------++---------------+  173.7 um
         || w2 lo |       | w3 lo ||t2|   |t3|| w2 hi |       | w3 hi |               |
         || R180  |   A   |  MX   ||  |   |  || R180  |   B   |  MX   |               |
         |+-------+   A   +-------++--+   +--++-------+   B   +-------+   east band:  |
@@ -418,10 +424,10 @@ to scale, with the orientation of each macro.
         +----------------------------------------------------------------------------+  0
 
 Each stack of two data macros is 168 um high and is centred on the core, which
-leaves about 29 um each for the north and south bands. Across the width the
+leaves about 31 um each for the north and south bands. Across the width the
 macro columns run from the west edge of the core to the west edge of the
-keep-out, 272.5 um. The four data columns take 133 um and the two tag columns
-17.9 um, and with a 24 um gap in the spine about 49 um remain for each
+keep-out, 276.8 um. The four data columns take 133 um and the two tag columns
+17.9 um, and with a 24 um gap in the spine about 51 um remain for each
 channel. The east band lies south of the keep-out and no wider than it, so
 no macro column reaches beneath the keep-out.
 
@@ -433,13 +439,13 @@ Bloom macros. The pins per edge are given below.
 =====  ==========================  =====  =======================  ==============
 Edge   Signals                     Pins   Length (um)              Layers
 =====  ==========================  =====  =======================  ==============
-north  fab_out_*, fab_in_*         1,275  273, west of keep-out    M5, M7
-south  xbar_req_*, xbar_rsp_*      1,155  342                      M5, M7
-west   notice_*                    37     228                      M6
-east   clocks, resets, scan        39     171, below keep-out      M6
+north  fab_out_*, fab_in_*         1,275  278, west of keep-out    M5, M7
+south  xbar_req_*, xbar_rsp_*      1,155  347                      M5, M7
+west   notice_*                    37     232                      M6
+east   clocks, resets, scan        39     174, below keep-out      M6
 =====  ==========================  =====  =======================  ==============
 
-At a 48 nm M5 pitch the 273 um of the north edge hold about 5,700 tracks, so
+At a 48 nm M5 pitch the 278 um of the north edge hold about 5,790 tracks, so
 1,275 pins on two layers leave room for a pitch of several tracks.
 
 8 Power grid
@@ -447,10 +453,21 @@ At a 48 nm M5 pitch the 273 um of the north edge hold about 5,700 tracks, so
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has
 followpin rails on M1 and M2, straps on M5 and M6, and a mesh on M8 and M9 on
-which each rail has a line every 40 um, VDD and VSS half a pitch apart. Straps
-on M7 under the M9 lines carry the mesh down to M6. Macro grids tie the M4
-supply bars of each macro to M5. M1 to M5 stop at the keep-out, and M6 to M9
-pass over it. The block's supply pins are the M9 lines.
+which each rail has a line every 40 um, VDD and VSS half a pitch apart. Each
+mesh line is a bundle of three 2 um lines 5 um apart, because the kit allows
+no wider line. Straps of each rail on M7, 0.544 um wide and 8 um apart, carry
+the mesh down to M6, one of them under each M9 line of its rail. Macro grids
+tie the M4 supply bars of each data macro to the core's M5 straps, and the
+narrow tag and Bloom macros get M5 and M6 straps of their own, 1.08 um apart
+for each rail. M1 to M5 stop at the keep-out, and M6 to M9 pass over it. The
+block's supply pins are the M9 lines.
+
+The M7 pitch and the width of the mesh lines are set by the drop. At about
+1.7 W/mm2 a 40 x 40 um cell draws close to 4 mA from its bump. The mesh lines
+meet the grid below only where M7 straps cross them, so the current spreads
+along the M7 straps from the M8 lines. With a single strap under each M9 line
+every 40 um, a 20 um run of 0.544 um M7 (about 15 ohm) carried about 2 mA and
+dropped over 10 mV (run record 009).
 
 The bump map is an assumption until chip integration confirms it. Each rail is
 fed by one bump with a 16 um pad in every 40 x 40 um cell, placed on a
