@@ -404,8 +404,9 @@ matches in those bits. It never joins that entry.
 Operations on one set keep further distance, as below.
 
 * A partial WRITE in slot n reserves the data access of slot n+2 for its
-  write-back, whether it hits or misses. Slot n+1 takes no operation on the
-  same set, and slot n+2 serves only the walker.
+  write-back, whether it hits or misses. Slot n+1 takes no lookup or fill
+  install on the same set, and slot n+2 serves only the walker, which may
+  also take slot n+1.
 * A FILL install and every tag write wait while the walker has read their set
   and not yet written it.
 
@@ -447,8 +448,8 @@ matches, its home matches, and one of these holds:
 Epoch arithmetic is modulo 64. The home is matched against xbar_req_home for a
 south request and against the own chiplet for a remote request.
 
-A WRITE updates every valid entry of version E or E-1 whose tag and home
-match, usable or not. An entry of version E-1 that is not usable before the
+A WRITE updates every valid entry of an enabled way of version E or E-1 whose
+tag and home match, usable or not. An entry of version E-1 that is not usable before the
 freeze is acknowledged may still survive the walk, and it must then hold the
 written data.
 
@@ -496,7 +497,9 @@ hold:
 * the chosen way is still enabled.
 
 The FILL data is delivered to every waiting id in every case, and the entry is
-freed after the last slot. A FILL is held in one of FILL_ENTRIES fill staging
+freed after the last slot. The first slot of a FILL closes its entry to
+further READs. READs granted before that slot are counted, and each gets a
+slot. A FILL is held in one of FILL_ENTRIES fill staging
 entries (1 by default, 1 to 3) until its last slot, and fab_in_ready[1] is low
 while all of them are in use. With one entry, a single FILL that waits for the
 slot, for example behind a walk, holds the channel.
@@ -640,7 +643,9 @@ channel leave in slot order too.
    * - Partial WRITE after a WRITE, same line
      - The merge starts from the line that the earlier WRITE left.
    * - READ, WRITE or FILL after a partial WRITE in slot n, same set
-     - It takes slot n+3 at the earliest and sees the merged line. Partial
+     - It takes slot n+3 at the earliest and sees the merged line. Only the
+       first slot of a FILL, which installs, waits so; its later slots only
+       deliver and may take slot n+1. Partial
        writes to one set run at one every three cycles, and to varying sets
        at one every two.
    * - Walker write and a partial WRITE's write-back, same set

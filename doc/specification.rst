@@ -116,8 +116,9 @@ pipeline correct.
   which can only hold a read back.
 * A partial write in slot n writes its merged line with the data access of
   slot n+2, and the slot reserves that access whether the write hits or
-  misses. Slot n+1 takes no operation on the same set, and slot n+2 serves
-  only the walker, which touches only the tags.
+  misses. Slot n+1 takes no lookup or fill install on the same set, and slot
+  n+2 serves only the walker, which touches only the tags and may also take
+  slot n+1.
 * The walker reads a set and writes it in a later slot. Tag writes and fill
   installs to a set that it has read and not yet written wait, and a lookup
   judges the walked state of its set at T0.
