@@ -1151,6 +1151,108 @@ def cases_same_line(writer):
             writer.wait()
             writer.fill_version_offset(0)
 
+    cases_pipeline(writer, ids, used)
+
+
+def cases_pipeline(writer, ids, used):
+    """Counterexamples of the pipeline model, each as traffic at the ports."""
+    rng = writer.rng
+    own = writer.own_chiplet
+    model = writer.model
+    homes = (own, other_chiplet(writer, own))
+
+    # WRITE in the slot after a READ miss of its line, or one READ later
+    for home in homes:
+        for between in (0, 1):
+            for mask in (FULL_MASK, partial_mask(rng)):
+                kind = "full" if mask == FULL_MASK else "partial"
+                writer.mark(f"compare_without_flight, home {home}, {kind} write {between + 1} slots behind")
+                line = writer.line(fresh_tag(writer, used), fresh_set(writer))
+                writer.read(ids(), line, home)
+                for _ in range(between):
+                    writer.read(ids(), writer.line(fresh_tag(writer, used), fresh_set(writer)), home)
+                writer.write(ids(), line, home, mask, random_line(rng))
+                writer.wait()
+                writer.read(ids(), line, home)
+                writer.wait()
+
+    # FILL released around a WRITE of its line. The FILL installs only when its first slot comes
+    # before the WRITE, which then updates the line, so a later READ may hit or refetch.
+    writer.fill_latency(4, 4)
+    for home in homes:
+        for lead in range(-3, 5):
+            writer.mark(f"fill_ignores_writes, home {home}, write {lead} cycles before the fill")
+            line = writer.line(fresh_tag(writer, used), fresh_set(writer))
+            writer.hold_fills()
+            writer.read(ids(), line, home)
+            writer.wait(quiet=10)
+            mask = FULL_MASK if lead % 2 else partial_mask(rng)
+            if lead >= 0:
+                writer.write(ids(), line, home, mask, random_line(rng))
+                writer.delay(lead)
+                writer.release_fills()
+            else:
+                writer.release_fills()
+                writer.delay(-lead)
+                writer.write(ids(), line, home, mask, random_line(rng))
+            writer.wait()
+            model.make_uncertain(set_of(line))
+            model.sets[set_of(line)].maybe[line] = Entry(line, home, model.epoch, model.home_value(line))
+            writer.read(ids(), line, home)
+            writer.wait()
+            writer.read(ids(), line, home)
+            writer.wait()
+
+    # WRITEs right behind WALK_START reach kept entries before the freeze acknowledge
+    writer.fill_latency(8, 16)
+    writer.mark("writes_skip_unusable, writes of kept lines right behind WALK_START")
+    lines = [(writer.line(fresh_tag(writer, used), fresh_set(writer)), homes[index % 2]) for index in range(8)]
+    read_all(writer, ids, lines)
+    writer.walk_start(ids())
+    for index, (line, home) in enumerate(lines):
+        writer.write(ids(), line, home, FULL_MASK if index % 2 else partial_mask(rng), random_line(rng))
+    writer.wait()
+    read_all(writer, ids, lines)
+
+    # Forwards and fill requests back to back while their channel is held
+    for home in homes:
+        channel = VC_MEMORY if home == own else VC_SLICE
+        writer.mark(f"reserve_after_slot, channel {channel} held")
+        writer.hold(channel, 40)
+        for index in range(10):
+            line = writer.line(fresh_tag(writer, used), fresh_set(writer))
+            if index % 3 == 2:
+                writer.read(ids(), line, home)
+            else:
+                writer.write(ids(), line, home, FULL_MASK, random_line(rng))
+        writer.wait()
+
+    # FILLs of new lines into the one enabled way while the walker rewrites the entries of that way.
+    # The reads run in random set order and in rounds of 16 so that their fills spread over the walk.
+    writer.mark("walker_without_interlock, fills into way 3 during walks")
+    writer.fill_latency(3, 6)
+    writer.disable_ways(ids(), 0x7)
+    writer.wait()
+    home = homes[1]
+    for _ in range(3):
+        sets = [index for index in range(SETS) if not model.sets[index].uncertain]
+        resident = [(writer.line(fresh_tag(writer, used), index), home) for index in sets]
+        read_all(writer, ids, resident, chunk=16)
+        writer.walk_start(ids())
+        rng.shuffle(sets)
+        newcomers = []
+        for index in sets:
+            newcomers.append((writer.line(fresh_tag(writer, used), index), home))
+            writer.read(ids(), *newcomers[-1])
+            if len(newcomers) % 16 == 0:
+                writer.wait_requests(quiet=0)
+        writer.wait()
+        read_all(writer, ids, newcomers, chunk=16)
+        read_all(writer, ids, resident, chunk=16)
+    writer.disable_ways(ids(), 0)
+    writer.wait()
+    writer.fill_latency(60, 60)
+
 
 # ============================================================================
 # Cases: configuration
