@@ -5,20 +5,28 @@ Icefield-L2S slice design review
 1 Findings
 ==========
 
-The plan was reviewed against the requirements before design work started, by
-reviewers who had no part in it. Each finding was shown with a failing case
-worked through the plan. A second review covered the completed protocol, and
-its cases S1 to S6 include the two changes to the architecture that followed
-from it, a third outbound channel (S1) and forwards in slot order (S3), which
-were reviewed as part of this table. Cases L1 to L5 were found after the plan was
-fixed, while the protocol was model-checked and the RTL was written, and the
-fixes that they brought into the architecture are part of the specification.
-Runs named "bench run" are runs of the top-level testbench, and the status
-column gives the state of the covering run.
+Findings R1 to R14 came from a review of the plan against the requirements,
+made before design work started. Each was shown with a failing case worked
+through the plan. Findings S1 to S6 came from a second review of the plan, and
+two of them changed the architecture, with a third outbound channel (S1) and
+forwards in slot order (S3). Findings L1 to L6 were found after the plan was
+fixed, while the protocol was model-checked and the RTL was written, L6 by the
+message model. Their fixes are part of the specification.
+
+The table below gives each finding with the test or run that covers it. Runs
+named "bench run" are runs of the top-level testbench. Their status comes from
+the sign-off command's bench check on the testbench of commit ff6f63c and the
+RTL of commit c0f3dac, in which all eleven runs pass. The assertions named are
+immediate assertions in the RTL, and a failed assertion fails a bench run.
+Model results are those recorded in Protocol model checking, section 3.
+Sign-off checks refer to the whole sign-off run of the layout of commit
+a31a5d5 (RTL of commit 1b64e85), which ended with SIGNOFF PASS (run record
+010). That run also repeated every bench run, and the later bench commits
+78aeaf9 and 5a4d8fd pass as well.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 8 30 20 8
+   :widths: 28 7 25 22 18
 
    * - Finding and failing case
      - Severity
@@ -34,7 +42,9 @@ column gives the state of the covering run.
      - bench run same_line (partial write followed by read, partial write,
        full write and fill of the same way), pipeline model in Protocol model
        checking
-     - not yet run
+     - passes (bench run same_line, commit ff6f63c). Pipeline model: lookups
+       and remote_requests pass, partial_without_interlock counterexample as
+       expected.
    * - R2. A write miss was acknowledged when it entered the outbound queue,
        and a later read miss of the line sent its fill request on another
        channel and returned the old line.
@@ -42,50 +52,61 @@ column gives the state of the covering run.
      - Fill requests and forwards share the ordered request channel, ACK
        follows the forward's transfer, and every write of an epoch is
        performed before the next boundary.
-     - bench run same_line (write miss then read with the request channel
-       held for 20 cycles), assertion that no ACK precedes its forward
-     - not yet run
+     - bench run same_line (write miss then read with the request channel held
+       for 20 cycles), testbench check on every cycle that no ACK is valid
+       before its forward has been transferred
+     - passes (bench run same_line, commit ff6f63c), with the ACK check active
+       in every run
    * - R3. A forward to a home line of another chiplet had no inbound path,
        so the home and later remote readers kept the old line.
      - high
      - Inbound channel 0 carries forwarded writes, which are performed at the
        tag slot and forwarded to memory.
-     - bench run boundary (write at a replica, boundary, reads at the home
-       and elsewhere), message model in Protocol model checking
-     - not yet run
+     - bench run boundary (write arriving at the home, boundary, reads at the
+       home and a third chiplet), message model in Protocol model checking
+     - passes (bench run boundary, commit ff6f63c). Message model: epochs and
+       channels pass.
    * - R4. Two back-to-back reads of one missing line both allocated, and a
        lookup one slot ahead of the walker's write refetched a kept line, so
        a set held one line twice.
      - high
      - The compare at T0 covers the miss table and T1 and T2, and the walked
        state is judged at T0.
-     - bench run same_line (duplicate-line cases), assertion of one valid
-       entry per tag in the enabled ways of a set, pipeline model
-     - not yet run
+     - bench run same_line (R4 same-line reads to a full set, stale entry
+       replaced in its own way, lookups beside the walker), RTL assertion in
+       the tag pipeline that no set read holds one tag valid in two ways,
+       pipeline model
+     - passes (bench run same_line, commit ff6f63c), assertion not violated.
+       Pipeline model: lookups, way_disables, walks and walks_one_way pass,
+       compare_without_flight counterexample as expected.
    * - R5. Every second access to a missing line stalled the south port,
        which fell to half rate with one such access per 100.
      - medium
      - Reads join the open entry with up to four ids, and a write marks it
        deliver-only.
-     - bench run same_line, bench run workload (read_bytes_per_cycle with
-       reads that join open misses)
-     - not yet run
+     - bench run same_line (two to six reads of one missing line, a write to a
+       line with a read outstanding, four readers in the last miss entries),
+       bench run workload (read mix with three reads in 100 to a missing line)
+     - passes (bench runs same_line and workload, commit ff6f63c). The workload
+       run measures read_bytes_per_cycle on hits only. Its rate for the mix
+       with joined misses is printed as a note and has no limit.
    * - R6. With a boundary held behind a loaded walk, a write of the next
        epoch was noticed into the filter about to be frozen, and the line
        survived one epoch too long.
      - high
      - Notices carry their epoch parity. Filter q takes only parity q while
        open, and a notice for a closed filter waits.
-     - bench run boundary, message-model property that no hit in epoch e+1
-       returns a line written elsewhere in epoch e
-     - not yet run
+     - bench run boundary (R6 next-epoch notices while walk-start is held),
+       message-model stale-data check on every south read
+     - passes (bench run boundary, commit ff6f63c). Message model: epochs,
+       joins, notice_reset, core_reset and both_resets pass.
    * - R7. After a notice reset, a read in a set not yet walked probed the
        lost filter and returned stale data.
      - high
      - In a clear-all walk the probe reports every line.
      - bench run reset_notice (notice, notice reset, boundary, read before
        the walker reaches the set)
-     - not yet run
+     - passes (bench run reset_notice, commit ff6f63c)
    * - R8. A long notice reset stalled the boundary and all requests behind
        it, and toggles reset on one side gave false handshakes.
      - medium
@@ -93,102 +114,127 @@ column gives the state of the covering run.
        toggles restart from zero, and both filters are cleared before
        notice_ready rises.
      - bench run reset_notice (reset held across a boundary, pulsed during a
-       walk and a clear), crossing check of the sign-off run
-     - not yet run
+       walk and during its clear), message model, crossing check of the
+       sign-off run
+     - passes (bench run reset_notice, commit ff6f63c). Message model:
+       notice_reset and both_resets pass, reset_clear_opens_none counterexample
+       as expected. Crossing check passes (6 of 6 items, whole sign-off run of the layout of commit a31a5d5).
    * - R9. A fill was installed into a way disabled after its lookup, and
        the line came back as a duplicate when the way was enabled again.
      - high
      - Install checks the current disable mask and delivers only when the
        way is disabled. With every way disabled, misses are delivered only.
-     - bench run config (way disables), assertion of no valid tag in a
-       disabled way after DONE
-     - not yet run
+     - bench run config (R9 fill into a way disabled after lookup, way disables
+       clear their ways), RTL assertion in the tag pipeline that no tag read
+       after the clear walk's DONE finds a valid entry in a disabled way,
+       pipeline model
+     - passes (bench run config, commit ff6f63c), assertion not violated.
+       Pipeline model: way_disables passes.
    * - R10. A home entry was usable on tag and home alone, so a home line
        written on another chiplet stayed valid across the boundary.
      - high
      - Home entries follow the version rule and filter test of replicas.
-     - bench run boundary, message-model property as in R6
-     - not yet run
+     - bench run boundary (R10 home line written elsewhere), message-model
+       check as in R6
+     - passes (bench run boundary, commit ff6f63c). Message model as in R6.
    * - R11. Two outbound entries over a six-cycle credit loop carried one
        write every three cycles.
      - medium
      - Queue space is reserved at T0, and each request queue has four
        entries, enough for one write a cycle.
      - bench run workload (write_bytes_per_cycle)
-     - not yet run
+     - bench run passes (workload, commit ff6f63c). The run itself does not
+       judge write_bytes_per_cycle. The goals check of the whole sign-off run of the layout of commit a31a5d5
+       reads 64 bytes a cycle and passes.
    * - R12. A walk started right after another took about 600 cycles,
        because of the previous clear and two crossings.
      - medium
      - The 530-cycle limit counts an unloaded walk, with the previous walk
        and its clear complete.
-     - bench run walk (unloaded walk and back-to-back walk times), bench run
-       workload (walk_cycles)
-     - not yet run
+     - bench run walk (unloaded walks, failing above 530 cycles, and
+       back-to-back walk time), bench run workload (walk_cycles)
+     - passes (bench runs walk and workload, commit ff6f63c). The back-to-back
+       walk time is printed and has no limit. The goals check of the
+       whole sign-off run of the layout of commit a31a5d5 reads walk_cycles 523 and passes.
    * - R13. Gated registers on port paths under a hand-built trunk would miss
        the port skew limit.
      - medium
      - Port registers are ungated, and the tree builder balances gated and
        ungated sinks under a skew bound.
      - sign-off clocks check after clock tree synthesis (port_skew_ns)
-     - not yet run
+     - clocks check passes (16 of 16 items, whole sign-off run of the layout of commit a31a5d5). Insertion
+       delay over every register and macro clock pin spans 37.7 ps at SS
+       (make clock-report, run record 010).
    * - R14. Five hold buffers on each of 2,588 macro inputs with the tree need
        about 17,000 buffers, not 12,000, and the sign-off utilization divides
        by the whole core.
      - low
      - Budget of 17,000 (about 56,000 cells, first outline 318 x 212 um), and
        utilization measured over the core less the keep-out by a project
-       script. The outline is now 342 x 228 um.
-     - cell count and project utilization figure at the first full placement
-     - failed at 318 x 212 um (59.9%), 51.8% at 342 x 228 um
+       script. The outline fixed at RTL freeze is 347.4 x 231.6 um.
+     - project utilization figure (core less the keep-out) on the placed and
+       routed layouts, cell count of the signed-off layout
+     - 59.9% at 318 x 212 um and 51.8% at 342 x 228 um after placement (run
+       004). 52.0% at 347.4 x 231.6 um on the routed layout of commit 7dabd28.
+       51.6% on the signed-off layout of commit a31a5d5, whose synthesis has
+       58,488 cells by the sign-off count.
    * - S1. Two slices writing each other's home lines fill both outbound
        request channels, and each home's inbound write must be forwarded to
        memory on the full channel, so neither drains.
      - high
      - A third outbound channel carries requests to memory, which drains it
        on its own, and inbound requests need only channels 1 and 2.
-     - bench run backpressure (channel 0 held with inbound writes flowing),
-       deadlock check in Protocol model checking
-     - not yet run
+     - bench run backpressure (slice request channel held while remote reads
+       and writes complete), deadlock check of the message model
+     - passes (bench run backpressure, commit ff6f63c). Message model: channels
+       passes, shared_memory_channel deadlock as expected.
    * - S2. The walker has only the tag and set of an entry, so it could not
        compute a hash over the whole line address.
      - high
      - Both hashes use byte address bits [39:11], which a tag entry and its
        set hold.
-     - bench run boundary (walker and inline probes of noticed lines)
-     - not yet run
+     - bench run boundary (stale replicas across a boundary with the hash over
+       bits 39:11, read by the walker and by inline probes)
+     - passes (bench run boundary, commit ff6f63c)
    * - S3. A forward entered its queue at acceptance, ahead of the fill
        request of an earlier read miss of the same line, so the read returned
        the data of the later write.
      - high
      - Forwards, fill requests and forwarded reads enter the queues at T2 in
        slot order, with space reserved at T0.
-     - bench run same_line (read miss then write of the line in the next
-       cycle)
-     - not yet run
+     - bench run same_line (R5 write to a line with a read outstanding, a read
+       miss followed by a write of the line in the next cycle, and forwards and
+       fill requests in tag-slot order)
+     - passes (bench run same_line, commit ff6f63c)
    * - S4. A read in the new epoch joined a miss opened in the old one and
        returned data fetched before the boundary.
      - high
      - A boundary makes every open miss deliver-only, and a later read opens
        a new entry.
-     - bench run boundary (read miss, boundary, read of the same line),
-       Protocol model checking
-     - not yet run
+     - bench run boundary (read miss, boundary, read of the same line, and a
+       fill from before the walk-start), message model
+     - passes (bench run boundary, commit ff6f63c). Message model: joins
+       passes, joins_across_walk_start counterexample as expected.
    * - S5. After a core reset a remote write arrived before the own chiplet
        was known and was forwarded to the wrong chiplet's memory.
      - high
      - fab_in_ready[0] stays low until OWN_CHIPLET is applied, and south
        reads and writes before it get ERROR.
-     - bench run reset_core (own-chiplet gate)
-     - not yet run
+     - bench run reset_core (requests in the first cycle after the reset
+       answered with ERROR, fab_in_ready[0] low until OWN_CHIPLET), bench run
+       config (requests before own chiplet fail)
+     - passes (bench runs reset_core and config, commit ff6f63c)
    * - S6. A fill requested before a core reset arrived after it and was taken
        by a new miss with the same entry number.
      - high
      - The fabric discards replies to requests from before the reset, with
        rst_core_n held until none remains, and the slice drops a fill for an
        entry that is not open.
-     - bench run reset_core (stale fill dropped), system contract in the
-       integration notes
-     - not yet run
+     - bench run reset_core (stale fill offered after the reset), message
+       model, system contract in the integration notes
+     - passes (bench run reset_core, commit ff6f63c). Message model: core_reset
+       and both_resets pass. The system contract is stated in Integration
+       notes, section 2.4.
    * - L1. After a core reset the first walk is clear-all and leaves the
        filter of the ending epoch open. A slice that finished that walk early
        was sent the next WALK_START and wrote a line, and the notice of that
@@ -203,7 +249,8 @@ column gives the state of the covering run.
        freeze clears the filter at its end (L6).
      - message model in Protocol model checking, bench run reset_core (core
        reset in mid-traffic with a walk active or idle)
-     - not yet run
+     - passes (bench run reset_core, commit ff6f63c). Message model: core_reset
+       and both_resets pass, walk_start_before_done counterexample as expected.
    * - L2. A notice reset during a walk that had frozen its filter clears and
        reopens that filter. Notices of the next epoch entered it, and the
        closing clear of the walk discarded them while marking the filter
@@ -215,7 +262,8 @@ column gives the state of the covering run.
      - bench run reset_notice (notice reset pulsed in mid-traffic, during a
        walk and during the clear after it, R8 walk-start while the notice
        domain is held in reset), message model in Protocol model checking
-     - not yet run
+     - passes (bench run reset_notice, commit ff6f63c). Message model:
+       notice_reset and both_resets pass.
    * - L3. A set held an invalid way 0 and, in way 2, a stale entry of line X.
        A read of X missed, victim choice took the first invalid or stale way,
        and the fill installed X in way 0 beside the stale copy in way 2, so
@@ -227,7 +275,8 @@ column gives the state of the covering run.
      - bench run same_line (R4 stale entry replaced in its own way, R4
        same-line reads to a full set), bench run config (way disables clear
        their ways and steer victims), bench runs random
-     - not yet run
+     - passes (bench runs same_line, config, random seeds 1 and 2, commit
+       ff6f63c)
    * - L4. An EPOCH packet changed the epoch number and left the miss table
        and the filters alone. A read of the new epoch joined a miss opened
        under the old number, and the next walk trusted a filter that had
@@ -235,9 +284,14 @@ column gives the state of the covering run.
      - medium
      - EPOCH makes both filters untrusted, so the next two walks are
        clear-all, and makes every open miss deliver-only. It waits for an
-       idle walker.
-     - bench run config (epoch number)
-     - not yet run
+       idle walker and for the closing clear of the last walk, which would
+       otherwise mark its filter trusted again.
+     - bench run config (cases 'L4 EPOCH makes open misses deliver-only',
+       'L4 EPOCH untrusts both filters, notices gathered before it' and
+       'L4 EPOCH behind a walk waits for it, closing clear untrusted')
+     - the third case failed on the RTL of commit c0f3dac (the closing clear
+       made a filter trusted after EPOCH); with commit 1b64e85 all three pass
+       (bench, testbench commit 78aeaf9)
    * - L5. A core reset while a remote write waited in the outbound queue for
        memory discarded the write, which the writing chiplet had already
        acknowledged.
@@ -248,7 +302,8 @@ column gives the state of the covering run.
        (integration notes, system contracts).
      - bench run reset_core (core reset in mid-traffic, stale fill dropped),
        message model in Protocol model checking
-     - not yet run
+     - passes (bench run reset_core, commit ff6f63c). Message model: core_reset
+       and both_resets pass, reset_drops_requests counterexample as expected.
    * - L6. A clear-all walk left its ending filter open. Every slice sent its
        DONE, the system started writes of the next epoch, and their notices
        entered the open filter before the closing clear, which discarded
@@ -264,4 +319,6 @@ column gives the state of the covering run.
      - message model in Protocol model checking (clear_all_without_freeze
        must stop on stale data; notice_reset, core_reset and both_resets
        pass), bench runs reset_core and reset_notice
-     - not yet run
+     - passes (bench runs reset_core and reset_notice, commit ff6f63c). Message
+       model: notice_reset, core_reset and both_resets pass,
+       clear_all_without_freeze counterexample as expected.

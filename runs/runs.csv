@@ -21,3 +21,11 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 008_route_to_gds,RTL 05:35 port buffers,cts,0.0,0.0,10.0,,,39361,95296,8bcbe29
 008_route_to_gds,RTL 05:35 port buffers,route,16.2,0.0,10.0,0,0,39761,99659,8bcbe29
 008_route_to_gds,RTL 05:35 port buffers,finish,32.0,0.0,5.9,,0,39761,99659,8bcbe29
+009_first_signoff,RTL ed9f68c 342x228,finish,20.7,0.0,10.8,0,0,39185,97489,d21c90f
+010_grid_and_freeze,RTL c0f3dac 347.4x231.6,cts,3.1,0.0,10.2,,,38551,91583,7dabd28
+010_grid_and_freeze,RTL c0f3dac 347.4x231.6,route,-14.1,-25.1,11.2,0,0,38950,95747,7dabd28
+010_grid_and_freeze,RTL c0f3dac 347.4x231.6,eco,7.7,0.0,11.0,,0,39180,98368,7dabd28
+010_grid_and_freeze,RTL c0f3dac 347.4x231.6,finish,7.8,0.0,11.0,,0,39180,98368,7dabd28
+010_grid_and_freeze,RTL 1b64e85 347.4x231.6,cts,0.5,0.0,10.1,,,38591,90780,a31a5d5
+010_grid_and_freeze,RTL 1b64e85 347.4x231.6,route,15.5,0.0,9.3,0,0,38890,94373,a31a5d5
+010_grid_and_freeze,RTL 1b64e85 347.4x231.6,finish,38.4,0.0,5.3,,0,38890,94373,a31a5d5
