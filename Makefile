@@ -68,7 +68,7 @@ $(STAMPS)/celllist.sum: FORCE
 $(BUILD)/celllist/excluded.txt: $(STAMPS)/celllist.sum
 	@mkdir -p $(@D)
 	python3 scripts/celllist.py --liberty-dir $(LIB_DIR) --lef-dir $(PLATFORM_DIR)/lef --corner SS \
-	    --allowed $(@D)/allowed.txt --excluded $@ > $(@D)/celllist.log
+	    --allowed $(@D)/allowed.txt --excluded $@ --physical $(@D)/physical.txt > $(@D)/celllist.log
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -203,7 +203,8 @@ scan-final:
 	SCAN_DIR=$(BUILD)/scan_final bash tools/sim/scan_shift.sh $(BUILD)/6_final.def $(BUILD)/reports/scan_chains.txt
 
 celllist-final:
-	python3 scripts/check_celllist.py $(BUILD)/6_final.def $(BUILD)/celllist/allowed.txt
+	python3 scripts/check_celllist.py $(BUILD)/6_final.def $(BUILD)/celllist/allowed.txt \
+	    --physical $(BUILD)/celllist/physical.txt
 
 floorplan-final:
 	python3 scripts/check_floorplan.py --report $(BUILD)/reports/floorplan_final.json \

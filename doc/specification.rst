@@ -620,3 +620,11 @@ fractional drive sizes (any size with a p, such as xp33, xp5, xp67 and x1p5),
 every AO, OA, AOI and OAI cell with a three-input group, and the majority and
 adder cells. Synthesis, placement, clock tree synthesis, hold fixing and ECOs
 use only this list. SLVT cells are at most 32% of the cell count.
+
+Fill, decap and tap cells have no Liberty view, no signal pin and no drive,
+so the drive and function rules do not apply to them. The script writes them
+to a list of physical-only cells of their own, and the check of the routed
+netlist counts them apart from the logic cells. The one-site filler
+(FILLERxp5) is one of them. Legalized rows leave gaps of one site (54 nm),
+which the two-site filler cannot close, and an unfilled gap breaks the
+continuity of the wells and implants along the row.

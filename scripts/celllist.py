@@ -135,6 +135,7 @@ def main(argv=None):
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--allowed", required=True, help="output: allowed cells, one a line")
     parser.add_argument("--excluded", required=True, help="output: excluded cells, one a line")
+    parser.add_argument("--physical", required=True, help="output: physical-only cells, one a line")
     args = parser.parse_args(argv)
 
     try:
@@ -146,6 +147,7 @@ def main(argv=None):
 
     allowed = set()
     excluded = set()
+    physical_only = set()
     summary = []
     for flavour in VT_FLAVOURS.values():
         reasons = {}
@@ -161,15 +163,16 @@ def main(argv=None):
                 excluded.add(name)
                 reasons[reason] = reasons.get(reason, 0) + 1
 
-        # Fill, decap and tap cells have no Liberty view and no drive, so the
-        # drive and function rules do not apply to them.
+        # Fill and tap cells have no Liberty view, no signal pin and no drive,
+        # so the drive and function rules do not apply to them. They are kept
+        # in a list of their own and counted apart.
         spacers = physical[flavour] - cells[flavour]
-        allowed |= spacers
+        physical_only |= spacers
 
         logic_allowed = len(cells[flavour]) - sum(reasons.values())
         summary.append((flavour, len(cells[flavour]), logic_allowed, len(spacers), reasons))
 
-    for path, names in ((args.allowed, allowed), (args.excluded, excluded)):
+    for path, names in ((args.allowed, allowed), (args.excluded, excluded), (args.physical, physical_only)):
         directory = os.path.dirname(os.path.abspath(path))
         os.makedirs(directory, exist_ok=True)
         with open(path, "w", encoding="utf-8") as handle:
@@ -180,7 +183,11 @@ def main(argv=None):
         print(f"{flavour:<4}{total:>9}{logic_allowed:>9}{spacers:>10}"
               f"{reasons.get('fractional drive', 0):>12}{reasons.get('three-input group', 0):>13}"
               f"{reasons.get('majority or adder', 0):>12}")
-    print(f"allowed {len(allowed)} excluded {len(excluded)}")
+    print(f"allowed {len(allowed)} excluded {len(excluded)} physical_only {len(physical_only)}")
+    print()
+    print("physical-only cells (no Liberty view, no signal pin, outside the drive and function rules)")
+    for name in sorted(physical_only):
+        print(f"  {name}")
     return 0
 
 

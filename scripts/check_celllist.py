@@ -183,7 +183,7 @@ def read_text(path):
         return handle.read()
 
 
-def read_allowed(path):
+def read_list(path):
     names = set()
     for number, line in enumerate(read_text(path).splitlines(), 1):
         name = line.strip()
@@ -201,10 +201,14 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Count instances of kit cells that are not on the allowed list.")
     parser.add_argument("design", help="Verilog netlist (.v) or DEF (.def), optionally gzipped")
     parser.add_argument("allowed", help="allowed cell list, one name a line")
+    parser.add_argument("--physical", help="physical-only cell list (fill, decap, tap), counted apart")
     args = parser.parse_args(argv)
 
     try:
-        allowed = read_allowed(args.allowed)
+        allowed = read_list(args.allowed)
+        physical = read_list(args.physical) if args.physical else set()
+        if allowed & physical:
+            raise ParseError(f"{args.physical} shares cells with {args.allowed}")
         text = read_text(args.design)
         stem = args.design[:-3] if args.design.endswith(".gz") else args.design
         if stem.endswith(".def"):
@@ -223,12 +227,15 @@ def main(argv=None):
     outside = {}
     kit_count = 0
     other = {}
+    physical_count = {}
     for master, name, _ in instances:
         if master in modules:
             continue
         if KIT_CELL_RE.match(master):
             kit_count += 1
-            if master not in allowed:
+            if master in physical:
+                physical_count[master] = physical_count.get(master, 0) + 1
+            elif master not in allowed:
                 outside.setdefault(master, []).append(name)
         else:
             other[master] = other.get(master, 0) + 1
@@ -238,7 +245,10 @@ def main(argv=None):
         print(f"  {master:<32}{len(names):>8}  {names[0]}")
     for master in sorted(other):
         print(f"  not a kit cell: {master:<24}{other[master]:>6}")
+    for master in sorted(physical_count):
+        print(f"  physical only: {master:<32}{physical_count[master]:>8}")
     print(f"kit_cells {kit_count}")
+    print(f"physical_only {sum(physical_count.values())}")
     count = sum(len(names) for names in outside.values())
     print(f"outside_list {count}")
     return 1 if count else 0

@@ -26,9 +26,10 @@ def lists(tmp_path_factory):
     folder = tmp_path_factory.mktemp("celllist")
     allowed = folder / "allowed.txt"
     excluded = folder / "excluded.txt"
-    result = run(GENERATOR, "--allowed", allowed, "--excluded", excluded)
+    physical = folder / "physical.txt"
+    result = run(GENERATOR, "--allowed", allowed, "--excluded", excluded, "--physical", physical)
     assert result.returncode == 0, result.stderr
-    return allowed, set(allowed.read_text().split()), set(excluded.read_text().split())
+    return allowed, set(allowed.read_text().split()), set(excluded.read_text().split()), physical
 
 
 # -----------------------------------------------------------------------------
@@ -68,8 +69,10 @@ def test_chained_names_use_their_group_digits():
 # -----------------------------------------------------------------------------
 
 def test_kit_lists(lists):
-    _, allowed, excluded = lists
+    _, allowed, excluded, physical_path = lists
+    physical = set(physical_path.read_text().split())
     assert not allowed & excluded
+    assert not physical & (allowed | excluded)
     for flavour in ("R", "L", "SL"):
         assert f"AO32x1_ASAP7_75t_{flavour}" in excluded
         assert f"AOI333xp33_ASAP7_75t_{flavour}" in excluded
@@ -77,7 +80,9 @@ def test_kit_lists(lists):
         assert f"AO21x1_ASAP7_75t_{flavour}" in allowed
         assert f"ICGx1_ASAP7_75t_{flavour}" in allowed
         assert f"SDFHx1_ASAP7_75t_{flavour}" in allowed
-        assert f"TAPCELL_ASAP7_75t_{flavour}" in allowed
+        assert f"TAPCELL_ASAP7_75t_{flavour}" in physical
+        assert f"FILLERxp5_ASAP7_75t_{flavour}" in physical
+        assert not any("xp" in name or name.split("_")[0].endswith("p5") for name in allowed)
     assert not any(name.endswith("_SRAM") for name in allowed | excluded)
     sizes = {flavour: sum(name.endswith(f"_ASAP7_75t_{flavour}") for name in allowed) for flavour in ("R", "L", "SL")}
     assert len(set(sizes.values())) == 1 and sizes["R"] > 0
@@ -85,14 +90,16 @@ def test_kit_lists(lists):
 
 def test_generator_refuses_bad_liberty(tmp_path):
     result = run(GENERATOR, "--liberty-dir", CASES / "celllist_liberty_bad",
-                 "--allowed", tmp_path / "allowed.txt", "--excluded", tmp_path / "excluded.txt")
+                 "--allowed", tmp_path / "allowed.txt", "--excluded", tmp_path / "excluded.txt",
+                 "--physical", tmp_path / "physical.txt")
     assert result.returncode == 1
     assert "AO32x1_ASAP7_75t_R" in result.stderr
 
 
 def test_generator_refuses_missing_liberty(tmp_path):
     result = run(GENERATOR, "--liberty-dir", tmp_path,
-                 "--allowed", tmp_path / "allowed.txt", "--excluded", tmp_path / "excluded.txt")
+                 "--allowed", tmp_path / "allowed.txt", "--excluded", tmp_path / "excluded.txt",
+                 "--physical", tmp_path / "physical.txt")
     assert result.returncode == 1
 
 
@@ -102,14 +109,14 @@ def test_generator_refuses_missing_liberty(tmp_path):
 
 @pytest.mark.parametrize("case", ["celllist_inside.v", "celllist_inside.def"])
 def test_check_passes(lists, case):
-    result = run(CHECKER, CASES / case, lists[0])
+    result = run(CHECKER, CASES / case, lists[0], "--physical", lists[3])
     assert result.returncode == 0, result.stdout + result.stderr
     assert "outside_list 0" in result.stdout.splitlines()
 
 
 @pytest.mark.parametrize("case", ["celllist_outside.v", "celllist_outside.def"])
 def test_check_fails_on_ao32(lists, case):
-    result = run(CHECKER, CASES / case, lists[0])
+    result = run(CHECKER, CASES / case, lists[0], "--physical", lists[3])
     assert result.returncode == 1
     assert "outside_list 1" in result.stdout.splitlines()
     assert "AO32x1_ASAP7_75t_R" in result.stdout
@@ -126,3 +133,14 @@ def test_check_refuses_missing_inputs(lists, tmp_path):
     empty.write_text("")
     assert run(CHECKER, tmp_path / "absent.v", lists[0]).returncode == 1
     assert run(CHECKER, CASES / "celllist_inside.v", empty).returncode == 1
+
+
+def test_check_counts_physical_cells_apart(lists):
+    case = CASES / "celllist_inside.def"
+    assert "FILLERxp5_ASAP7_75t_R" in case.read_text()
+    apart = run(CHECKER, case, lists[0], "--physical", lists[3])
+    assert apart.returncode == 0, apart.stdout + apart.stderr
+    assert "physical_only 2" in apart.stdout.splitlines()
+    strict = run(CHECKER, case, lists[0])
+    assert strict.returncode == 1
+    assert "outside_list 2" in strict.stdout.splitlines()
