@@ -9,7 +9,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: model signoff signoff-run scan-final celllist-final floorplan-final sources-final all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
+.PHONY: model signoff signoff-run worst-paths scan-final celllist-final floorplan-final sources-final all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -191,13 +191,19 @@ model:
 
 # The own checks cover what the sign-off command does not measure. Each runs,
 # also after a failure, and the target fails if any did.
-SIGNOFF_CHECKS = signoff-run scan-final celllist-final floorplan-final sources-final xcheck
+SIGNOFF_CHECKS = signoff-run worst-paths scan-final celllist-final floorplan-final sources-final xcheck
 
 signoff: $(BUILD)/6_final.gds
 	@MAKE="$(MAKE)" scripts/ci.sh $(SIGNOFF_CHECKS)
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/full
+
+# Worst setup and hold path of each mode and corner, with its class
+worst-paths:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/full --lines 4 > $(BUILD)/reports/worst_paths.txt
+	@cat $(BUILD)/reports/worst_paths.txt
 
 scan-final:
 	SCAN_DIR=$(BUILD)/scan_final bash tools/sim/scan_shift.sh $(BUILD)/6_final.def $(BUILD)/reports/scan_chains.txt
