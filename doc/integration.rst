@@ -41,8 +41,11 @@ The slice relies on the fabric as follows.
    fab_in_home is the chiplet whose slice or memory produced the data, which
    is always the line's home.
 5. A remote READ or WRITE arrives only at the home slice of its line. Memory
-   performs the WRITEs of channel 2 in the order received and applies only
-   the bytes that the mask enables.
+   performs the READs and WRITEs of one line from channel 2 in the order
+   received, and applies only the bytes that the mask enables. It may reorder
+   requests of different lines. A READ served ahead of an earlier WRITE of its
+   line would return the old data with the current version, and the slice
+   would install it as a valid home line that no walk removes.
 
 2.2 Crossbar
 ------------
@@ -86,19 +89,23 @@ reached that epoch, and the slice holds it until its filter is open.
 ----------
 
 The system asserts rst_core_n only when the slice is quiesced, which means
-that no write to or from the slice is in flight on the fabric. A write is
-acknowledged to its requester once its forward has left the requesting slice.
-A core reset empties the outbound queues, and the fabric drops what is in
-flight to the slice, so a write already acknowledged on another chiplet would
-otherwise never reach memory.
+that no request to or through the slice is in flight. This covers writes to
+and from the slice, remote READs on their way to the slice or held in it, and
+READs that the slice has forwarded to memory for another chiplet until their
+FILL has been delivered. A write is acknowledged to its requester once its
+forward has left the requesting slice, and a core reset empties the outbound
+queues, so a write or forwarded READ in flight at the reset would otherwise
+be lost. A lost READ leaves a miss entry open at its requester for good.
 
 The fabric drops every message in flight to the slice when rst_core_n
-asserts. It discards every reply to a request that the slice sent before
-rst_core_n was released, including replies produced after the reset, and the
-system keeps rst_core_n asserted until no such reply remains outstanding. The
-slice can still send requests in the two cycles that its reset synchronizer
-takes, so the rule covers the whole reset and not only the requests sent
-before the assertion.
+asserts. It discards every reply addressed to the slice for a request that
+the slice sent before rst_core_n was released, including replies produced
+after the reset, and the system keeps rst_core_n asserted until no such reply
+remains outstanding. Replies addressed to other slices are delivered as
+usual, among them memory's FILL for a READ that the slice forwarded for
+another chiplet. The slice can still send requests in the two cycles that its
+reset synchronizer takes, so the rule covers the whole reset and not only the
+requests sent before the assertion.
 
 While the notice domain of a slice is in reset, the notice source may drop the
 notices for that slice and count them as delivered for the epoch boundary.

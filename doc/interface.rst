@@ -693,6 +693,9 @@ channel leave in slot order too.
    * - Remote READ after a WRITE of the same home line
      - A hit returns the written line. A miss is forwarded on channel 2 after
        the write's forward.
+   * - South READ after a south WRITE of the same home line, both missing
+     - Slot order on channel 2. Memory performs the READs and WRITEs of one
+       line in the order received, so the FILL carries the written data.
    * - FILL against an active walk
      - A FILL is installed only with version E. It waits while the walker has
        read and not yet written its set. An installed entry has version E and
@@ -775,10 +778,11 @@ notice_ready    notice reset, or core reset as seen by the notice domain, and th
 ==============  =============================================================================
 
 A request accepted in the first cycle after a ready rises is served normally.
-The system applies a core reset only while no write to or from the slice is in
-flight on the fabric. The fabric drops messages in flight to the slice when
-rst_core_n asserts, and it discards replies to requests that the slice sent
-before the reset. While the notice domain is in reset, the notice source may
+The system applies a core reset only while no request to or through the slice
+is in flight on the fabric, remote READs that the slice forwarded to memory
+included. The fabric drops messages in flight to the slice when rst_core_n
+asserts, and it discards the replies addressed to the slice for requests that
+it sent before the reset. Replies addressed to other slices are delivered. While the notice domain is in reset, the notice source may
 drop the notices for the slice (integration notes, section on system
 contracts).
 
