@@ -251,7 +251,10 @@ payload bits and xbar_req_wmask are ignored. A packet passes the tag slot in
 order with the other south requests. It is granted only when the two pipeline
 stages after the slot are empty, and it takes effect in the next cycle, in
 which the slot grants nothing. A packet that waits holds every later south
-request behind it, while fabric traffic and fills go on.
+request behind it, while fabric traffic and fills go on. Once the packet waits
+only for the two stages to empty, remote requests are held back until it is
+granted, which takes at most two cycles when no fill or walker operation takes
+the slot.
 
 ====  ===========  ====================  ====================================  =====================================
 Kind  Name         Field                 Applied                               DONE sent
@@ -716,8 +719,9 @@ channel leave in slot order too.
    * - CONFIG against south traffic
      - In slot order. EPOCH, WAY_DISABLE and WALK_START wait as given in
        section 5.3, and the south requests behind a waiting packet wait with
-       it, while fabric traffic and fills go on. Requests behind a WALK_START
-       see the new epoch.
+       it, while fabric traffic and fills go on. Remote requests wait too
+       once the packet waits only for the two stages after the slot to empty.
+       Requests behind a WALK_START see the new epoch.
    * - OWN_CHIPLET and SEEDS against traffic
      - Applied in the cycle after the slot, for operations in later slots.
        SEEDS affect only the next filter opened.

@@ -104,6 +104,17 @@ A configuration packet takes two slots. It is granted with T1 and T2 empty and
 applied in the next cycle, in which nothing is granted, so no operation is in
 flight when it changes the epoch, the disables or the own chiplet.
 
+While the packet at the head of the south queue waits only for T1 and T2 to
+empty, no remote request is granted. Remote requests granted every third cycle
+would otherwise keep one of the two stages busy in every cycle, and the packet
+would wait for as long as the remote traffic lasts. Fills and the walker still
+take the slot, and both run out: no miss entry can open while the packet
+heads the queue, since remote requests never open one, and a walk ends after
+its 256 sets. A packet that also waits for the walker, a clear or a data queue
+place holds nothing back. The hold therefore lasts only while fill or walker
+operations take the slot, and neither of them waits for a remote request, so
+it cannot close a cycle of waits between slices.
+
 3.3 Hazards
 -----------
 

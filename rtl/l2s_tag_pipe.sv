@@ -377,6 +377,7 @@ module l2s_tag_pipe
   logic       miss_room;
   logic       config_deferred;
   logic       config_held;
+  logic       config_ready;
   logic       south_ok;
 
   assign south_set          = south_line[12:5];
@@ -401,6 +402,7 @@ module l2s_tag_pipe
   assign config_deferred = south_class[CLASS_DEFERRED];
   assign config_held     = (south_class[CLASS_WAITS_WALK] & walk_active)
                          | (south_class[CLASS_WAITS_CLEAR] & (walk_active | clear_pending));
+  assign config_ready    = ~config_held & (config_deferred | room_response);
   assign south_error     = ~south_read & ~south_write & ~south_config;
 
   always_comb begin
@@ -413,7 +415,7 @@ module l2s_tag_pipe
       end else if (south_error) begin
         south_ok = room_response;
       end else begin
-        south_ok = pipe_empty & ~config_held & (config_deferred | room_response);
+        south_ok = pipe_empty & config_ready;
       end
     end
   end
@@ -424,6 +426,7 @@ module l2s_tag_pipe
 
   // Priority: walker, fills, remote operations, south requests. The walker
   // yields the slot after one it took while another source could go.
+  logic remote_go;
   logic others_ok;
   logic grant_walk;
   logic grant_fill;
@@ -435,11 +438,16 @@ module l2s_tag_pipe
   logic config_apply_q;
   logic config_grant;
 
-  assign others_ok    = fill_ok | remote_ok | south_ok;
+  // A packet that waits only for T1 and T2 to empty holds remote requests
+  // back, because remote grants every third cycle could keep it waiting
+  // indefinitely. Fills and the walker run out by themselves.
+  assign remote_go = remote_ok & ~(south_valid & south_config & config_ready);
+
+  assign others_ok    = fill_ok | remote_go | south_ok;
   assign grant_walk   = ~config_apply_q & walk_ok & ~walk_yield_q;
   assign grant_fill   = ~config_apply_q & ~grant_walk & fill_ok;
-  assign grant_remote = ~config_apply_q & ~grant_walk & ~fill_ok & remote_ok;
-  assign grant_south  = ~config_apply_q & ~grant_walk & ~fill_ok & ~remote_ok & south_ok;
+  assign grant_remote = ~config_apply_q & ~grant_walk & ~fill_ok & remote_go;
+  assign grant_south  = ~config_apply_q & ~grant_walk & ~fill_ok & ~remote_go & south_ok;
   assign config_grant = grant_south & south_config;
 
   assign walk_grant = grant_walk;
