@@ -374,7 +374,10 @@ no response.
 Every lookup, install and tag update passes one tag slot, which takes one
 operation a cycle. The sources are, in order of priority, the walker, fill
 installs, remote requests from inbound channel 0 and south requests. While
-other sources wait, the walker takes at most every other slot.
+other sources wait, the walker takes at most every other slot. Remote and
+south requests that can both go take turns. After a remote request is granted
+while the south request could go, the south request is granted in the next
+slot that both can take.
 
 An operation is granted only when a place has been reserved for everything
 that it can produce. The places that each source needs at the slot are listed
@@ -739,7 +742,8 @@ channel leave in slot order too.
        order between channels 0, 1 and 2 is free.
    * - Inbound requests
      - Performed in arrival order on channel 0. The order between inbound
-       requests, FILLs and south requests is set by the slot priority.
+       requests, FILLs and south requests is set by the slot priority and
+       the turn between remote and south requests (section 7.1).
    * - Write ACK against the forward
      - ACK is never sent before the forward's transfer on the fabric, and the
        local update is done by then.

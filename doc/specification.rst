@@ -100,6 +100,17 @@ for channel 0, which may be held by a slice that waits for this one. A source
 whose next operation lacks a place lets a lower source go ahead, and each
 source keeps its own order.
 
+Remote and south requests take turns when both can go. After a remote request
+is granted while the south request at the head could also go, the south
+request has the next slot that both can take. A place freed in channel 2 is
+seen by both sources in the same cycle, so without the turn remote WRITEs that
+arrive faster than memory drains the channel would take every place, and a
+south request to a home line would never be granted. With the turn such a
+request gets the second place freed at the latest, which is 8 cycles when
+memory takes one message every four cycles, plus any slots taken by the
+walker and fills. A remote request gives way only in a cycle in which the
+south request is granted, so it still never waits for channel 0.
+
 A configuration packet takes two slots. It is granted with T1 and T2 empty and
 applied in the next cycle, in which nothing is granted, so no operation is in
 flight when it changes the epoch, the disables or the own chiplet.

@@ -261,6 +261,7 @@ module l2s_tag_pipe
 
   // Arbitration history and victim pointer
   logic         walk_yield_q;
+  logic         south_turn_q;
   logic [1:0]   victim_pointer_q;
 
   // ==========================================================================
@@ -443,11 +444,18 @@ module l2s_tag_pipe
   // indefinitely. Fills and the walker run out by themselves.
   assign remote_go = remote_ok & ~(south_valid & south_config & config_ready);
 
+  // After a remote request takes the slot from a south request that could
+  // go, the south request has the next slot that both can take. Otherwise
+  // remote writes would take every channel 2 place that memory frees.
+  logic south_first;
+
+  assign south_first = south_turn_q & south_ok;
+
   assign others_ok    = fill_ok | remote_go | south_ok;
   assign grant_walk   = ~config_apply_q & walk_ok & ~walk_yield_q;
   assign grant_fill   = ~config_apply_q & ~grant_walk & fill_ok;
-  assign grant_remote = ~config_apply_q & ~grant_walk & ~fill_ok & remote_go;
-  assign grant_south  = ~config_apply_q & ~grant_walk & ~fill_ok & ~remote_go & south_ok;
+  assign grant_remote = ~config_apply_q & ~grant_walk & ~fill_ok & remote_go & ~south_first;
+  assign grant_south  = ~config_apply_q & ~grant_walk & ~fill_ok & (~remote_go | south_first) & south_ok;
   assign config_grant = grant_south & south_config;
 
   assign walk_grant = grant_walk;
@@ -581,6 +589,7 @@ module l2s_tag_pipe
       t1_bloom_read_q       <= '0;
       t1_remote_source_q    <= 1'b0;
       walk_yield_q          <= 1'b0;
+      south_turn_q          <= 1'b0;
       acks_pending_q        <= '0;
     end else begin
       t1_valid_q            <= grant_fill | grant_remote | walk_read | (grant_south & ~(config_grant & config_deferred));
@@ -603,6 +612,7 @@ module l2s_tag_pipe
       t1_bloom_read_q       <= bloom_read_enable;
       t1_remote_source_q    <= grant_remote;
       walk_yield_q          <= grant_walk & others_ok;
+      south_turn_q          <= (south_turn_q | (grant_remote & south_ok)) & ~grant_south;
       if ((grant_south & south_write) & ~ack_pushed) begin
         acks_pending_q <= acks_up;
       end else if (ack_pushed & ~(grant_south & south_write)) begin
