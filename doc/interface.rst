@@ -380,26 +380,34 @@ while the south request could go, the south request is granted in the next
 slot that both can take.
 
 An operation is granted only when a place has been reserved for everything
-that it can produce. The places that each source needs at the slot are listed
+that it can produce. The places that each request needs at the slot are listed
 below. A source that lacks one waits, and a lower-priority source that has its
 places may take the slot. The order of operations within one source is always
 kept.
 
-=============  ===========================================================================
-Source         Needs at the slot
-=============  ===========================================================================
-south READ     an entry in the outbound request queue of its line (channel 0 for a
-               replica line, channel 2 for a home line), a data queue place, a free miss
-               entry for itself and for each READ in the two stages after the slot, and
-               room to join an open entry
-south WRITE    an entry in the outbound request queue of its line, and an ACK place: the
-               status queue entries in use and the ACKs still to come number at most 10
-remote READ    an entry on outbound channels 1 and 2
-remote WRITE   an entry on outbound channel 2
-FILL           a data queue place for each of its slots
-CONFIG         the two stages after the slot empty (section 5.3), and a data queue place
-               for a packet answered when applied
-=============  ===========================================================================
+================================  ==============================================================
+Request                           Needs at the slot
+================================  ==============================================================
+south READ                        an entry in the outbound request queue of its line (channel 0
+                                  for a replica line, channel 2 for a home line), a data queue
+                                  place, a free miss entry for itself and for each READ in the
+                                  two stages after the slot, and room to join an open entry
+south WRITE                       an entry in the outbound request queue of its line, and an
+                                  ACK place: the status queue entries in use and the ACKs still
+                                  to come number at most 10
+remote READ                       an entry on outbound channels 1 and 2
+remote WRITE                      an entry on outbound channel 2
+FILL                              a data queue place for each of its slots
+CONFIG, kinds 0 to 4              the two stages after the slot empty (section 5.3), and a data
+                                  queue place for a packet answered when applied
+CONFIG, kinds 5 to 15             a data queue place for its ERROR
+op 3                              a data queue place for its ERROR
+READ or WRITE before OWN_CHIPLET  a data queue place for its ERROR
+================================  ==============================================================
+
+A request answered with ERROR reserves no outbound entry, no miss entry and
+no ACK place, so ERRORs cannot fill the ACK count, and the data queue cannot
+overflow while xbar_rsp_ready is held low.
 
 Two of these needs hold a request back when its own outcome would not use
 them. A READ waits while no miss entry is sure to be free, even when it would

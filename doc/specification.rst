@@ -595,7 +595,8 @@ six cycles in all, so six of its 8 entries sustain one response a cycle while
 the port serves only the data queue. A fill takes one slot and one data queue
 place for each waiting id. The status
 queue has 12 entries. South writes may hold up to 10 ACK places, counting the
-ACKs still to come, and the rest is left for the DONE of a walk.
+ACKs still to come, and the rest is left for the DONE of a walk. A WRITE
+answered with ERROR takes a data queue place instead of an ACK place.
 
 9.4 Walk time
 -------------
