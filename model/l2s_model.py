@@ -1735,6 +1735,20 @@ def cases_protocol(writer):
         writer.wait()
     writer.fill_latency(60, 60)
 
+    # A WRITE miss of a home line and a READ behind it both go to memory on channel 2. Memory keeps
+    # their order, so the FILL holds the written data and is installed with version E.
+    for round_index, (held, mask) in enumerate([(False, FULL_MASK), (False, None), (True, FULL_MASK), (True, None)]):
+        writer.mark(f"A2 write then read of a missing home line, round {round_index}")
+        line = writer.line(fresh_tag(writer, used), rng.randrange(256))
+        if held:
+            writer.hold(VC_MEMORY, 20)
+        writer.write(ids(), line, own, mask if mask is not None else partial_mask(rng), random_line(rng))
+        writer.read(ids(), line, own)
+        writer.wait()
+        writer.read(ids(), line, own)
+        writer.remote_read(0xC0 + round_index, other_chiplet(writer, own), line)
+        writer.wait()
+
 
 CASES = {
     "same_line": (cases_same_line, "same-line and same-set cases"),
