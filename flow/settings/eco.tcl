@@ -3,10 +3,12 @@
 # ============================================================================
 
 # A round runs while setup or hold stands under its margin, and aims at it
-# (ps). Hold keeps 5 ps because a block's hold reads 4 to 6 ps worse in flat
-# timing at the top than alone.
-set setup_margin       5.0
-set hold_margin        5.0
+# (ps). Hold keeps 8 ps because a block's hold reads 4 to 6 ps worse in flat
+# timing at the top than alone, and sign-off read 4.9 ps where 5 was aimed
+# at. Setup keeps 15 ps, so that a slow output net of the outbound port gets
+# its resize here and not at the edge of the sign-off tolerance.
+set setup_margin      15.0
+set hold_margin        8.0
 
 # Most repair rounds, each a full incremental route
 set eco_rounds         2
