@@ -5,6 +5,7 @@
 const
   CHIPLETS          : 3;
   LINES             : 1;
+  HOME_CHIPLETS     : 3;
   VALUES            : 4;
   QUEUE_DEPTH       : 2;
   FILL_INBOX        : 2;
@@ -23,6 +24,11 @@ const
   RESETS_LAST       : 2;
   ORDER_CHECK       : true;
 
+  -- Orders in which memory may perform the requests of channel 2
+  CHANNEL_ORDER     : 0;
+  LINE_ORDER        : 1;
+  ANY_ORDER         : 2;
+
   -- Variant switches. The values below are the specification; run.sh flips
   -- each one in turn and expects the recorded counterexample.
   MEMORY_CHANNEL    : true;
@@ -31,6 +37,9 @@ const
   WALK_MARKS_MISSES : true;
   SYSTEM_WAITS_DONE : true;
   RESET_OPENS_BOTH  : true;
+  QUIESCE_INBOUND   : true;
+  QUIESCE_FORWARDS  : true;
+  MEMORY_ORDER      : LINE_ORDER;
 
   LIVE              : 3;
   ISSUED            : 0;
@@ -139,7 +148,7 @@ var
 
 function home(l: Line): Chiplet;
 begin
-  return l;
+  return l % HOME_CHIPLETS;
 end;
 
 function next_epoch(e: Epoch): Epoch;
@@ -452,24 +461,6 @@ begin
   return false;
 end;
 
-function memory_head_valid(c: Chiplet): boolean;
-begin
-  if MEMORY_CHANNEL then
-    return slice[c].out_memory.count > 0;
-  else
-    return slice[c].out_slice.count > 0 & slice[c].out_slice.slot[0].to_memory;
-  endif;
-end;
-
-function memory_head(c: Chiplet): Message;
-begin
-  if MEMORY_CHANNEL then
-    return slice[c].out_memory.slot[0];
-  else
-    return slice[c].out_slice.slot[0];
-  endif;
-end;
-
 function remote_read_in(q: Fifo; c: Chiplet): boolean;
 begin
   for i: Slot do
@@ -482,13 +473,132 @@ begin
   return false;
 end;
 
-function memory_can_take(c: Chiplet): boolean;
-var m: Message;
+function write_in(q: Fifo): boolean;
 begin
-  if !memory_head_valid(c) then
+  for i: Slot do
+    if i < q.count then
+      if q.slot[i].kind = WRITE then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function request_to(c: Chiplet; k: Kind): boolean;
+begin
+  for d: Chiplet do
+    for i: Slot do
+      if i < slice[d].out_slice.count then
+        if slice[d].out_slice.slot[i].kind = k & slice[d].out_slice.slot[i].target = c
+           & !slice[d].out_slice.slot[i].to_memory then
+          return true;
+        endif;
+      endif;
+    end;
+  end;
+  return false;
+end;
+
+-- The system's quiescence rule. Fill requests of the slice itself may be in
+-- flight, since their replies are discarded.
+function core_reset_allowed(c: Chiplet): boolean;
+begin
+  if !QUIESCED_RESET then
+    return true;
+  endif;
+  if write_in(slice[c].out_slice) | write_in(slice[c].out_memory) | request_to(c, WRITE) then
     return false;
   endif;
-  m := memory_head(c);
+  if QUIESCE_INBOUND & request_to(c, READ) then
+    return false;
+  endif;
+  return !QUIESCE_FORWARDS
+         | (!remote_read_in(slice[c].out_slice, c) & !remote_read_in(slice[c].out_memory, c));
+end;
+
+procedure drop_reads_to(var q: Fifo; c: Chiplet);
+var i: 0..2;
+begin
+  i := 0;
+  while i < q.count do
+    if q.slot[i].kind = READ & q.slot[i].target = c & !q.slot[i].to_memory then
+      remove(q, i);
+    else
+      i := i + 1;
+    endif;
+  end;
+end;
+
+function answer_in_flight(c: Chiplet; e: MissId): boolean;
+begin
+  for i: Slot do
+    if i < fills[c].count then
+      if fills[c].slot[i].entry = e then
+        return true;
+      endif;
+    endif;
+  end;
+  for d: Chiplet do
+    for i: Slot do
+      if i < slice[d].out_slice.count then
+        if slice[d].out_slice.slot[i].kind = READ & slice[d].out_slice.slot[i].reply = c
+           & slice[d].out_slice.slot[i].entry = e then
+          return true;
+        endif;
+      endif;
+      if i < slice[d].out_memory.count then
+        if slice[d].out_memory.slot[i].kind = READ & slice[d].out_memory.slot[i].reply = c
+           & slice[d].out_memory.slot[i].entry = e then
+          return true;
+        endif;
+      endif;
+    end;
+  end;
+  return false;
+end;
+
+-- The channel-2 queue also stands for the requests that memory holds, so
+-- memory may take a later one as far as its order allows.
+function memory_request_valid(c: Chiplet; i: Slot): boolean;
+begin
+  if !MEMORY_CHANNEL then
+    return i = 0 & slice[c].out_slice.count > 0 & slice[c].out_slice.slot[0].to_memory;
+  endif;
+  if i >= slice[c].out_memory.count then
+    return false;
+  endif;
+  switch MEMORY_ORDER
+  case CHANNEL_ORDER:
+    return i = 0;
+  case LINE_ORDER:
+    for j: Slot do
+      if j < i & slice[c].out_memory.slot[j].line = slice[c].out_memory.slot[i].line then
+        return false;
+      endif;
+    end;
+    return true;
+  else
+    return true;
+  endswitch;
+end;
+
+function memory_request(c: Chiplet; i: Slot): Message;
+begin
+  if MEMORY_CHANNEL then
+    return slice[c].out_memory.slot[i];
+  else
+    return slice[c].out_slice.slot[i];
+  endif;
+end;
+
+function memory_can_take(c: Chiplet; i: Slot): boolean;
+var m: Message;
+begin
+  if !memory_request_valid(c, i) then
+    return false;
+  endif;
+  m := memory_request(c, i);
   return m.kind != READ | fills[m.reply].count < FILL_INBOX | slice[m.reply].setup = IN_RESET;
 end;
 
@@ -796,21 +906,21 @@ end;
 -- Memory controllers
 -- ----------------------------------------------------------------------------
 
-ruleset c: Chiplet do
+ruleset c: Chiplet; i: Slot do
 
   -- Memory drains its own request channel. In the shared-channel variant its
   -- requests wait behind forwards to other slices in the same queue.
   rule "memory"
-    memory_can_take(c)
+    memory_can_take(c, i)
   ==>
   var m: Message;
       f: Message;
   begin
-    m := memory_head(c);
+    m := memory_request(c, i);
     if MEMORY_CHANNEL then
-      remove(slice[c].out_memory, 0);
+      remove(slice[c].out_memory, i);
     else
-      remove(slice[c].out_slice, 0);
+      remove(slice[c].out_slice, i);
     endif;
     if home(m.line) != c then
       error "memory request for a line homed elsewhere";
@@ -1136,7 +1246,7 @@ ruleset c: Chiplet do
   ruleset e: Epoch do
   rule "core reset asserted"
     CORE_RESETS & c >= RESETS_FIRST & c <= RESETS_LAST & !draining & resets_left > 0 & slice[c].setup != IN_RESET
-    & (QUIESCED_RESET -> slice[c].out_slice.count = 0 & slice[c].out_memory.count = 0)
+    & core_reset_allowed(c)
   ==>
   begin
     resets_left := resets_left - 1;
@@ -1157,6 +1267,12 @@ ruleset c: Chiplet do
               endif;
             endif;
           end;
+        end;
+      elsif !QUIESCE_INBOUND then
+        -- The fabric drops READs in flight to the slice. Forwarded READs go
+        -- with the cleared queues below, which stand for memory too.
+        for d: Chiplet do
+          drop_reads_to(slice[d].out_slice, c);
         end;
       endif;
       s.setup := IN_RESET;
@@ -1235,6 +1351,11 @@ invariant "home copy and memory agree"
     (slice[home(l)].setup != IN_RESET & usable(home(l), l) & !write_to_memory_pending(home(l), l))
       -> slice[home(l)].entry[l].value = memory[l]
   end;
+
+invariant "open miss entry has its read or fill in flight"
+  forall c: Chiplet do forall e: MissId do
+    slice[c].miss[e].valid -> answer_in_flight(c, e)
+  end end;
 
 -- Once traffic stops, every request must complete. The verifier reports
 -- a state with no enabled rule as a deadlock.

@@ -20,14 +20,21 @@ const
   WALK_STARTS       : true;
   NOTICE_RESETS     : true;
 
+  -- Remote grants ahead of the south request at the head before it counts
+  -- as starved; 0 leaves it unchecked.
+  PACKET_WAIT_LIMIT  : 0;
+  REQUEST_WAIT_LIMIT : 0;
+
   -- Variant switches. The values below are the specification; run.sh flips
   -- each one in turn and expects the recorded counterexample.
-  PARTIAL_INTERLOCK : true;
-  COMPARE_IN_FLIGHT : true;
-  WALKER_INTERLOCK  : true;
-  RESERVE_AT_T0     : true;
-  FILL_SEES_WRITES  : true;
-  WRITES_UNUSABLE   : true;
+  PARTIAL_INTERLOCK   : true;
+  COMPARE_IN_FLIGHT   : true;
+  WALKER_INTERLOCK    : true;
+  RESERVE_AT_T0       : true;
+  FILL_SEES_WRITES    : true;
+  WRITES_UNUSABLE     : true;
+  PACKET_HOLDS_REMOTE : true;
+  SOUTH_TURN          : true;
 
 type
   Way     : 0..WAYS-1;
@@ -147,6 +154,8 @@ var
 
   outstanding  : 0..OUTSTANDING_LIMIT;
   draining     : boolean;
+  passed_over  : Count;
+  south_turn   : boolean;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -447,8 +456,28 @@ begin
   return room(FILL, miss[staging.entry].line);
 end;
 
+-- A configuration packet at the head that waits for nothing but an empty
+-- T1 and T2
+function packet_ready(): boolean;
+begin
+  if !south.valid then
+    return false;
+  endif;
+  if south.kind = WALK_START then
+    return walk = NO_WALK & !clear_pending & !done_pending;
+  endif;
+  if south.kind = WAY_DISABLE then
+    return walk = NO_WALK & !done_pending;
+  endif;
+  return false;
+end;
+
+-- Remote requests wait behind a packet that waits only for T1 and T2
 function remote_can_go(): boolean;
 begin
+  if PACKET_HOLDS_REMOTE & packet_ready() then
+    return false;
+  endif;
   return remote.valid & room(remote.kind, remote.line);
 end;
 
@@ -458,13 +487,7 @@ begin
     return false;
   endif;
   if south.kind = WALK_START | south.kind = WAY_DISABLE then
-    if stage[1].kind != BUBBLE | stage[2].kind != BUBBLE then
-      return false;
-    endif;
-    if south.kind = WALK_START then
-      return walk = NO_WALK & !clear_pending & !done_pending;
-    endif;
-    return walk = NO_WALK & !done_pending;
+    return stage[1].kind = BUBBLE & stage[2].kind = BUBBLE & packet_ready();
   endif;
   if south.kind = READ & !read_can_go(south.line) then
     return false;
@@ -683,8 +706,42 @@ begin
   south.valid := false;
 end;
 
+-- One channel-2 place left after the reservations of T1 and T2
+function last_memory_place(): boolean;
+var n: Count;
+begin
+  n := out_memory + 1;
+  for s: Stage do
+    if s <= 2 & request_queue(stage[s].kind, stage[s].line) = 2 then
+      n := n + 1;
+    endif;
+  end;
+  return n = QUEUE_DEPTH;
+end;
+
+-- Starvation check, on every remote grant. A packet counts the grants made
+-- while it waits only for T1 and T2 to empty, since each keeps one of them
+-- busy. A south request counts those that take the last channel-2 place
+-- that it needs.
+procedure note_passed_over();
+begin
+  if packet_ready() then
+    if PACKET_WAIT_LIMIT > 0 then
+      passed_over := passed_over + 1;
+      assert passed_over <= PACKET_WAIT_LIMIT
+        "starved: a configuration packet waiting for an empty pipeline lost the slot to remote requests";
+    endif;
+  elsif REQUEST_WAIT_LIMIT > 0 & south_can_go() then
+    if request_queue(south.kind, south.line) = 2 & last_memory_place() then
+      passed_over := passed_over + 1;
+      assert passed_over <= REQUEST_WAIT_LIMIT
+        "starved: a south request lost the last channel-2 place to remote requests";
+    endif;
+  endif;
+end;
+
 procedure grant(var o: Op);
-var yield, blocked, others: boolean;
+var yield, blocked, others, south_first: boolean;
 begin
   undefine o;
   o.kind := BUBBLE;
@@ -783,8 +840,13 @@ begin
     return;
   endif;
 
-  -- Remote request for a home line
-  if remote_can_go() then
+  -- Remote request for a home line, unless the south request has its turn
+  south_first := south_turn & south_can_go();
+  if remote_can_go() & !south_first then
+    note_passed_over();
+    if south_can_go() then
+      south_turn := SOUTH_TURN;
+    endif;
     o.kind := remote.kind;
     o.line := remote.line;
     new_reader(o.reader);
@@ -801,6 +863,8 @@ begin
 
   -- South request or config packet, in order
   if south_can_go() then
+    passed_over := 0;
+    south_turn := false;
     o.kind := south.kind;
     if o.kind = WALK_START | o.kind = WAY_DISABLE then
       return;
@@ -1072,6 +1136,8 @@ begin
   responses := 0;
   outstanding := 0;
   draining := false;
+  passed_over := 0;
+  south_turn := false;
 end;
 
 -- ----------------------------------------------------------------------------
