@@ -9,7 +9,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: model signoff signoff-run worst-paths scan-final celllist-final floorplan-final sources-final all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
+.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -65,10 +65,16 @@ celllist: $(CELL_DONT_USE)
 $(STAMPS)/celllist.sum: FORCE
 	$(call content_stamp,scripts/celllist.py,$(LIB_DIR) $(PLATFORM_DIR)/lef)
 
+# A list is replaced only when its content changes, so that a new script
+# that writes the same lists does not redo synthesis.
 $(BUILD)/celllist/excluded.txt: $(STAMPS)/celllist.sum
 	@mkdir -p $(@D)
 	python3 scripts/celllist.py --liberty-dir $(LIB_DIR) --lef-dir $(PLATFORM_DIR)/lef --corner SS \
-	    --allowed $(@D)/allowed.txt --excluded $@ --physical $(@D)/physical.txt > $(@D)/celllist.log
+	    --allowed $(@D)/allowed.txt.new --excluded $@.new --physical $(@D)/physical.txt.new > $(@D)/celllist.log
+	@for list in allowed excluded physical; do \
+	     if cmp -s $(@D)/$$list.txt.new $(@D)/$$list.txt; then rm $(@D)/$$list.txt.new; \
+	     else mv $(@D)/$$list.txt.new $(@D)/$$list.txt; fi; \
+	 done
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -200,10 +206,10 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record --out $(SIGNOFF_OUT)/full
 
 # Worst setup and hold path of each mode and corner, with its class
-worst-paths:
+worst-paths worst-paths-release: worst-paths%:
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/full --lines 4 > $(BUILD)/reports/worst_paths.txt
-	@cat $(BUILD)/reports/worst_paths.txt
+	python3 scripts/worst_paths.py $(SIGNOFF_OUT)/$(or $(*:-%=%),full) --lines 4 > $(BUILD)/reports/worst_paths$*.txt
+	@cat $(BUILD)/reports/worst_paths$*.txt
 
 scan-final:
 	SCAN_DIR=$(BUILD)/scan_final bash tools/sim/scan_shift.sh $(BUILD)/6_final.def $(BUILD)/reports/scan_chains.txt

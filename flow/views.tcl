@@ -2,22 +2,68 @@
 # views.tcl    Abstract, timing model, parasitics and netlist of one corner
 # ============================================================================
 
-source flow/setup.tcl
 source flow/settings/finish.tcl
 
-# One corner a session: with both loaded, the fast model would take the slow
-# clock-to-output and hide hold misses at the top.
-set corner    $::env(VIEW_CORNER)
-set views_dir [file join $build_dir views]
-file mkdir $views_dir
+set_thread_count $::env(THREADS)
+
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir    $::env(BUILD_DIR)
+set top          $::env(TOP)
+set views_dir    [file join $build_dir views]
+set scratch_dir  [file join $views_dir scratch]
+file mkdir $scratch_dir
+
+# One corner a session, and only that corner's cell views are read: with
+# both loaded, the fast model took the slow clock-to-output and would hide
+# hold misses at the top.
+set corner $::env(VIEW_CORNER)
+if {$corner eq "ss"} {
+    set cell_libraries $::env(FLOW_SLOW_LIBS)
+} elseif {$corner eq "ff"} {
+    set cell_libraries $::env(FLOW_FAST_LIBS)
+} else {
+    error "VIEW_CORNER is '$corner'; it must be ss or ff"
+}
+
+# ----------------------------------------------------------------------------
+# Technology, this corner's libraries and the routed layout
+# ----------------------------------------------------------------------------
+foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+}
+foreach library [concat $cell_libraries $::env(FLOW_MACRO_LIBS)] {
+    read_liberty $library
+}
+
+set ::clock_tree_built 1
+read_db [file join $build_dir 6_final.odb]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so the slow session writes the
+# one SPEF and the fast session reads it back. The technology LEF gives the
+# cuts no resistance; they take the platform's via values (ohms).
+set spef [file join $views_dir $top.spef]
+if {$corner eq "ss"} {
+    set tech [ord::get_db_tech]
+    foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [$tech findLayer $cut] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+}
+read_spef $spef
 
 # ----------------------------------------------------------------------------
 # Constraints without the clock ports' driving cell
 # ----------------------------------------------------------------------------
-# The model would count that cell into every arc. A copy of the constraints
-# is made without it; the committed files stay as they are.
+# The model would count that cell into every arc, and the top drives the
+# clock pins with its own tree. A copy of the constraints is read without it;
+# the committed files stay as they are.
 set constraints_dir [file dirname $::env(FLOW_SDC)]
-set model_sdc_dir   [file join $views_dir sdc_$corner]
+set model_sdc_dir   [file join $scratch_dir sdc_$corner]
 file mkdir $model_sdc_dir
 foreach path [glob [file join $constraints_dir *.sdc]] {
     set source [open $path]
@@ -32,51 +78,65 @@ foreach path [glob [file join $constraints_dir *.sdc]] {
     puts -nonewline $copy [join $kept "\n"]
     close $copy
 }
-
-# ----------------------------------------------------------------------------
-# Design and this corner's libraries
-# ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_db [stage_db 6_final]
-
-if {$corner eq "ss"} {
-    set libraries [concat $::env(FLOW_SLOW_LIBS) $::env(FLOW_MACRO_LIBS)]
-} elseif {$corner eq "ff"} {
-    foreach library $::env(FLOW_FAST_LIBS) {
-        read_liberty $library
-    }
-    set libraries [concat $::env(FLOW_FAST_LIBS) $::env(FLOW_MACRO_LIBS)]
-} else {
-    error "VIEW_CORNER is '$corner'; it must be ss or ff"
-}
-define_scene $corner -liberty $libraries
-
-setup_wires
-
-# ----------------------------------------------------------------------------
-# Parasitics and timing model
-# ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, so both corners' files hold the
-# same wires; each is written from its own session for the integrator. The
-# constraints follow the wires, so that the port budgets take the mean clock
-# arrival of the routed tree.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef [file join $views_dir $::env(TOP)_$corner.spef]
-read_spef -corner $corner [file join $views_dir $::env(TOP)_$corner.spef]
 read_sdc [file join $model_sdc_dir [file tail $::env(FLOW_SDC)]]
 
-write_timing_model -scene $corner -library_name $::env(TOP)_$corner -cell_name $::env(TOP) \
-    [file join $views_dir $::env(TOP)_$corner.lib]
+# ----------------------------------------------------------------------------
+# Timing model and the clocks' mean arrival
+# ----------------------------------------------------------------------------
+set raw_model [file join $scratch_dir ${top}_$corner.lib]
+write_timing_model -library_name ${top}_$corner -cell_name $top $raw_model
+
+# The tool's own first line gives way to the project's banner.
+set source [open $raw_model]
+gets $source first_line
+set model [open [file join $views_dir ${top}_$corner.lib] w]
+puts $model "/* ${top}_$corner.lib    generated by flow/views.tcl from the routed layout */"
+if {![string match "/\**" $first_line]} {
+    puts $model $first_line
+}
+fcopy $source $model
+close $source
+close $model
+
+# The port budgets count from the clock's mean arrival at the registers,
+# which the model does not carry. The constraints take the register nearest
+# that mean as reference: its early arrival for minimum delays and its late
+# arrival for maximum delays.
+set latency [open [file join $views_dir ${top}_$corner.latency] w]
+puts $latency "# clock, mean arrival, reference register's early and late arrival (ps), reference pin"
+foreach clock {clk_core clk_notice} {
+    set reference [lindex [at_mean_arrival $clock] 3]
+    puts $latency [format "%-10s %8.2f %8.2f %8.2f %s" $clock [mean_clock_arrival $clock] \
+        [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] \
+        [get_full_name $reference]]
+}
+close $latency
 
 # ----------------------------------------------------------------------------
-# Abstract, netlist and constraints (once, with the slow corner)
+# Abstract and netlist (once, in the slow session)
 # ----------------------------------------------------------------------------
+# The abstract with every used layer closed is cut open over the keep-out
+# afterwards. The one with the block's own shapes shows what lies there, so
+# the floorplan's reserving obstructions over the keep-out are taken out of
+# this session's copy of the layout first.
 if {$corner eq "ss"} {
-    write_abstract_lef -bloat_occupied_layers [file join $views_dir $::env(TOP).lef]
-    write_verilog -remove_cells $physical_cells [file join $views_dir $::env(TOP).v]
-    set sdc_copy [file join $views_dir sdc]
-    file mkdir $sdc_copy
-    foreach path [glob [file join $constraints_dir *.sdc]] {
-        file copy -force $path $sdc_copy
+    write_abstract_lef -bloat_occupied_layers [file join $scratch_dir ${top}_closed.lef]
+
+    source flow/settings/floorplan.tcl
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set keepout_x [expr {[$die xMax] - round($die_width * $keepout_width_share * [$block getDbUnitsPerMicron])}]
+    set keepout_y [expr {[$die yMax] - round($die_height * $keepout_height_share * [$block getDbUnitsPerMicron])}]
+    set reserving 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box xMin] >= $keepout_x && [$box yMin] >= $keepout_y} {
+            odb::dbObstruction_destroy $obstruction
+            incr reserving
+        }
     }
+    puts "views: $reserving reserving obstructions over the keep-out left out of the shapes abstract"
+    write_abstract_lef [file join $scratch_dir ${top}_shapes.lef]
+
+    write_verilog -remove_cells $physical_cells [file join $views_dir $top.v]
 }
