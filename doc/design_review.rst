@@ -322,3 +322,134 @@ a31a5d5 (RTL of commit 1b64e85), which ended with SIGNOFF PASS (run record
      - passes (bench runs reset_core and reset_notice, commit ff6f63c). Message
        model: notice_reset, core_reset and both_resets pass,
        clear_all_without_freeze counterexample as expected.
+
+2 Review of the architecture changes
+====================================
+
+Findings A1 to A5 came from a review, by reading, of the changes made to the
+architecture after the first review: the third outbound channel, forwards and
+fill requests in slot order with queue places reserved at T0, deliver-only
+marking at walk start and EPOCH, fab_in_ready[0] held until the own chiplet is
+applied, every walk freezing its ending filter, and EPOCH waiting for the
+closing clear. Each was shown by a directed bench case, and where a model
+could show it, by a configuration of a protocol model, run on the design as it
+stood (RTL of commit 078a4e6). Findings C1 to C3 came from a reading of the
+signed-off results of run record 010.
+
+The table below gives each finding with the test that covers it. Bench
+statuses come from the sign-off command's bench check, and model results from
+Protocol model checking, section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 25 22 18
+
+   * - Finding and failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - A1. A core reset of a home slice loses other chiplets' reads. The
+       home slice forwards a remote READ to memory with the reply to the
+       requester, and then its core reset asserts, which the old contract
+       allowed with no write in flight. The fabric discarded every reply to a
+       request that the reset slice had sent, so the requester's miss entry
+       never closed.
+     - high
+     - System contract (integration notes, section on resets): the system
+       quiesces every request to or through the slice, forwarded remote
+       READs included, and the fabric discards only replies addressed to the
+       reset slice. No RTL change, since the slice keeps no state for a READ
+       it forwards.
+     - bench run reset_core (case 'A1 forwarded remote READ, then core
+       reset'), message model configurations home_reset_forwards,
+       home_reset_drops_forwards and home_reset_drops_reads
+     - fixed in the contract. The bench case passes with the fabric model of
+       the new contract and fails with the old discard rule.
+   * - A2. Memory may answer a READ ahead of an earlier WRITE of the same
+       line. A south WRITE of home line L misses and is forwarded on channel
+       2, and a READ of L misses behind it. A memory that serves reads ahead
+       of buffered writes returns the old line with version E, which is
+       installed and never walked away.
+     - high
+     - System contract (integration notes, section on the fabric): memory
+       performs the READs and WRITEs of one line from channel 2 in the order
+       received and may reorder only across lines. The bench's memory model
+       does the same. No RTL change, since both forwards already leave on
+       channel 2 in slot order.
+     - bench run protocol (case 'A2 WRITE miss then READ of a home line',
+       four rounds), message model configurations memory_line_order and
+       memory_reorders_line
+     - fixed in the contract. The bench case passes, and fails with a memory
+       that performs each WRITE late (+memory_writes_late).
+   * - A3. A configuration packet starves under remote traffic. A packet
+       needs T1 and T2 empty, and remote requests, which outrank south ones,
+       granted every third cycle keep one of them busy in every cycle. The
+       WALK_START never passes, and EPOCH after a core reset starves the same
+       way.
+     - high
+     - While the packet at the head of the south queue waits only for T1 and
+       T2 to empty, no remote request is granted. Fills and the walker run
+       out by themselves (specification, section on slot arbitration).
+     - bench runs config (case 'A3 WALK_START under remote READs', every
+       third and every second cycle) and reset_core (case 'A3 EPOCH after a
+       core reset under remote READs'), pipeline model configurations
+       packet_behind_remote (passes) and packet_without_hold (starves, as
+       expected)
+     - failed on the RTL of commit 078a4e6 (waits of 844 and 846 cycles
+       against a bound of 16). Fixed by commit 1380bc2: waits of 4, 5 and 6
+       cycles.
+   * - A4. South requests to home lines starve behind remote WRITEs for
+       channel-2 places. Memory drains channel 2 at one message in four
+       cycles while two chiplets send remote WRITEs every two cycles each.
+       Every freed place goes to a remote WRITE, and the south READ of a home
+       line, which needs a channel-2 place even when it would hit, never gets
+       one.
+     - high
+     - When a remote request takes the slot while the south request could
+       have gone, the next slot that both can take goes to the south request
+       (specification, section on slot arbitration).
+     - bench run backpressure (case 'A4 south READ behind remote WRITEs'),
+       pipeline model configurations south_behind_remote_writes (passes) and
+       south_without_turn (starves, as expected)
+     - failed on the RTL of commit 078a4e6 (818 cycles against a bound of
+       64). Fixed by commit ef2b024: 12 cycles.
+   * - A5. ERROR responses seemed to have no data-queue place. After a core
+       reset, with xbar_rsp_ready held low, nine WRITEs before OWN_CHIPLET
+       would each reserve an outbound entry and an ACK place while the ERROR
+       enters the 8-entry data queue. Op 3 had no row in the tag-slot table.
+     - medium
+     - Already handled in the RTL: a request answered with ERROR reserves a
+       data-queue place and nothing else. The interface's tag-slot table now
+       has rows for ERROR requests, op 3 and configuration kinds 5 to 15
+       (commit cb604cf).
+     - bench run reset_core (case 'A5 errors before own chiplet with
+       responses held': nine and ten WRITEs, op 3 and kinds 5 to 15 before
+       and after OWN_CHIPLET, 14 WRITEs after it)
+     - already handled. Passes on the RTL of commit 078a4e6 and after.
+   * - C1. The README gave setup, hold, power and IR figures that involve the
+       macros without saying that they rest on typical-only SRAM views.
+     - low
+     - The README's targets table marks those figures as estimates, as the
+       integration notes do.
+     - README, section on targets
+     - fixed
+   * - C2. The routed layout held one-site fillers (FILLERxp5), and the
+       generated list allowed them, while the specification said that the
+       list removes every xp5 size.
+     - medium
+     - Fill, decap and tap cells have no Liberty view, no signal pin and no
+       drive, so they lie outside the drive rule. The cell-list script writes
+       them to a list of their own, and the routed-netlist check counts them
+       apart (specification, section on cells).
+     - own check celllist-final of make signoff, tests/test_celllist.py
+     - fixed
+   * - C3. Hold slack of +4.9 ps was the smallest margin of the run, and the
+       record did not say where it was.
+     - medium
+     - make signoff writes the worst setup and hold path of each mode and
+       corner with its class (reports/worst_paths.txt). The closing repair
+       aims at 8 ps of hold and 15 ps of setup, with hold buffers from the
+       restricted list.
+     - own step worst-paths of make signoff, tests/test_worst_paths.py
+     - see the run record of the release

@@ -191,23 +191,179 @@ the package and is not part of this budget.
 7 Hand-off views
 ================
 
-The Makefile builds the views below from a clean checkout and the installed
-tools.
+The views are built by ``make views`` from the routed database, after the
+layout stages, and a release builds them from a clean checkout. Each comes
+from the signed-off layout and names no file outside the hand-off. The
+abstract and the two timing models are also committed under ``views/`` as
+generated files, and sign-off compares them with the ones just built.
 
-================  ==============================================================
-View              Content
-================  ==============================================================
-GDS               merged layout of the block with the macros
-LEF               abstract with pins, blockages, the keep-out and supply pins
-Liberty           timing models of the block at each sign-off corner
-netlist           scan-inserted gate-level Verilog
-SPEF              extracted parasitics of the routed block
-SDC               constraints for modes func and shift
-cell-list script  generator of the restricted cell list from the installed Liberty
-================  ==============================================================
+7.1 Views
+---------
 
-The macros have typical-only timing views, so every timing figure of the block
-that involves them is an estimate.
+The views and their files under ``build/l2s`` are listed below.
+
+=================  ============================  ==========================================================
+View               File                          Content
+=================  ============================  ==========================================================
+GDS                ``6_final.gds``               merged layout of the block, with empty macro cells
+netlist            ``views/l2s.v``               scan-inserted gate-level Verilog, without fill and tap cells
+scan chains        ``views/l2s_scan.txt``        ports, clock, length and cell order of each chain
+LEF                ``views/l2s.lef``             abstract with pins, supply pins and obstructions
+Liberty            ``views/l2s_ss.lib``          timing model of functional mode at SS (0.63 V, 100 C)
+Liberty            ``views/l2s_ff.lib``          timing model of functional mode at FF (0.77 V, 0 C)
+SPEF               ``views/l2s.spef``            parasitics of every routed net
+SDC                ``views/l2s_func.sdc``        constraints of functional mode, values resolved
+SDC                ``views/l2s_shift.sdc``       constraints of scan shift mode, values resolved
+manifest           ``views/manifest.txt``        size and SHA-256 sum of each view
+=================  ============================  ==========================================================
+
+The timing models, the SPEF and the netlist are written from the routed
+database in one session a corner, so that neither model takes the other
+corner's delays. The kit has one set of extraction rules, so one SPEF serves
+both corners. The macros have typical-only timing views, so every figure of
+the models and the SPEF-based timing that involves a macro is an estimate.
+
+7.2 GDS
+-------
+
+The kit's SRAM macros have no layout. Their cells in the GDS are empty and
+must be filled by integration with the layout of the same name.
+
+=====================  =====  ==========================================
+Cell                   Count  Use
+=====================  =====  ==========================================
+``fakeram7_256x256``   8      data banks, one per way and half line
+``fakeram7_256x34``    4      tag banks, one per way
+``fakeregfile_64x64``  2      Bloom filters, one per epoch parity
+=====================  =====  ==========================================
+
+7.3 Abstract and keep-out
+-------------------------
+
+The abstract closes every layer that the block uses over its whole outline,
+except over the north-east keep-out of 69.5 x 57.9 um, where M1 to M5 and
+the threshold-voltage implant layers are left open. The block has no cell
+and no shape on M1 to M5 there, which is checked on the layout before the
+abstract is cut. M6 to M9 stay closed over the keep-out, because the block
+routes M6 and M7 across it and its supply mesh runs on M8 and M9. The
+monitor may therefore use M1 to M5 inside the keep-out and must reach the
+chip only through them. The block's supply pins are its M9 lines.
+
+Each build reads the abstract back with the technology LEF in a fresh
+session and measures the obstruction over the keep-out on each layer. It
+must be zero on M1 to M5, or the build stops.
+
+7.4 Timing models
+-----------------
+
+The models describe functional mode. Scan shift is covered by the arcs that
+the functional model carries, because scan_en is free in functional mode:
+scan_in has setup and hold arcs, and scan_out has clock-to-output arcs, to
+the clock of its chain. The model check times them at the 100 MHz shift
+clocks as well. Arcs of the functional ports stay in the model in shift mode,
+where they are only pessimistic.
+
+The clock pins carry the block's clock tree. Every clock-to-output arc
+includes the insertion delay from the clock pin to the launching register,
+and every setup and hold arc is referred to the clock pin, with the insertion
+delay to the capturing register included. The models were written without a
+driving cell on the clock pins, so the chip's own clock tree delivers the
+edge at the pin. Each clock pin also has min_clock_tree_path and
+max_clock_tree_path arcs, which give the earliest and latest insertion delay
+for balancing the chip's tree. The chip must time the block with propagated
+clocks, because OpenSTA takes the clock tree delay off the required time at
+an ideal clock.
+
+The model's delays are written without the block's on-chip variation
+derates. The chip applies them to the instance as to its own cells
+(``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay 1.05``
+on the block instance); the setup and hold arcs are taken as written.
+Exceptions that end on a register or pass through a pin inside the block
+(the bounds between clk_core and clk_notice) are not in the model. The
+arcs of scan_en and the two resets are plain setup arcs: the bound of one
+core period from the pin, which ignores clock latency, is in the resolved
+constraints only, and the chip must apply it.
+
+The models are checked by ``make model-check``. It instantiates the block
+from the abstract's model in a wrapper, applies the port budgets of section 4
+from the clock arrival of the reference register, and times both modes at SS
+and FF against flat timing of the routed netlist with its SPEF and the
+committed constraints. The model's setup and hold arcs are written without
+the 5% derates that flat timing applies to the clock paths inside the block,
+so in functional mode the worst port of every group must agree with flat
+timing within 5% of its clock's mean insertion delay plus 2 ps (20 ps for
+clk_core and 14 ps for clk_notice at SS), or within 15 ps where the model
+reads worse, and no port may lack an arc. The differences of the release are
+given in its run record. A chip that times the block from the models must
+therefore add that share of the insertion delay to its hold margin at the
+block's ports.
+
+7.5 Port budgets and clock arrival
+----------------------------------
+
+The port budgets of section 4 count from the mean clock arrival at the
+block's registers, excluding macros and clock gates. A chip register that
+launches into an input or captures an output must be clocked at that arrival
+for the budget to hold. The resolved constraints name, for each clock, the
+register nearest the mean at both corners as the reference pin of every
+input and output delay; the budget is counted from that register's early
+arrival for minimum delays and from its late arrival for maximum delays.
+
+The arrivals measured on the hand-off views, from the clock pin without a
+driving cell, are given below. The views build writes them to
+``views/l2s_ss.latency`` and ``views/l2s_ff.latency``.
+
+==========  ======  ============  =================================
+Clock       Corner  Mean (ps)     Reference early and late (ps)
+==========  ======  ============  =================================
+clk_core    SS      359.4         335.5, 383.4
+clk_notice  SS      244.9         229.4, 260.5
+clk_core    FF      223.4         208.7, 238.2
+clk_notice  FF      155.5         146.8, 166.4
+==========  ======  ============  =================================
+
+7.6 Constraints
+---------------
+
+The committed constraints read a helper of the sign-off installation and
+take their clock periods from the mode file, so they can't be read alone.
+The views build reads each mode's constraints on the routed netlist and SPEF
+with both corners loaded and writes them back with every value resolved, in
+ps and fF. Each file then holds clocks, uncertainty, driving cells, loads,
+input and output delays with their reference pins, case analysis,
+exceptions and derates, and it reads in a fresh session with only the
+netlist, the SPEF and the kit's libraries. The committed constraints choose
+the reference register at the one corner of each session, so the port slacks
+of the two differ by up to 14 ps at SS and 7 ps at FF.
+
+7.7 Scan chains
+---------------
+
+The scan chain description lists each of the 17 chains with its scan_in and
+scan_out port, its clock, its length and its cells in shift order from
+scan_in. scan_en is active high: the chains shift while it is 1 and capture
+while it is 0. Every flop shifts on the rising edge of its chain's clock.
+The scan flops drive the chain from their inverting output, so the file marks
+each cell that holds the complement of the bit shifted in and each chain
+whose output is inverted. The description is traced in the hand-off netlist
+and checked against the chain report of the stitching step.
+
+==========  ==========  ===========  ==========
+Chains      Clock       Length       Output
+==========  ==========  ===========  ==========
+0 to 15     clk_core    1253 to 1254 inverted on 2, 8 and 13
+16          clk_notice  792          true
+==========  ==========  ===========  ==========
+
+7.8 Power and bumps
+-------------------
+
+The power of the workload run is an estimate at the typical corner, with the
+macros' typical-only views, and is given in the README with the run that
+measured it. The supply pins and the bump map assumption are those of
+section 6. The static IR drop that sign-off reports is measured from one
+source point under each bump of that map, and a different bump map needs a
+new IR analysis.
 
 8 Restricted cells
 ==================
@@ -217,5 +373,18 @@ every threshold voltage the list removes all fractional drive sizes (xp33, xp5,
 xp67 and any other size with a p), every AO, OA, AOI and OAI cell with a
 three-input group, and the majority and adder cells. The list is generated
 from the installed Liberty at build time, and the routed netlist has no
-instance outside it. SLVT cells are at most 32% of the cell count. An ECO at
-chip level must keep to the same list.
+instance outside it. Fill, decap and tap cells have no Liberty view and no
+drive, and the script lists them apart as physical-only cells. SLVT cells are
+at most 32% of the cell count. An ECO at chip level must keep to the same
+list, which integration can generate from its own ASAP7 install:
+
+.. code-block:: sh
+
+   python3 scripts/celllist.py --liberty-dir LIBERTY_FOLDER --lef-dir LEF_FOLDER --corner SS \
+       --allowed allowed.txt --excluded excluded.txt --physical physical.txt
+
+The allowed list holds the logic cells that an ECO may place, the excluded
+list those that it must not, and the physical list the fill, decap and tap
+cells. The script stops with an error when a Liberty file of a threshold
+voltage is missing or a cell name has no drive size. The routed netlist is
+checked against the lists by ``scripts/check_celllist.py``.
