@@ -240,6 +240,18 @@ and response queues hold about 12,000 wide data flops. One entry lies nearest
 the planned 50,000 cells and is the default. Fills then back-pressure the
 fabric's response channel as soon as one fill waits for the tag slot.
 
+The cost was measured with one entry in the testbench's back-pressure run,
+with six FILLs offered back to back while a walk shared the tag slot. Every
+FILL was taken and answered in order, and the figures below were printed.
+
+==========================================  ============
+Figure                                      One entry
+==========================================  ============
+stall of the second FILL (cycles)           6
+cycles with a FILL offered and ready low    35
+sixth FILL taken after the first offered    40
+==========================================  ============
+
 5 Memories
 ==========
 

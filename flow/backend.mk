@@ -236,6 +236,8 @@ release-tree:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { git status --short --untracked-files=no; \
 	    echo "the checkout has changes: a release is built from a clean commit"; exit 1; }
 
+# The release bars compare the figures with runs/signoff.csv, which a run of
+# make signoff writes: the release itself records nothing.
 release-run:
-	signoff run $(SIGNOFF_CONFIG) --release --record -j 4 --out $(SIGNOFF_OUT)/release
+	signoff run $(SIGNOFF_CONFIG) --release -j 4 --out $(SIGNOFF_OUT)/release
 
