@@ -337,8 +337,9 @@ stood (RTL of commit 078a4e6). Findings C1 to C3 came from a reading of the
 signed-off results of run record 010.
 
 The table below gives each finding with the test that covers it. Bench
-statuses come from the sign-off command's bench check, and model results from
-Protocol model checking, section 3.
+statuses come from the sign-off command's bench check in the whole sign-off
+run of commit d3c5ae8 (run record 011), in which every bench run passed, and
+model results from Protocol model checking, section 3.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +434,7 @@ Protocol model checking, section 3.
      - The README's targets table marks those figures as estimates, as the
        integration notes do.
      - README, section on targets
-     - fixed
+     - fixed (README of run record 011)
    * - C2. The routed layout held one-site fillers (FILLERxp5), and the
        generated list allowed them, while the specification said that the
        list removes every xp5 size.
@@ -443,7 +444,8 @@ Protocol model checking, section 3.
        them to a list of their own, and the routed-netlist check counts them
        apart (specification, section on cells).
      - own check celllist-final of make signoff, tests/test_celllist.py
-     - fixed
+     - fixed. outside_list 0 and physical_only 1,206,179, of them 31,527
+       one-site fillers (run record 011)
    * - C3. Hold slack of +4.9 ps was the smallest margin of the run, and the
        record did not say where it was.
      - medium
@@ -452,4 +454,5 @@ Protocol model checking, section 3.
        aims at 8 ps of hold and 15 ps of setup, with hold buffers from the
        restricted list.
      - own step worst-paths of make signoff, tests/test_worst_paths.py
-     - see the run record of the release
+     - fixed. Hold +10.5 ps on a scan shift path at FF, +13.4 ps on the
+       worst path through an SRAM (run record 011, section 3)

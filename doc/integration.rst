@@ -309,8 +309,8 @@ register nearest the mean at both corners as the reference pin of every
 input and output delay; the budget is counted from that register's early
 arrival for minimum delays and from its late arrival for maximum delays.
 
-The arrivals measured on the hand-off views, from the clock pin without a
-driving cell, are given below. The views build writes them to
+The arrivals measured on the hand-off views of commit d3c5ae8, from the clock
+pin without a driving cell, are given below. The views build writes them to
 ``views/l2s_ss.latency`` and ``views/l2s_ff.latency``.
 
 ==========  ======  ============  =================================
@@ -358,9 +358,9 @@ Chains      Clock       Length       Output
 7.8 Power and bumps
 -------------------
 
-The power of the workload run is an estimate at the typical corner, with the
-macros' typical-only views, and is given in the README with the run that
-measured it. The supply pins and the bump map assumption are those of
+The power of the testbench's workload run at the typical corner is 133.9 mW
+(sign-off run of commit d3c5ae8, run record 011). It is an estimate, because
+the macros' views are typical only. The supply pins and the bump map assumption are those of
 section 6. The static IR drop that sign-off reports is measured from one
 source point under each bump of that map, and a different bump map needs a
 new IR analysis.
