@@ -29,3 +29,6 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 010_grid_and_freeze,RTL 1b64e85 347.4x231.6,cts,0.5,0.0,10.1,,,38591,90780,a31a5d5
 010_grid_and_freeze,RTL 1b64e85 347.4x231.6,route,15.5,0.0,9.3,0,0,38890,94373,a31a5d5
 010_grid_and_freeze,RTL 1b64e85 347.4x231.6,finish,38.4,0.0,5.3,,0,38890,94373,a31a5d5
+011_closure_and_release,RTL ef2b024 347.4x231.6,cts,0.1,0.0,10.2,,,38625,91729,d3c5ae8
+011_closure_and_release,RTL ef2b024 347.4x231.6,route,-12.0,-12.0,10.4,0,0,38958,95073,d3c5ae8
+011_closure_and_release,RTL ef2b024 347.4x231.6,finish,18.5,0.0,12.0,,0,39193,97888,d3c5ae8

@@ -3,72 +3,111 @@
 One replica-versioned L2 slice of a multi-chiplet GPU: 64 KB in 256 sets of four ways, replicas tagged with an epoch
 version and invalidated at each kernel boundary by a walker that probes a frozen Bloom filter of the epoch's remote
 write notices. ASAP7, 937.5 ps core clock, 14 SRAM macros, restricted cell list.
-Signed off: `signoff run` ends with SIGNOFF PASS on the layout of commit a31a5d5.
+Signed off: `signoff run` ends with SIGNOFF PASS on the layout of commit d3c5ae8 (`make signoff`, with `--record`),
+and release 1.0 (commit 378e3f6) ends with SIGNOFF PASS under `--release` (`make release`).
 
 ![Routed layout](doc/images/l2s_layout.png)
 
-Routed layout of commit a31a5d5 (RTL of commit 1b64e85), 347.4 x 231.6 um (`make picture`, reduced to 1,000 pixels wide).
+Routed layout of commit d3c5ae8 (RTL of commit ef2b024), 347.4 x 231.6 um (`make picture`, reduced to 1,000 pixels
+wide). The release commit 378e3f6 builds the same layout.
 
 ## Targets and measured results
 
-Unless noted, figures come from the whole sign-off run (`make signoff`, with `--record`) on the layout of commit
-a31a5d5 (RTL of commit 1b64e85), recorded in run record 010 and `runs/signoff.csv`.
+Unless noted, figures come from the whole sign-off run `make signoff` (with `--record`) from a clean checkout of
+commit d3c5ae8 (RTL of commit ef2b024), recorded in run record 011 and `runs/signoff.csv`. The SRAM macros have
+typical-only timing views, so every figure that involves them is an estimate: the timing rows (the worst paths through
+a macro are given in run record 011, section 3), power and the IR drop, which rests on that power.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Read, write, partial-write bytes per cycle | >= 64, 64, 32 | 64, 64, 32 | goals check |
 | Hit latency (acceptance to response) | <= 7 cycles | 5 | goals check |
 | Unloaded walk | <= 530 cycles | 523 | goals check |
+| Die area | <= 80,460 um2 | 80,458 um2 (347.4 x 231.6 um) | goals check |
 | Bench runs | all pass | 11 of 11 (RTL, synthesized and final netlists) | bench, gatesim checks |
 | Line and branch coverage | >= 90% | 100%, 99.2% | coverage check |
 | Mutants caught | >= 85% | 86.7% (26 of 30), control logic 100% | mutants check |
-| Setup at 937.5 ps, func and shift, all corners | >= 0 | +40.2 ps | slack check (36 of 36) |
-| Hold, func and shift, all corners | >= 0 | +4.9 ps | slack check |
-| Cells at synthesis | about 50,000, at most 100,000 | 58,488 (FILL_ENTRIES = 1) | size check |
-| Utilization, core less keep-out | 52% | 51.6% | own check, `make signoff` |
-| Die | 1.5:1 at 52% | 347.4 x 231.6 um, 80,458 um2 | run record 010 |
-| SLVT share of cells | <= 32% | 7.0% | own check |
-| Cells outside the restricted list | 0 | 0 | own check |
+| Setup at 937.5 ps, func and shift, all corners | >= 0 | +20.7 ps (estimate: macro paths +52.1 ps) | slack check (36 of 36) |
+| Hold, func and shift, all corners | >= 0 | +10.5 ps (estimate: macro paths +13.4 ps) | slack check |
+| Cells at synthesis | about 50,000, at most 100,000 | 58,285 (FILL_ENTRIES = 1) | size check |
+| Utilization, core less keep-out | 52% | 52.0% | own check, `make signoff` |
+| SLVT share of cells | <= 32% | 6.0% | own check |
+| Cells outside the restricted list | 0 | 0 (fill and tap cells counted apart) | own check |
 | Keep-out: cells, M1 to M5 metal | none | 0, 0 | own check |
-| Static IR drop per rail | <= 2% | 1.55% (10.9 mV) | ir check, bumps of the integration notes |
-| Power (workload, typical) | reported | 134.2 mW | power check |
+| Static IR drop per rail | <= 2% | 1.55% (10.8 mV), estimate | ir check, bumps of the integration notes |
+| Power (workload, typical) | reported | 133.9 mW, estimate | power check |
 | DRC, LVS, routing, crossings, clocks, SDC, exceptions | pass | pass | sign-off checks |
-| Scan shift through 17 chains | pass | pass, 20,852 flops | own check |
+| Hand-off views equal the committed copies | pass | pass (LEF, Liberty SS and FF) | rebuilt check |
+| Scan shift through 17 chains | pass | pass, 20,853 flops | own check |
 | Equivalence, netlist and RTL | pass | pass | equiv check |
-| Clock insertion and skew, all sinks | reported | clk_core 371 to 409 ps, skew 37.7 ps at SS | `make clock-report`, run record 010 |
-| Protocol models | expected results | all 24 configurations as expected | `make model`, Protocol model checking |
+| Clock insertion and skew, all sinks | reported | clk_core 366 to 401 ps, skew 34.8 ps at SS | `make clock-report`, run record 011 |
+| Protocol models | expected results | all 33 configurations as expected | `make model`, Protocol model checking |
 
 ## RTL freeze
 
 The RTL is frozen at commit c0f3dac. Later RTL changes need a reason from a report, a review or a failing test,
-written in the commit. One such change followed: commit 1b64e85 holds EPOCH until the closing clear of the last walk
-is done, because the bench case for review finding L4 failed.
+written in the commit. Three such changes followed. Commit 1b64e85 holds EPOCH until the closing clear of the last
+walk is done, because the bench case for review finding L4 failed. Commits 1380bc2 and ef2b024 end two starvations
+at the tag slot, a configuration packet behind remote READs and a south request behind remote WRITEs, because the
+bench cases for review findings A3 and A4 failed (design review, section 2).
 
 The outline follows from 52% utilization (cells, taps and macros over the core less the keep-out, 1.5:1) of the
 routed design of the frozen RTL: 347.4 x 231.6 um, 80,458 um2, with a keep-out of 69.5 x 57.9 um in the north-east
-corner (specification, section on the outline; run record 010).
+corner (specification, section on the outline; run record 010). The layout of commit d3c5ae8 reads 52.0%.
+
+## Release 1.0
+
+Release 1.0 is commit 378e3f6. `make release` from a clean clone of it, with an empty build folder, rebuilt the
+layout and the hand-off views, and the sign-off command with `--release` ended with SIGNOFF PASS (30 passed; frozen,
+antenna, levels and faults not applicable), its record check finding every figure equal to `runs/signoff.csv`. Every
+own check and the model check passed (run record 011, section 4).
+
+Closed for the release: every check of the sign-off command and the release bars, the committed LEF and Liberty
+views equal to the rebuilt ones, the abstract open on M1 to M5 over the keep-out (0 um2 of obstruction there, read
+back in a fresh session), and the timing models within their bounds of flat timing in both modes at SS and FF. Open:
+nothing on the pending list. The known limits are listed under Status.
+
+The hand-off views are built under `build/l2s` by `make views` (and by `make release`):
+
+| View | File | Built by |
+|---|---|---|
+| GDS (SRAM cells empty, filled by integration) | `6_final.gds` | layout stages and the GDS merge |
+| Scan-inserted netlist | `views/l2s.v` | `flow/views.tcl` |
+| Scan chain description | `views/l2s_scan.txt` | `scripts/scan_description.py` |
+| LEF abstract (committed as `views/l2s.lef`) | `views/l2s.lef` | `flow/views.tcl`, `scripts/abstract_keepout.py` |
+| Liberty, SS and FF (committed under `views/`) | `views/l2s_ss.lib`, `views/l2s_ff.lib` | `flow/views.tcl`, one session a corner |
+| SPEF | `views/l2s.spef` | `flow/views.tcl` |
+| SDC, one self-contained file a mode | `views/l2s_func.sdc`, `views/l2s_shift.sdc` | `flow/resolve_sdc.tcl` |
+| Cell-list script | `scripts/celllist.py` | run on integration's own Liberty install |
+
+What each holds and how integration uses it is in the integration notes, hand-off section.
 
 ## Use
 
 - Test command (CI): `make ci`
-- Flow: `make place`, `make finish` (GDS), `make views`, `make clock-report`, `make picture`; `make model` runs the
-  protocol models (about 17 minutes); `make signoff` runs the whole sign-off with `--record` and the project's own
-  checks (scan shift through every chain, cells outside the restricted list, utilization, SLVT share, keep-out cells
-  and metal, bump feed points, reset four-state check) and fails if any failed.
+- Flow: `make place`, `make finish` (GDS), `make views` (hand-off views), `make model-check`, `make clock-report`,
+  `make picture`; `make model` runs the protocol models (about 25 minutes).
+- `make signoff` builds the layout and the views, runs the whole sign-off with `--record` and the project's own
+  checks (worst paths of each mode and corner, scan shift through every chain, cells outside the restricted list,
+  utilization, SLVT share, keep-out cells and metal, bump feed points, reset four-state check) and fails if any
+  failed. `make release` refuses a checkout with changes, then builds the same from it, runs the sign-off command
+  with `--release` (which compares the figures with `runs/signoff.csv`), the own checks and the model check.
 - Required tools: the installed `signoff` command (sign-off), and the synthesis, place-and-route, simulation and
-  equivalence tools listed with their versions in `tools/README.rst`, with OpenROAD, KLayout, rumur and Python 3 with
-  pytest.
-- Documents: `doc/specification.rst`, `doc/interface.rst`, `doc/integration.rst`, `doc/design_review.rst`,
-  `doc/model_checking.rst`, `doc/verification.rst`. Run records: `runs/`.
+  equivalence tools listed with their versions in `tools/README.rst`, with OpenROAD and OpenSTA, KLayout, rumur and
+  Python 3 with pytest.
+- Documents: `doc/specification.rst`, `doc/interface.rst`, `doc/integration.rst` (with the hand-off section),
+  `doc/design_review.rst`, `doc/model_checking.rst`, `doc/verification.rst`. Run records: `runs/`.
 
 ## Status
 
-Closed: every check of the sign-off command (28 passed, the rest not applicable) and every own check of
-`make signoff` on the layout of commit a31a5d5; the bench with the cases of commits 78aeaf9 and 5a4d8fd; both protocol
-models; RTL freeze and the outline.
+Closed: every check of the sign-off command (29 passed, the rest not applicable) and every own check of
+`make signoff` from a clean checkout of commit d3c5ae8; the release run of commit 378e3f6 with the model check; review findings A1 to A5 and C1 to C3
+(design review, section 2), with bench cases and protocol model configurations; both protocol models.
 
 Open and known limits: the pending list is empty. The bench judges the freeze-acknowledge window of a walk at the
-ports only, the random runs do not judge hit or miss, no case is aimed at the single fill staging entry, and four
-mutants survive for the reasons given in the verification document. The mutant check of the signed-off run may have
-read the same_line cases of commit 5a4d8fd, which were written during it; they pass in runs of their own. The bump map
-is an assumption until chip integration confirms it. `make model` takes about 17 minutes.
+ports only, the random runs judge hit or miss only where the port history decides it, the response queues' overflow
+is judged at the ports, and four mutants survive for the reasons given in the verification document. The timing
+models' setup and hold arcs omit the block's 5% derates, so a chip that times the block from them keeps that share of
+the insertion delay as hold margin at the block's ports (integration notes, hand-off section). The SRAM views are
+typical only. The bump map is an assumption until chip integration confirms it. `make model` was not run as a whole
+on the final commit, though every configuration ran on its final model file.
