@@ -9,7 +9,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
+.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final power-table all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -197,7 +197,8 @@ model:
 
 # The own checks cover what the sign-off command does not measure. Each runs,
 # also after a failure, and the target fails if any did.
-SIGNOFF_CHECKS = signoff-run worst-paths scan-final celllist-final floorplan-final sources-final xcheck
+SIGNOFF_CHECKS = signoff-run worst-paths scan-final celllist-final floorplan-final sources-final gating-final \
+                 hold-final xcheck
 
 signoff: $(BUILD)/6_final.gds
 	@MAKE="$(MAKE)" scripts/ci.sh $(SIGNOFF_CHECKS)
@@ -224,6 +225,32 @@ floorplan-final:
 
 sources-final:
 	python3 scripts/bump_sources.py --check $(BUILD)/6_final.def $(SIGNOFF_CONFIG)
+
+# ----------------------------------------------------------------------------
+# Clock gating, hold buffers and power by group
+# ----------------------------------------------------------------------------
+GATED_MIN_PERCENT = 65
+HOLD_BUFFER_MAX   = 6500
+CHECK_LIBS        = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+gating-final:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/check_gating.py $(BUILD)/6_final.v --liberty $(CHECK_LIBS) \
+	    --minimum $(GATED_MIN_PERCENT) > $(BUILD)/reports/gating.txt; \
+	 status=$$?; cat $(BUILD)/reports/gating.txt; exit $$status
+
+hold-final:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/check_hold_buffers.py $(BUILD)/6_final.v --liberty $(CHECK_LIBS) \
+	    --maximum $(HOLD_BUFFER_MAX) > $(BUILD)/reports/hold_buffers.txt; \
+	 status=$$?; cat $(BUILD)/reports/hold_buffers.txt; exit $$status
+
+# Power of the sign-off run's instance report by register and buffer group
+power-table:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/full/power/instances.tsv $(BUILD)/6_final.v \
+	    --liberty $(CHECK_LIBS) > $(BUILD)/reports/power_table.txt
+	@cat $(BUILD)/reports/power_table.txt
 
 clean:
 	rm -rf $(BUILD)
