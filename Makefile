@@ -246,9 +246,11 @@ hold-final:
 	 status=$$?; cat $(BUILD)/reports/hold_buffers.txt; exit $$status
 
 # Power of the sign-off run's instance report by register and buffer group
+POWER_RUN ?= full
+
 power-table:
 	@mkdir -p $(BUILD)/reports
-	python3 scripts/power_table.py $(SIGNOFF_OUT)/full/power/instances.tsv $(BUILD)/6_final.v \
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/$(POWER_RUN)/power/instances.tsv $(BUILD)/6_final.v \
 	    --liberty $(CHECK_LIBS) > $(BUILD)/reports/power_table.txt
 	@cat $(BUILD)/reports/power_table.txt
 
