@@ -177,9 +177,9 @@ clock-report: $(CLOCK_REPORTS)
 # Timing models against flat timing
 # ----------------------------------------------------------------------------
 # Slacks of every port in each mode and corner: flat from the routed netlist,
-# SPEF and committed constraints, resolved from the same with the hand-off
-# constraints, model from the Liberty models in a wrapper with the port
-# budgets. Each session runs on one thread.
+# SPEF and committed constraints at the model's boundary, resolved from the
+# same with the hand-off constraints, model from the Liberty models in a
+# wrapper with the port budgets. Each session runs on one thread.
 MODEL_LIBS_DIR  ?= $(VIEWS)
 MODEL_CHECK_DIR ?= $(VIEWS)/model_check
 MODEL_CASES      = func_ss func_ff shift_ss shift_ff
@@ -213,8 +213,7 @@ $(MODEL_CHECK_DIR)/model_%.txt: $(MODEL_LIBS_DIR)/$(TOP)_ss.lib $(MODEL_LIBS_DIR
 # Four sessions at a time, each on one thread
 model-check:
 	@$(MAKE) --no-print-directory -j 4 $(MODEL_RESULTS)
-	@python3 scripts/check_models.py $(MODEL_CHECK_DIR) --latency $(VIEWS)/$(TOP)_CORNER.latency \
-	    > $(MODEL_CHECK_DIR)/report.txt; \
+	@python3 scripts/check_models.py $(MODEL_CHECK_DIR) > $(MODEL_CHECK_DIR)/report.txt; \
 	    status=$$?; cat $(MODEL_CHECK_DIR)/report.txt; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -33,10 +33,50 @@ if {$view eq "flat" || $view eq "resolved"} {
     read_spef $::env(CHECK_SPEF)
     set ::clock_tree_built 1
     if {$view eq "flat"} {
-        read_sdc constraints/$mode.sdc
+        set constraints constraints/$mode.sdc
     } else {
-        read_sdc $::env(CHECK_SDC)
+        set constraints $::env(CHECK_SDC)
     }
+
+    # The flat block is timed at the model's boundary. The models are written
+    # without the clock ports' driving cell, whose derated delay and slow edge
+    # would otherwise count in flat timing only, so a copy of the constraints
+    # is read without it.
+    set copy_dir [file join [file dirname $::env(CHECK_OUT)] sdc_${view}_${mode}_$corner]
+    file mkdir $copy_dir
+    if {$view eq "flat"} {
+        set sources [glob [file join [file dirname $constraints] *.sdc]]
+    } else {
+        set sources [list $constraints]
+    }
+    set clock_drives 0
+    foreach path $sources {
+        set source [open $path]
+        set lines [split [read $source] "\n"]
+        close $source
+        set kept {}
+        foreach line $lines {
+            if {[regexp {^\s*set_driving_cell\s} $line] && [regexp {clk_core|clk_notice} $line]} {
+                incr clock_drives
+                continue
+            }
+            lappend kept $line
+        }
+        set copy [open [file join $copy_dir [file tail $path]] w]
+        puts -nonewline $copy [join $kept "\n"]
+        close $copy
+    }
+    if {$clock_drives == 0} {
+        error "no driving cell of a clock port found in the constraints of $view $mode"
+    }
+    read_sdc [file join $copy_dir [file tail $constraints]]
+
+    # Once the constraints have asked for a clock arrival, the timer keeps
+    # each net's reduced parasitics, and a later set_load does not reach
+    # them. The outputs loaded after the first arrival lost their wire
+    # capacitance (notice_ready 4.0 of its 4.4 fF), so the parasitics are
+    # read again with every load set.
+    read_spef $::env(CHECK_SPEF)
 } elseif {$view eq "model"} {
     read_liberty $::env(CHECK_MODEL)
 
@@ -118,8 +158,9 @@ if {$view eq "flat" || $view eq "resolved"} {
         set_output_delay -clock $clock -min [expr {-$arrival(min,$clock)}] $outputs
     }
 
-    # The model's arcs are written without the block's derates, so the
-    # instance takes them as the block's own cells do. Its timing checks are
+    # The model's delay arcs are written without the block's derates, so the
+    # instance takes them as the block's own cells do. Its setup and hold
+    # arcs already carry the derates of the paths inside the block and are
     # left as written.
     set_timing_derate -early -cell_delay 0.95 [get_cells u_$top]
     set_timing_derate -late  -cell_delay 1.05 [get_cells u_$top]

@@ -8,19 +8,17 @@ import os
 import re
 import sys
 
-# Bounds on model minus flat slack (ps). The model's setup and hold arcs are
-# written without the block's 5% derates, which flat timing applies to the
-# clock paths inside the block, so the worst port of a judged group may read
-# better in the model by up to that share of its clock's mean insertion delay
-# at the corner, plus 2 ps of slew rounding. It may read worse by that much
-# too, or by the credit that flat timing gives between a port register and the
-# reference register inside the block, whichever is larger. Single ports are
-# held more loosely, since each model arc keeps only the worst of its
-# endpoints' slews.
-DERATE = 0.05
-ROUNDING_PS = 2.0
+# Bounds on model minus flat slack (ps). Flat timing is taken at the model's
+# boundary, so the two differ only by the interpolation of the model's
+# tables, and a judged group's worst port may read better in the model by
+# 2 ps at most. Reading worse is safe and is bounded more loosely. A single
+# port may differ by more, because the model gives its pin the whole wire
+# capacitance inside the block as a lumped load. The driver in front of a pin
+# with a long wire (15 fF) then takes up to 8 ps longer than into the
+# resistive wire, which makes the pin read worse in setup and better in hold.
+GROUP_OPTIMISM_PS = 2.0
 GROUP_PESSIMISM_PS = 15.0
-PORT_DIFFERENCE_PS = 20.0
+PORT_DIFFERENCE_PS = 8.0
 
 
 # Port groups: name, direction and pattern, the modes in which the model's
@@ -31,16 +29,16 @@ PORT_DIFFERENCE_PS = 20.0
 # the functional ports reach no flop. The model keeps the arcs of its
 # functional mode there.
 GROUPS = (
-    ("xbar_in", "input", r"xbar_", ("func",), ("func",), ("clk_core",)),
-    ("xbar_out", "output", r"xbar_", ("func",), ("func",), ("clk_core",)),
-    ("fab_in", "input", r"fab_", ("func",), ("func",), ("clk_core",)),
-    ("fab_out", "output", r"fab_", ("func",), ("func",), ("clk_core",)),
-    ("notice_in", "input", r"notice_", ("func",), ("func",), ("clk_notice",)),
-    ("notice_out", "output", r"notice_", ("func",), ("func",), ("clk_notice",)),
-    ("scan_in", "input", r"scan_in\[", ("func",), ("func", "shift"), ("clk_core", "clk_notice")),
-    ("scan_out", "output", r"scan_out\[", ("func",), ("func", "shift"), ("clk_core", "clk_notice")),
-    ("scan_en", "input", r"scan_en$", (), (), ("clk_core",)),
-    ("reset", "input", r"rst_", (), (), ("clk_core", "clk_notice")),
+    ("xbar_in", "input", r"xbar_", ("func",), ("func",)),
+    ("xbar_out", "output", r"xbar_", ("func",), ("func",)),
+    ("fab_in", "input", r"fab_", ("func",), ("func",)),
+    ("fab_out", "output", r"fab_", ("func",), ("func",)),
+    ("notice_in", "input", r"notice_", ("func",), ("func",)),
+    ("notice_out", "output", r"notice_", ("func",), ("func",)),
+    ("scan_in", "input", r"scan_in\[", ("func",), ("func", "shift")),
+    ("scan_out", "output", r"scan_out\[", ("func",), ("func", "shift")),
+    ("scan_en", "input", r"scan_en$", (), ()),
+    ("reset", "input", r"rst_", (), ()),
 )
 MODES = ("func", "shift")
 CORNERS = ("ss", "ff")
@@ -82,31 +80,11 @@ def text(value, width=8):
 # Comparison
 # -----------------------------------------------------------------------------
 
-def read_arrivals(path):
-    """Mean clock arrival (ps) of each clock from a latency file of the views."""
-    arrivals = {}
-    try:
-        with open(path, encoding="utf-8") as handle:
-            for line in handle:
-                if line.startswith("#") or not line.strip():
-                    continue
-                fields = line.split()
-                arrivals[fields[0]] = float(fields[1])
-    except (OSError, ValueError, IndexError) as error:
-        raise ModelError(f"{path}: {error}")
-    for clock in ("clk_core", "clk_notice"):
-        if clock not in arrivals:
-            raise ModelError(f"{path}: no mean arrival of {clock}")
-    return arrivals
-
-
-def compare(model, flat, mode, arrivals):
+def compare(model, flat, mode):
     """Table rows of one mode and corner, and the faults found."""
     rows = []
     faults = []
-    for group, direction, pattern, judged_modes, arc_modes, clocks in GROUPS:
-        optimism = DERATE * max(arrivals[clock] for clock in clocks) + ROUNDING_PS
-        pessimism = max(optimism, GROUP_PESSIMISM_PS)
+    for group, direction, pattern, judged_modes, arc_modes in GROUPS:
         ports = sorted(port for port, (port_direction, *_) in flat.items()
                        if port_direction == direction and re.match(pattern, port))
         if not ports:
@@ -122,7 +100,7 @@ def compare(model, flat, mode, arrivals):
             row += [model_worst, flat_worst, difference]
             if not arcs_needed:
                 continue
-            if judged and difference is not None and not -pessimism <= difference <= optimism:
+            if judged and difference is not None and not -GROUP_PESSIMISM_PS <= difference <= GROUP_OPTIMISM_PS:
                 faults.append(f"{group}: worst {name} slack {model_worst:.1f} ps in the model, "
                               f"{flat_worst:.1f} ps flat")
             for port in ports:
@@ -137,7 +115,7 @@ def compare(model, flat, mode, arrivals):
                     over += 1
                     faults.append(f"{port}: {name} slack {model_value:.1f} ps in the model, "
                                   f"{flat_value:.1f} ps flat")
-        row += [len(ports), over, optimism, "yes" if judged else ("arcs" if arcs_needed else "no")]
+        row += [len(ports), over, "yes" if judged else ("arcs" if arcs_needed else "no")]
         rows.append(row)
     return rows, faults
 
@@ -159,16 +137,15 @@ def compare_resolved(resolved, flat):
 def main(argv=None):
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", help="slack files model_, flat_ and resolved_MODE_CORNER.txt")
-    parser.add_argument("--latency", required=True, help="latency files of the views, with CORNER in the name")
     parser.add_argument("--faults", type=int, default=10, help="faults printed for each mode and corner")
     arguments = parser.parse_args(argv)
 
     total_faults = 0
     print("Worst port slacks (ps) of the timing models in a wrapper with the port budgets, against flat timing")
-    print(f"of the routed block. A judged group's worst port may read better in the model by {DERATE:.0%} of its")
-    print(f"clock's mean insertion delay plus {ROUNDING_PS:.0f} ps (column bound), and worse by that or "
-          f"{GROUP_PESSIMISM_PS:.0f} ps,")
-    print(f"and no judged port may lack an arc or differ by more than {PORT_DIFFERENCE_PS:.0f} ps.")
+    print(f"of the routed block at the model's boundary. A judged group's worst port may read better in the")
+    print(f"model by {GROUP_OPTIMISM_PS:.0f} ps and worse by {GROUP_PESSIMISM_PS:.0f} ps, a single judged port "
+          f"may differ by {PORT_DIFFERENCE_PS:.0f} ps, and")
+    print("no port may lack an arc where arcs are required.")
     resolved_rows = []
     try:
         for mode in MODES:
@@ -176,18 +153,17 @@ def main(argv=None):
                 model = read_slacks(os.path.join(arguments.folder, f"model_{mode}_{corner}.txt"))
                 flat = read_slacks(os.path.join(arguments.folder, f"flat_{mode}_{corner}.txt"))
                 resolved = read_slacks(os.path.join(arguments.folder, f"resolved_{mode}_{corner}.txt"))
-                arrivals = read_arrivals(arguments.latency.replace("CORNER", corner))
-                rows, faults = compare(model, flat, mode, arrivals)
+                rows, faults = compare(model, flat, mode)
                 largest, resolved_faults = compare_resolved(resolved, flat)
                 resolved_rows.append((mode, corner, largest, len(resolved_faults)))
                 faults += resolved_faults
                 print()
                 print(f"{mode} {corner}")
                 print(f"{'group':<11} {'setup':>8} {'flat':>8} {'diff':>8} {'hold':>8} {'flat':>8} {'diff':>8} "
-                      f"{'ports':>6} {'over':>5} {'bound':>6} judged")
-                for group, *values, count, over, bound, judged in rows:
+                      f"{'ports':>6} {'over':>5} judged")
+                for group, *values, count, over, judged in rows:
                     print(f"{group:<11} " + " ".join(text(value) for value in values) +
-                          f" {count:6d} {over:5d} {bound:6.1f} {judged}")
+                          f" {count:6d} {over:5d} {judged}")
                 for fault in faults[:arguments.faults]:
                     print(f"model fault: {mode} {corner} {fault}")
                 if len(faults) > arguments.faults:

@@ -131,20 +131,15 @@ def write_slacks(folder, prefix, changes=None):
             (folder / f"{prefix}_{mode}_{corner}.txt").write_text("\n".join(lines) + "\n")
 
 
-def check_models(folder, latency=True):
-    if latency:
-        for corner in ("ss", "ff"):
-            (folder / f"l2s_{corner}.latency").write_text(
-                "# clock, mean arrival, reference register's early and late arrival (ps), reference pin\n"
-                "clk_core 360.0 335.0 385.0 a/CLK\nclk_notice 245.0 230.0 260.0 b/CLK\n")
-    return run([sys.executable, str(SCRIPTS / "check_models.py"), str(folder),
-                "--latency", str(folder / "l2s_CORNER.latency")])
+def check_models(folder):
+    return run([sys.executable, str(SCRIPTS / "check_models.py"), str(folder)])
 
 
 def test_models_agree(tmp_path):
     write_slacks(tmp_path, "flat")
     write_slacks(tmp_path, "resolved", {"fab_in_valid": (91.0, 60.0)})
-    write_slacks(tmp_path, "model", {"xbar_req_valid": (122.0, 38.0), "scan_en": (400.0, None)})
+    write_slacks(tmp_path, "model", {"xbar_req_valid": (122.0, 38.0), "notice_ready": (231.5, 224.0),
+                                     "scan_en": (400.0, None)})
     result = check_models(tmp_path)
     assert result.returncode == 0, result.stdout
     assert "MODEL CHECK PASS" in result.stdout
@@ -169,20 +164,13 @@ def test_optimistic_model_fails(tmp_path):
     assert "notice_out: worst hold slack 244.5 ps in the model, 230.0 ps flat" in result.stdout
 
 
-def test_derate_bound_allows_clock_share(tmp_path):
+def test_group_better_by_more_than_2ps_fails(tmp_path):
     write_slacks(tmp_path, "flat")
     write_slacks(tmp_path, "resolved")
-    write_slacks(tmp_path, "model", {"xbar_req_valid": (120.0, 58.0), "notice_ready": (230.0, 243.0)})
+    write_slacks(tmp_path, "model", {"xbar_req_valid": (120.0, 42.5)})
     result = check_models(tmp_path)
-    assert result.returncode == 0, result.stdout
-
-
-def test_missing_latency_fails(tmp_path):
-    write_slacks(tmp_path, "flat")
-    write_slacks(tmp_path, "resolved")
-    write_slacks(tmp_path, "model")
-    result = check_models(tmp_path, latency=False)
     assert result.returncode == 1
+    assert "func ss xbar_in: worst hold slack 42.5 ps in the model, 40.0 ps flat" in result.stdout
 
 
 def test_port_unconstrained_by_resolved_constraints_fails(tmp_path):
