@@ -50,6 +50,7 @@ if {$view eq "flat" || $view eq "resolved"} {
         set sources [list $constraints]
     }
     set clock_drives 0
+    set port_cases 0
     foreach path $sources {
         set source [open $path]
         set lines [split [read $source] "\n"]
@@ -60,6 +61,16 @@ if {$view eq "flat" || $view eq "resolved"} {
                 incr clock_drives
                 continue
             }
+
+            # In shift the timer passes no edge through a clock gate whose
+            # test enable is held, and every gated register would lose its
+            # clock. The scan enable is therefore held at the scan flops' own
+            # enables, in the place of the port, and the gates stay free.
+            if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$} $line]} {
+                lappend kept {set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]}
+                incr port_cases
+                continue
+            }
             lappend kept $line
         }
         set copy [open [file join $copy_dir [file tail $path]] w]
@@ -68,6 +79,9 @@ if {$view eq "flat" || $view eq "resolved"} {
     }
     if {$clock_drives == 0} {
         error "no driving cell of a clock port found in the constraints of $view $mode"
+    }
+    if {$mode eq "shift" && $port_cases != 1} {
+        error "$port_cases case analyses of the scan_en port found in the constraints of $view shift, 1 expected"
     }
     read_sdc [file join $copy_dir [file tail $constraints]]
 
@@ -188,8 +202,8 @@ if {$view eq "flat" || $view eq "resolved"} {
 # Worst setup and hold slack at each port
 # ----------------------------------------------------------------------------
 # A port without a constrained path gets '-', and so do an input that drives
-# nothing and the scan enable held by case analysis, whose vertex slack the
-# timer still reports.
+# nothing and the scan enable in shift, which the model holds by case
+# analysis and flat timing at the scan flops.
 set result [open $::env(CHECK_OUT) w]
 puts $result "# $view $mode $corner: port, direction, setup and hold slack (ps)"
 foreach object [get_ports *] {

@@ -22,12 +22,11 @@ PORT_DIFFERENCE_PS = 8.0
 
 
 # Port groups: name, direction and pattern, the modes in which the model's
-# slacks are judged against flat timing, and the modes in which every
-# constrained port must have its arcs. In shift mode the flat block holds
-# scan_en at 1. The timer then passes no clock edge through a clock gate
-# whose test enable is held, so flat timing loses the gated registers, and
-# the functional ports reach no flop. The model keeps the arcs of its
-# functional mode there.
+# slacks are judged against flat timing, and the modes in which every port
+# must have its arcs and its flat slack. In shift mode the flat block holds
+# scan_en at the scan flops' own enables, and the functional ports reach no
+# flop through their data pins. The model keeps the arcs of its functional
+# mode there.
 GROUPS = (
     ("xbar_in", "input", r"xbar_", ("func",), ("func",)),
     ("xbar_out", "output", r"xbar_", ("func",), ("func",)),
@@ -35,8 +34,8 @@ GROUPS = (
     ("fab_out", "output", r"fab_", ("func",), ("func",)),
     ("notice_in", "input", r"notice_", ("func",), ("func",)),
     ("notice_out", "output", r"notice_", ("func",), ("func",)),
-    ("scan_in", "input", r"scan_in\[", ("func",), ("func", "shift")),
-    ("scan_out", "output", r"scan_out\[", ("func",), ("func", "shift")),
+    ("scan_in", "input", r"scan_in\[", ("func", "shift"), ("func", "shift")),
+    ("scan_out", "output", r"scan_out\[", ("func", "shift"), ("func", "shift")),
     ("scan_en", "input", r"scan_en$", (), ()),
     ("reset", "input", r"rst_", (), ()),
 )
@@ -106,9 +105,12 @@ def compare(model, flat, mode):
             for port in ports:
                 flat_value = flat[port][side]
                 model_value = model[port][side] if port in model else None
-                if flat_value is None:
+                if flat_value is None and model_value is None:
                     continue
-                if model_value is None:
+                if flat_value is None:
+                    over += 1
+                    faults.append(f"{port}: {name} slack {model_value:.1f} ps in the model, none flat")
+                elif model_value is None:
                     over += 1
                     faults.append(f"{port}: {name} slack {flat_value:.1f} ps flat, no arc in the model")
                 elif judged and abs(model_value - flat_value) > PORT_DIFFERENCE_PS:
@@ -145,7 +147,7 @@ def main(argv=None):
     print(f"of the routed block at the model's boundary. A judged group's worst port may read better in the")
     print(f"model by {GROUP_OPTIMISM_PS:.0f} ps and worse by {GROUP_PESSIMISM_PS:.0f} ps, a single judged port "
           f"may differ by {PORT_DIFFERENCE_PS:.0f} ps, and")
-    print("no port may lack an arc where arcs are required.")
+    print("where arcs are required no port may have an arc without flat slack or flat slack without an arc.")
     resolved_rows = []
     try:
         for mode in MODES:
@@ -176,7 +178,8 @@ def main(argv=None):
     print()
     print("Flat timing with the hand-off constraints against the committed ones, every port. The committed")
     print("constraints take the register nearest the mean clock arrival at the one corner of their session,")
-    print("the hand-off constraints one register for both corners, so their figures differ by that choice.")
+    print("the hand-off constraints one register for both corners and, in shift, chosen with the gated")
+    print("registers unclocked, so their figures differ by that choice.")
     print(f"{'mode':<6} {'corner':<6} {'largest_ps':>10} {'faults':>6}")
     for mode, corner, largest, count in resolved_rows:
         print(f"{mode:<6} {corner:<6} {largest:10.2f} {count:6d}")

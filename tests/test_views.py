@@ -121,12 +121,13 @@ PORTS = {
 }
 
 
-def write_slacks(folder, prefix, changes=None):
+def write_slacks(folder, prefix, changes=None, modes=("func", "shift")):
     for mode in ("func", "shift"):
         for corner in ("ss", "ff"):
             lines = [f"# {prefix} {mode} {corner}"]
             for port, (direction, setup, hold) in PORTS.items():
-                setup, hold = (changes or {}).get(port, (setup, hold))
+                if mode in modes:
+                    setup, hold = (changes or {}).get(port, (setup, hold))
                 lines.append(f"{port} {direction} {'-' if setup is None else setup} {'-' if hold is None else hold}")
             (folder / f"{prefix}_{mode}_{corner}.txt").write_text("\n".join(lines) + "\n")
 
@@ -171,6 +172,37 @@ def test_group_better_by_more_than_2ps_fails(tmp_path):
     result = check_models(tmp_path)
     assert result.returncode == 1
     assert "func ss xbar_in: worst hold slack 42.5 ps in the model, 40.0 ps flat" in result.stdout
+
+
+def test_scan_group_judged_in_shift(tmp_path):
+    write_slacks(tmp_path, "flat")
+    write_slacks(tmp_path, "resolved")
+    write_slacks(tmp_path, "model", {"scan_in[0]": (353.0, 80.0), "xbar_req_valid": (123.0, 40.0)},
+                 modes=("shift",))
+    result = check_models(tmp_path)
+    assert result.returncode == 1
+    faults = [line for line in result.stdout.splitlines() if line.startswith("model fault")]
+    assert faults == ["model fault: shift ss scan_in: worst setup slack 353.0 ps in the model, 350.0 ps flat",
+                      "model fault: shift ff scan_in: worst setup slack 353.0 ps in the model, 350.0 ps flat"]
+
+
+def test_model_arc_without_flat_slack_fails(tmp_path):
+    write_slacks(tmp_path, "flat", {"scan_in[0]": (None, 80.0)}, modes=("shift",))
+    write_slacks(tmp_path, "resolved", {"scan_in[0]": (None, 80.0)}, modes=("shift",))
+    write_slacks(tmp_path, "model")
+    result = check_models(tmp_path)
+    assert result.returncode == 1
+    faults = [line for line in result.stdout.splitlines() if line.startswith("model fault")]
+    assert faults == ["model fault: shift ss scan_in[0]: setup slack 350.0 ps in the model, none flat",
+                      "model fault: shift ff scan_in[0]: setup slack 350.0 ps in the model, none flat"]
+
+
+def test_functional_port_without_flat_slack_in_shift_passes(tmp_path):
+    write_slacks(tmp_path, "flat", {"xbar_req_valid": (None, None)}, modes=("shift",))
+    write_slacks(tmp_path, "resolved", {"xbar_req_valid": (None, None)}, modes=("shift",))
+    write_slacks(tmp_path, "model")
+    result = check_models(tmp_path)
+    assert result.returncode == 0, result.stdout
 
 
 def test_port_unconstrained_by_resolved_constraints_fails(tmp_path):
