@@ -348,12 +348,12 @@ each cell that holds the complement of the bit shifted in and each chain
 whose output is inverted. The description is traced in the hand-off netlist
 and checked against the chain report of the stitching step.
 
-==========  ==========  ===========  ==========
-Chains      Clock       Length       Output
-==========  ==========  ===========  ==========
-0 to 15     clk_core    1253 to 1254 inverted on 2, 8 and 13
-16          clk_notice  792          true
-==========  ==========  ===========  ==========
+==========  ==========  ============  ========================
+Chains      Clock       Length        Output
+==========  ==========  ============  ========================
+0 to 15     clk_core    1253 to 1254  inverted on 2, 8 and 13
+16          clk_notice  792           true
+==========  ==========  ============  ========================
 
 7.8 Power and bumps
 -------------------
