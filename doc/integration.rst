@@ -274,29 +274,53 @@ for balancing the chip's tree. The chip must time the block with propagated
 clocks, because OpenSTA takes the clock tree delay off the required time at
 an ideal clock.
 
-The model's delays are written without the block's on-chip variation
-derates. The chip applies them to the instance as to its own cells
-(``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay 1.05``
-on the block instance); the setup and hold arcs are taken as written.
-Exceptions that end on a register or pass through a pin inside the block
-(the bounds between clk_core and clk_notice) are not in the model. The
-arcs of scan_en and the two resets are plain setup arcs: the bound of one
-core period from the pin, which ignores clock latency, is in the resolved
-constraints only, and the chip must apply it.
+The model's clock-to-output and combinational arcs are written without the
+block's on-chip variation derates. The chip applies them to the instance as
+to its own cells (``set_timing_derate -early -cell_delay 0.95`` and ``-late
+-cell_delay 1.05`` on the block instance). The setup and hold arcs already
+carry the derates of the clock and data paths inside the block, so they are
+taken as written and get no ``-cell_check`` derate. Exceptions that end on a
+register or pass through a pin inside the block (the bounds between clk_core
+and clk_notice) are not in the model. The arcs of scan_en and the two resets
+are plain setup arcs: the bound of one core period from the pin, which
+ignores clock latency, is in the resolved constraints only, and the chip must
+apply it.
 
 The models are checked by ``make model-check``. It instantiates the block
-from the abstract's model in a wrapper, applies the port budgets of section 4
-from the clock arrival of the reference register, and times both modes at SS
-and FF against flat timing of the routed netlist with its SPEF and the
-committed constraints. The model's setup and hold arcs are written without
-the 5% derates that flat timing applies to the clock paths inside the block,
-so in functional mode the worst port of every group must agree with flat
-timing within 5% of its clock's mean insertion delay plus 2 ps (20 ps for
-clk_core and 14 ps for clk_notice at SS), or within 15 ps where the model
-reads worse, and no port may lack an arc. The differences of the release are
-given in its run record. A chip that times the block from the models must
-therefore add that share of the insertion delay to its hold margin at the
-block's ports.
+from the model in a wrapper, applies the port budgets of section 4 from the
+clock arrival of the reference register, and times both modes at SS and FF
+against flat timing of the routed netlist with its SPEF and the committed
+constraints. Flat timing is taken at the model's boundary. Its clock ports
+have no driving cell, as when the models were written, and in shift the scan
+enable is held at the scan flops' own enables, so that the clock gates pass
+the shift clock to their registers. At the worst port of every group in
+functional mode, and of the scan groups in shift as well, the model may read
+better than flat timing by at most 2 ps and worse by at most 15 ps. A single
+port may differ by at most 8 ps. Where arcs are required, a port with an arc
+in the model and no slack in flat timing fails the check, as does a port with
+flat slack and no arc.
+
+The largest differences that the model check gave on the layout and views
+of release 1.0 (commit d3c5ae8) are given below, as model minus flat slack
+over setup and hold. Positive figures read better in the model.
+
+======  ======  =================  ================  ================  ===============
+Mode    Corner  Group better (ps)  Group worse (ps)  Port better (ps)  Port worse (ps)
+======  ======  =================  ================  ================  ===============
+func    SS      +1.0               -0.9              +5.9              -6.3
+func    FF      +0.9               -0.4              +5.6              -4.8
+shift   SS      +0.4               -0.6              +0.4              -0.9
+shift   FF      +0.0               -0.1              +0.2              -0.4
+======  ======  =================  ================  ================  ===============
+
+Shift is judged at the scan ports only. The largest single-port differences
+are in hold at the three input pins with the longest wire inside the block
+(xbar_req_wmask[39], fab_in_data[38] and fab_in_data[94], 14.5 to 15.7 fF).
+A Liberty pin carries that wire as one lumped capacitance, so a BUFx2 in
+front of it takes about 8 ps longer at SS than into the resistive wire. The
+data then reach such a pin later at the chip than in flat timing, which reads
+better in hold and worse in setup. These pins have at least 91 ps of hold
+slack at SS and 47 ps at FF within the budgets.
 
 7.5 Port budgets and clock arrival
 ----------------------------------
@@ -333,8 +357,19 @@ ps and fF. Each file then holds clocks, uncertainty, driving cells, loads,
 input and output delays with their reference pins, case analysis,
 exceptions and derates, and it reads in a fresh session with only the
 netlist, the SPEF and the kit's libraries. The committed constraints choose
-the reference register at the one corner of each session, so the port slacks
-of the two differ by up to 14 ps at SS and 7 ps at FF.
+the reference register at the one corner of each session, and the hand-off
+constraints one register for both corners, chosen in shift with the scan
+enable held at the port. In the model check on the layout of release 1.0
+the port slacks of the two differed by at most 0.5 ps in functional mode and
+1.7 ps in shift.
+
+The committed constraints ask for clock arrivals while they are read. OpenSTA
+then keeps the reduced parasitics of every net from that first timing update,
+and a set_load that comes later does not reach them. A session that reads the
+SPEF before these constraints must therefore read it again after them, as the
+sign-off command does. Without that, the outputs loaded after the south port
+lost their wire capacitance (notice_ready 4.0 of its 4.4 fF). The resolved
+constraints ask for no arrival and are read once.
 
 7.7 Scan chains
 ---------------
