@@ -33,10 +33,64 @@ if {$view eq "flat" || $view eq "resolved"} {
     read_spef $::env(CHECK_SPEF)
     set ::clock_tree_built 1
     if {$view eq "flat"} {
-        read_sdc constraints/$mode.sdc
+        set constraints constraints/$mode.sdc
     } else {
-        read_sdc $::env(CHECK_SDC)
+        set constraints $::env(CHECK_SDC)
     }
+
+    # The flat block is timed at the model's boundary. The models are written
+    # without the clock ports' driving cell, whose derated delay and slow edge
+    # would otherwise count in flat timing only, so a copy of the constraints
+    # is read without it.
+    set copy_dir [file join [file dirname $::env(CHECK_OUT)] sdc_${view}_${mode}_$corner]
+    file mkdir $copy_dir
+    if {$view eq "flat"} {
+        set sources [glob [file join [file dirname $constraints] *.sdc]]
+    } else {
+        set sources [list $constraints]
+    }
+    set clock_drives 0
+    set port_cases 0
+    foreach path $sources {
+        set source [open $path]
+        set lines [split [read $source] "\n"]
+        close $source
+        set kept {}
+        foreach line $lines {
+            if {[regexp {^\s*set_driving_cell\s} $line] && [regexp {clk_core|clk_notice} $line]} {
+                incr clock_drives
+                continue
+            }
+
+            # In shift the timer passes no edge through a clock gate whose
+            # test enable is held, and every gated register would lose its
+            # clock. The scan enable is therefore held at the scan flops' own
+            # enables, in the place of the port, and the gates stay free.
+            if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]\s*$} $line]} {
+                lappend kept {set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SE"]}
+                incr port_cases
+                continue
+            }
+            lappend kept $line
+        }
+        set copy [open [file join $copy_dir [file tail $path]] w]
+        puts -nonewline $copy [join $kept "\n"]
+        close $copy
+    }
+    if {$clock_drives == 0} {
+        error "no driving cell of a clock port found in the constraints of $view $mode"
+    }
+    if {$mode eq "shift" && $port_cases != 1} {
+        error "$port_cases case analyses of the scan_en port found in the constraints of $view shift, 1 expected"
+    }
+    read_sdc [file join $copy_dir [file tail $constraints]]
+
+    # Once the constraints have asked for a clock arrival, the timer keeps
+    # each net's reduced parasitics, and a later set_load does not reach
+    # them. The outputs loaded after the first arrival lost their wire
+    # capacitance (notice_ready 4.0 of its 4.4 fF), so the parasitics are
+    # read again with every load set.
+    read_spef $::env(CHECK_SPEF)
 } elseif {$view eq "model"} {
     read_liberty $::env(CHECK_MODEL)
 
@@ -118,8 +172,9 @@ if {$view eq "flat" || $view eq "resolved"} {
         set_output_delay -clock $clock -min [expr {-$arrival(min,$clock)}] $outputs
     }
 
-    # The model's arcs are written without the block's derates, so the
-    # instance takes them as the block's own cells do. Its timing checks are
+    # The model's delay arcs are written without the block's derates, so the
+    # instance takes them as the block's own cells do. Its setup and hold
+    # arcs already carry the derates of the paths inside the block and are
     # left as written.
     set_timing_derate -early -cell_delay 0.95 [get_cells u_$top]
     set_timing_derate -late  -cell_delay 1.05 [get_cells u_$top]
@@ -147,8 +202,8 @@ if {$view eq "flat" || $view eq "resolved"} {
 # Worst setup and hold slack at each port
 # ----------------------------------------------------------------------------
 # A port without a constrained path gets '-', and so do an input that drives
-# nothing and the scan enable held by case analysis, whose vertex slack the
-# timer still reports.
+# nothing and the scan enable in shift, which the model holds by case
+# analysis and flat timing at the scan flops.
 set result [open $::env(CHECK_OUT) w]
 puts $result "# $view $mode $corner: port, direction, setup and hold slack (ps)"
 foreach object [get_ports *] {
