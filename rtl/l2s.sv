@@ -677,6 +677,7 @@ module l2s
   l2s_miss_table u_miss_table (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .south_lines        (south_lines),
     .head_select        (south_read_control_q),
     .most_waiters       (miss_most_waiters),

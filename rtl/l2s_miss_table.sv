@@ -7,6 +7,7 @@ module l2s_miss_table
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // South request registers: the lines they hold and the one at the head
   input  logic [57:0] south_lines,
@@ -78,11 +79,19 @@ module l2s_miss_table
   logic [4:0] free_count_q;
   logic [4:0] free_less;
   logic [4:0] free_more;
+  logic       free_clk;
 
   assign free_less = free_count_q - 5'd1;
   assign free_more = free_count_q + 5'd1;
 
-  always_ff @(posedge clk) begin
+  l2s_clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (~rst_n | free | alloc),
+    .test_enable (scan_en),
+    .gclk        (free_clk)
+  );
+
+  always_ff @(posedge free_clk) begin
     if (~rst_n) begin
       free_count_q <= 5'd16;
     end else if (free & ~alloc) begin
@@ -235,6 +244,7 @@ module l2s_miss_table
   for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_entry
     logic allocate_here;
     logic join_here;
+    logic entry_clk;
 
     assign allocate_here = alloc & t2_candidate_q[entry];
     assign join_here     = join_request & t2_match_q[entry];
@@ -245,17 +255,12 @@ module l2s_miss_table
         deliver_only_q[entry] <= 1'b0;
         closing_q[entry]      <= 1'b0;
         way_valid_q[entry]    <= 1'b0;
-        count_q[entry]        <= '0;
       end else begin
         if (allocate_here) begin
           valid_q[entry]        <= 1'b1;
           deliver_only_q[entry] <= 1'b0;
           closing_q[entry]      <= 1'b0;
           way_valid_q[entry]    <= alloc_way_valid;
-          count_q[entry]        <= 3'd1;
-        end
-        if (join_here) begin
-          count_q[entry] <= count_q[entry] + 3'd1;
         end
         if ((mark & t2_match_q[entry]) | mark_all) begin
           deliver_only_q[entry] <= 1'b1;
@@ -269,17 +274,48 @@ module l2s_miss_table
       end
     end
 
-    // Line, way and waiting ids need no reset: an entry is read only while valid
-    always_ff @(posedge clk) begin
-      if (allocate_here) begin
-        line_q[entry]    <= alloc_line;
-        way_q[entry]     <= alloc_way;
-        id_q[entry][0]   <= alloc_id;
-      end
-      if (join_here) begin
-        id_q[entry][count_q[entry][1:0]] <= join_id;
+    // Entry fields and waiter count
+    logic [28:0] entry_line_q;
+    logic [1:0]  entry_way_q;
+    logic [7:0]  entry_id_q [MISS_WAITERS];
+    logic [2:0]  entry_count_q;
+
+    l2s_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~rst_n | allocate_here | join_here),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (~rst_n) begin
+        entry_count_q <= '0;
+      end else begin
+        if (allocate_here) begin
+          entry_count_q <= 3'd1;
+        end
+        if (join_here) begin
+          entry_count_q <= entry_count_q + 3'd1;
+        end
       end
     end
+
+    // Line, way and waiting ids need no reset: an entry is read only while valid
+    always_ff @(posedge entry_clk) begin
+      if (allocate_here) begin
+        entry_line_q  <= alloc_line;
+        entry_way_q   <= alloc_way;
+        entry_id_q[0] <= alloc_id;
+      end
+      if (join_here) begin
+        entry_id_q[entry_count_q[1:0]] <= join_id;
+      end
+    end
+
+    assign line_q[entry]  = entry_line_q;
+    assign way_q[entry]   = entry_way_q;
+    assign id_q[entry]    = entry_id_q;
+    assign count_q[entry] = entry_count_q;
   end
 
   // ==========================================================================
