@@ -764,6 +764,7 @@ module l2s
   l2s_epoch_ctrl u_epoch_ctrl (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .config_apply       (config_apply),
     .config_kind        (config_kind),
     .config_id          (config_id),
@@ -808,6 +809,7 @@ module l2s
   l2s_notice u_notice (
     .clk                (clk_notice),
     .rst_n              (notice_rst_n),
+    .scan_en            (scan_en),
     .notice_valid       (notice_valid),
     .notice_ready       (notice_ready),
     .notice_addr        (notice_addr),

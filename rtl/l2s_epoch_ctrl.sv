@@ -7,6 +7,7 @@ module l2s_epoch_ctrl
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Configuration applied at T0
   input  logic         config_apply,
@@ -154,17 +155,41 @@ module l2s_epoch_ctrl
   // Configuration registers
   // ==========================================================================
 
+  logic config_clk;
+  logic seeds_clk;
+  logic done_clk;
+
+  l2s_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (~rst_n | config_apply),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  l2s_clock_gate u_seeds_gate (
+    .clk         (clk),
+    .enable      (~rst_n | apply_seeds),
+    .test_enable (scan_en),
+    .gclk        (seeds_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (~rst_n) begin
-      core_up_q     <= 1'b0;
+      core_up_q <= 1'b0;
+    end else begin
+      core_up_q <= ~sweeping;
+    end
+  end
+
+  always_ff @(posedge config_clk) begin
+    if (~rst_n) begin
       epoch_q       <= '0;
       epoch_prev_q  <= 6'h3f;
       own_q         <= '0;
       own_valid_q   <= 1'b0;
       way_disable_q <= '0;
-      seeds_next_q  <= '0;
+      walk_id_q     <= '0;
     end else begin
-      core_up_q <= ~sweeping;
       if (apply_own) begin
         own_q       <= config_data[CONFIG_VALUE_LSB +: 3];
         own_valid_q <= 1'b1;
@@ -177,21 +202,39 @@ module l2s_epoch_ctrl
         epoch_q      <= epoch_q + 6'd1;
         epoch_prev_q <= epoch_q;
       end
-      if (apply_seeds) begin
-        seeds_next_q <= config_data[CONFIG_SEEDS_LSB +: SEEDS_WIDTH];
-      end
       if (apply_disable) begin
         way_disable_q <= config_data[CONFIG_VALUE_LSB +: 4];
       end
+      if (apply_walk | apply_disable) begin
+        walk_id_q <= config_id;
+      end
+    end
+  end
+
+  always_ff @(posedge seeds_clk) begin
+    if (~rst_n) begin
+      seeds_next_q <= '0;
+    end else begin
+      seeds_next_q <= config_data[CONFIG_SEEDS_LSB +: SEEDS_WIDTH];
     end
   end
 
   // Seeds a filter was opened with, held while the notice side uses them.
   // They are read only once the filter is trusted, so they need no reset.
-  always_ff @(posedge clk) begin
-    if (rst_n & walk_finished & walk_epoch_q & notice_up_sync & walk_frozen_q) begin
-      seeds_filter_q[freeze_select_q] <= seeds_next_q;
-    end
+  logic seeds_filter_load;
+  logic seeds_filter_clk;
+
+  assign seeds_filter_load = rst_n & walk_finished & walk_epoch_q & notice_up_sync & walk_frozen_q;
+
+  l2s_clock_gate u_seeds_filter_gate (
+    .clk         (clk),
+    .enable      (seeds_filter_load),
+    .test_enable (scan_en),
+    .gclk        (seeds_filter_clk)
+  );
+
+  always_ff @(posedge seeds_filter_clk) begin
+    seeds_filter_q[freeze_select_q] <= seeds_next_q;
   end
 
   // Seeds of the frozen filter, registered for the hashes of T1. The copy lags
@@ -209,7 +252,6 @@ module l2s_epoch_ctrl
       trusted_q        <= 2'b00;
       walk_active_q    <= 1'b0;
       walk_epoch_q     <= 1'b0;
-      walk_id_q        <= '0;
       clear_all_q      <= 1'b1;
       freeze_wait_q    <= 1'b0;
       freeze_request_q <= 1'b0;
@@ -221,7 +263,6 @@ module l2s_epoch_ctrl
       walk_late_q      <= 1'b0;
       notice_starting_q <= 1'b1;
       done_valid_q     <= 1'b0;
-      done_id_q        <= '0;
       disable_clean_q  <= 1'b1;
     end else begin
 
@@ -229,7 +270,6 @@ module l2s_epoch_ctrl
       if (apply_walk) begin
         walk_active_q            <= 1'b1;
         walk_epoch_q             <= 1'b1;
-        walk_id_q                <= config_id;
         freeze_select_q          <= ending_filter;
         walk_frozen_q            <= freeze_now;
         walk_late_q              <= ~freeze_now & notice_starting_q;
@@ -256,7 +296,6 @@ module l2s_epoch_ctrl
       if (apply_disable) begin
         walk_active_q   <= 1'b1;
         walk_epoch_q    <= 1'b0;
-        walk_id_q       <= config_id;
         disable_clean_q <= 1'b0;
       end
 
@@ -270,7 +309,6 @@ module l2s_epoch_ctrl
         walk_active_q <= 1'b0;
         walk_late_q   <= 1'b0;
         done_valid_q  <= 1'b1;
-        done_id_q     <= walk_id_q;
         if (~walk_epoch_q) begin
           disable_clean_q <= 1'b1;
         end
@@ -312,6 +350,22 @@ module l2s_epoch_ctrl
         clear_request_q  <= 1'b0;
         clear_pending_q  <= 1'b0;
       end
+    end
+  end
+
+  // Identifier of the completed walk
+  l2s_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (~rst_n | walk_finished),
+    .test_enable (scan_en),
+    .gclk        (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    if (~rst_n) begin
+      done_id_q <= '0;
+    end else begin
+      done_id_q <= walk_id_q;
     end
   end
 

@@ -5,6 +5,7 @@
 module l2s_notice (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // West notice port
   input  logic         notice_valid,
@@ -121,7 +122,6 @@ module l2s_notice (
   always_ff @(posedge clk) begin
     if (~rst_n) begin
       phase_q        <= PHASE_WAIT;
-      row_q          <= '0;
       freeze_seen_q  <= 1'b0;
       freeze_pending_q <= 1'b0;
       freeze_filter_q  <= 1'b0;
@@ -131,16 +131,8 @@ module l2s_notice (
       open_q         <= 2'b00;
       clearing_q     <= 1'b0;
       clear_filter_q <= 1'b0;
-      clear_row_q    <= '0;
     end else begin
       phase_q <= phase_next;
-
-      // Row counter of the wait and of the clear of both filters
-      if ((phase_next != phase_q) | restart) begin
-        row_q <= '0;
-      end else if (phase_q != PHASE_RUN) begin
-        row_q <= row_q + 6'd1;
-      end
 
       // Both filters open once cleared
       if ((phase_q == PHASE_CLEAR) & (phase_next == PHASE_RUN)) begin
@@ -163,12 +155,8 @@ module l2s_notice (
       if (clear_event) begin
         clearing_q            <= 1'b1;
         clear_filter_q        <= clear_select;
-        clear_row_q           <= '0;
         open_q[clear_select]  <= 1'b0;
         clear_seen_q          <= clear_sync;
-      end
-      if (clearing_q) begin
-        clear_row_q <= clear_row_q + 6'd1;
       end
       if (clear_end) begin
         clearing_q             <= 1'b0;
@@ -189,12 +177,51 @@ module l2s_notice (
     end
   end
 
-  // Seeds copied when the clear request arrives
-  always_ff @(posedge clk) begin
+  // Row counters of the wait, the clear of both filters and a single clear
+  logic row_clk;
+
+  l2s_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (~rst_n | restart | (phase_q != PHASE_RUN) | clear_event | clearing_q),
+    .test_enable (scan_en),
+    .gclk        (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (~rst_n) begin
+      row_q       <= '0;
+      clear_row_q <= '0;
+    end else begin
+      if ((phase_next != phase_q) | restart) begin
+        row_q <= '0;
+      end else if (phase_q != PHASE_RUN) begin
+        row_q <= row_q + 6'd1;
+      end
+      if (clear_event) begin
+        clear_row_q <= '0;
+      end
+      if (clearing_q) begin
+        clear_row_q <= clear_row_q + 6'd1;
+      end
+    end
+  end
+
+  // Seeds copied when the clear request arrives. The gate opens on the
+  // event alone, because the filter select comes from the core domain.
+  logic seeds_clk;
+
+  l2s_clock_gate u_seeds_gate (
+    .clk         (clk),
+    .enable      (~rst_n | clear_event),
+    .test_enable (scan_en),
+    .gclk        (seeds_clk)
+  );
+
+  always_ff @(posedge seeds_clk) begin
     if (~rst_n) begin
       seeds_q[0] <= '0;
       seeds_q[1] <= '0;
-    end else if (clear_event) begin
+    end else begin
       seeds_q[clear_select] <= clear_select ? filter_seeds1 : filter_seeds0;
     end
   end
