@@ -509,6 +509,7 @@ module l2s
   l2s_tag_pipe u_tag_pipe (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .south_valid          (south_valid),
     .south_class          (south_class),
     .south_id             (south_id),

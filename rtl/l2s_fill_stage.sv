@@ -145,33 +145,60 @@ module l2s_fill_stage #(
   // ==========================================================================
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic field_clk;
     logic data_clk;
 
     always_ff @(posedge clk) begin
       if (~rst_n) begin
-        used_q[index]      <= 1'b0;
-        waiting_q[index]   <= 1'b0;
-        waiter_q[index]    <= '0;
-        entry_q[index]     <= '0;
-        version_q[index]   <= '0;
-        home_q[index]      <= '0;
-        line_q[index]      <= '0;
-        way_q[index]       <= '0;
-        way_valid_q[index] <= 1'b0;
+        used_q[index]    <= 1'b0;
+        waiting_q[index] <= 1'b0;
+        waiter_q[index]  <= '0;
       end else begin
         used_q[index]    <= used_next[index];
         waiting_q[index] <= waiting_next[index];
         waiter_q[index]  <= waiter_next[index];
-        if (take[index]) begin
-          entry_q[index]     <= in_entry;
-          version_q[index]   <= in_version;
-          home_q[index]      <= in_home;
-          line_q[index]      <= in_line;
-          way_q[index]       <= in_way;
-          way_valid_q[index] <= in_way_valid;
-        end
       end
     end
+
+    // Fields of the taken fill
+    logic [3:0]  field_entry_q;
+    logic [5:0]  field_version_q;
+    logic [2:0]  field_home_q;
+    logic [28:0] field_line_q;
+    logic [1:0]  field_way_q;
+    logic        field_way_valid_q;
+
+    l2s_clock_gate u_field_gate (
+      .clk         (clk),
+      .enable      (~rst_n | take[index]),
+      .test_enable (scan_en),
+      .gclk        (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      if (~rst_n) begin
+        field_entry_q     <= '0;
+        field_version_q   <= '0;
+        field_home_q      <= '0;
+        field_line_q      <= '0;
+        field_way_q       <= '0;
+        field_way_valid_q <= 1'b0;
+      end else begin
+        field_entry_q     <= in_entry;
+        field_version_q   <= in_version;
+        field_home_q      <= in_home;
+        field_line_q      <= in_line;
+        field_way_q       <= in_way;
+        field_way_valid_q <= in_way_valid;
+      end
+    end
+
+    assign entry_q[index]     = field_entry_q;
+    assign version_q[index]   = field_version_q;
+    assign home_q[index]      = field_home_q;
+    assign line_q[index]      = field_line_q;
+    assign way_q[index]       = field_way_q;
+    assign way_valid_q[index] = field_way_valid_q;
 
     l2s_clock_gate u_gate (
       .clk         (clk),

@@ -282,10 +282,29 @@ module l2s_rsp_queue
 
   always_ff @(posedge clk) begin
     if (~rst_n) begin
-      status_read_q        <= '0;
-      status_write_q       <= '0;
       status_body_count_q  <= '0;
       status_body_filled_q <= 1'b0;
+    end else begin
+      status_body_count_q  <= status_open ? status_when_open : status_when_held;
+      status_body_filled_q <= status_open ? (status_when_open != 4'd0) : (status_when_held != 4'd0);
+    end
+  end
+
+  // Body pointers. The gate opens on registered state alone, so that the
+  // port ready behind a take stays off the enable path.
+  logic status_pointer_clk;
+
+  l2s_clock_gate u_status_pointer_gate (
+    .clk         (clk),
+    .enable      (~rst_n | status_body_filled_q | ack_valid | done_valid),
+    .test_enable (scan_en),
+    .gclk        (status_pointer_clk)
+  );
+
+  always_ff @(posedge status_pointer_clk) begin
+    if (~rst_n) begin
+      status_read_q  <= '0;
+      status_write_q <= '0;
     end else begin
       if (status_take_body) begin
         status_read_q <= next_status(status_read_q);
@@ -296,8 +315,6 @@ module l2s_rsp_queue
       if (status_pushes == 2'd2) begin
         status_write_q <= next_status(next_status(status_write_q));
       end
-      status_body_count_q  <= status_open ? status_when_open : status_when_held;
-      status_body_filled_q <= status_open ? (status_when_open != 4'd0) : (status_when_held != 4'd0);
     end
   end
 

@@ -7,6 +7,7 @@ module l2s_tag_pipe
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // South head
   input  logic         south_valid,
@@ -590,7 +591,6 @@ module l2s_tag_pipe
       t1_remote_source_q    <= 1'b0;
       walk_yield_q          <= 1'b0;
       south_turn_q          <= 1'b0;
-      acks_pending_q        <= '0;
     end else begin
       t1_valid_q            <= grant_fill | grant_remote | walk_read | (grant_south & ~(config_grant & config_deferred));
       t1_south_read_q       <= grant_south & south_read;
@@ -613,11 +613,27 @@ module l2s_tag_pipe
       t1_remote_source_q    <= grant_remote;
       walk_yield_q          <= grant_walk & others_ok;
       south_turn_q          <= (south_turn_q | (grant_remote & south_ok)) & ~grant_south;
-      if ((grant_south & south_write) & ~ack_pushed) begin
-        acks_pending_q <= acks_up;
-      end else if (ack_pushed & ~(grant_south & south_write)) begin
-        acks_pending_q <= acks_down;
-      end
+    end
+  end
+
+  // Acknowledgements owed. The gate opens for any write at the south head,
+  // so that the grant decision stays off the enable path.
+  logic acks_clk;
+
+  l2s_clock_gate u_acks_gate (
+    .clk         (clk),
+    .enable      (~rst_n | ack_pushed | (south_valid & south_class[CLASS_WRITE])),
+    .test_enable (scan_en),
+    .gclk        (acks_clk)
+  );
+
+  always_ff @(posedge acks_clk) begin
+    if (~rst_n) begin
+      acks_pending_q <= '0;
+    end else if ((grant_south & south_write) & ~ack_pushed) begin
+      acks_pending_q <= acks_up;
+    end else if (ack_pushed & ~(grant_south & south_write)) begin
+      acks_pending_q <= acks_down;
     end
   end
 

@@ -237,7 +237,6 @@ module l2s_walker
   always_ff @(posedge clk) begin
     if (~rst_n) begin
       mode_q        <= MODE_SWEEP;
-      done_q        <= '0;
       read_q        <= '0;
       read_t1_q     <= 1'b0;
       busy_high_q   <= '0;
@@ -248,7 +247,6 @@ module l2s_walker
       request_valid_q   <= 1'b0;
     end else begin
       mode_q        <= mode_next;
-      done_q        <= done_next;
       read_q        <= read_next;
       read_t1_q     <= read_t1_next;
       busy_high_q   <= read_next;
@@ -277,6 +275,24 @@ module l2s_walker
           request_valid_q <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // Sets written, which move only at a start or a retire
+  logic done_clk;
+
+  l2s_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (~rst_n | start_epoch | start_disable | retire),
+    .test_enable (scan_en),
+    .gclk        (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    if (~rst_n) begin
+      done_q <= '0;
+    end else begin
+      done_q <= done_next;
     end
   end
 
