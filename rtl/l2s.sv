@@ -269,6 +269,8 @@ module l2s
   logic [3:0]   data_way_next;
   logic         data_read_load;
   logic         data_read_fill;
+  logic         data_t2_load;
+  logic         data_write_load;
   logic [511:0] data_t2_data;
   logic [63:0]  data_t2_mask;
   logic [511:0] data_read_data;
@@ -482,7 +484,9 @@ module l2s
       .remote_data  (remote_data[256*half +: 256]),
       .remote_mask  (remote_mask[32*half +: 32]),
       .t1_remote    (data_t1_remote),
+      .t2_load      (data_t2_load),
       .write_select (data_write_select),
+      .write_load   (data_write_load),
       .fill_data_t1 (fill_data_t1[256*half +: 256]),
       .addr_next    (data_addr_next),
       .enable       (data_enable),
@@ -627,6 +631,8 @@ module l2s
     .data_way_next        (data_way_next),
     .data_read_load       (data_read_load),
     .data_read_fill       (data_read_fill),
+    .data_t2_load         (data_t2_load),
+    .data_write_load      (data_write_load),
     .tag_enable           (tag_enable),
     .tag_write            (tag_write),
     .tag_addr             (tag_addr),

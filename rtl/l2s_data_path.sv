@@ -13,9 +13,12 @@ module l2s_data_path (
   input  logic [255:0]  remote_data,
   input  logic [31:0]   remote_mask,
   input  logic          t1_remote,
+  input  logic          t2_load,
 
-  // Write register source for the next cycle: 0 request, 1 fill, 2 merged line
+  // Write register source for the next cycle: 0 request, 1 fill, 2 merged
+  // line; its load for a data macro write in the next cycle
   input  logic [1:0]    write_select,
+  input  logic          write_load,
   input  logic [255:0]  fill_data_t1,
 
   // Macro access in T2
@@ -46,20 +49,41 @@ module l2s_data_path (
   // Request data pipeline
   // ==========================================================================
 
-  // These registers load every cycle; only a write in the matching stage reads them
+  // T2 holds the request data of a lookup, which an outbound push may take.
+  // T3 loads only for a partial write that hit, whose merge reads it; bit 1
+  // of the select marks that case and keeps the fill grant off the enable.
   logic [255:0] t1_data;
   logic [31:0]  t1_mask;
   logic [255:0] t2_data_q;
   logic [31:0]  t2_mask_q;
   logic [255:0] t3_data_q;
   logic [31:0]  t3_mask_q;
+  logic         t2_clk;
+  logic         t3_clk;
 
   assign t1_data = t1_remote ? remote_data : south_data;
   assign t1_mask = t1_remote ? remote_mask : south_mask;
 
-  always_ff @(posedge clk) begin
+  l2s_clock_gate u_t2_gate (
+    .clk         (clk),
+    .enable      (t2_load),
+    .test_enable (scan_en),
+    .gclk        (t2_clk)
+  );
+
+  l2s_clock_gate u_t3_gate (
+    .clk         (clk),
+    .enable      (write_select[1]),
+    .test_enable (scan_en),
+    .gclk        (t3_clk)
+  );
+
+  always_ff @(posedge t2_clk) begin
     t2_data_q <= t1_data;
     t2_mask_q <= t1_mask;
+  end
+
+  always_ff @(posedge t3_clk) begin
     t3_data_q <= t2_data_q;
     t3_mask_q <= t2_mask_q;
   end
@@ -71,11 +95,20 @@ module l2s_data_path (
   // Way select in T3
   // ==========================================================================
 
-  // Each channel keeps its own copy so that the select fans out locally
+  // Each channel keeps its own copy so that the select fans out locally. It
+  // loads on a hit, the only case in which T3 reads the way data.
   logic [3:0]   way_q;
   logic [255:0] way_data;
+  logic         way_clk;
 
-  always_ff @(posedge clk) begin
+  l2s_clock_gate u_way_gate (
+    .clk         (clk),
+    .enable      (way_next != 4'b0000),
+    .test_enable (scan_en),
+    .gclk        (way_clk)
+  );
+
+  always_ff @(posedge way_clk) begin
     way_q <= way_next;
   end
 
@@ -103,13 +136,37 @@ module l2s_data_path (
   // Macro inputs
   // ==========================================================================
 
+  // The address loads for every access of the next cycle and the write
+  // register for every write
   logic [255:0] write_q;
   logic [7:0]   addr_q;
   logic [1:0]   write_select_q;
+  logic         addr_clk;
+  logic         write_clk;
+
+  l2s_clock_gate u_addr_gate (
+    .clk         (clk),
+    .enable      (t2_load | write_load),
+    .test_enable (scan_en),
+    .gclk        (addr_clk)
+  );
+
+  l2s_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gclk        (write_clk)
+  );
 
   always_ff @(posedge clk) begin
     write_select_q <= write_select;
-    addr_q         <= addr_next;
+  end
+
+  always_ff @(posedge addr_clk) begin
+    addr_q <= addr_next;
+  end
+
+  always_ff @(posedge write_clk) begin
     case (write_select_q)
       2'd1:    write_q <= fill_data_t1;
       2'd2:    write_q <= merged;

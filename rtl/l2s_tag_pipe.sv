@@ -147,6 +147,8 @@ module l2s_tag_pipe
   output logic [3:0]   data_way_next,
   output logic         data_read_load,
   output logic         data_read_fill,
+  output logic         data_t2_load,
+  output logic         data_write_load,
 
   // Tag macros
   output logic [3:0]   tag_enable,
@@ -935,6 +937,11 @@ module l2s_tag_pipe
   assign data_read_fill     = t3_read_fill_q;
   assign fill_read_index_t3 = t3_fill_index_q;
   assign fill_read_index_t1 = t1_fill_index_q;
+
+  // Loads of the channels' data registers: the request data of every lookup
+  // in T1, and the write register for every data macro write in the next T2
+  assign data_t2_load    = t1_lookup;
+  assign data_write_load = (t1_valid_q & t1_write & ~t1_partial_q) | (t1_valid_q & t1_install_q) | t3_partial_hit_q;
 
   assign fill_done_valid = t3_fill_report_q;
   assign fill_done_index = t3_fill_index_q;
