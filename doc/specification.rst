@@ -288,11 +288,92 @@ clk_notice drives only the notice port registers, the notice logic and the
 write side of the two Bloom macros. Everything else is on clk_core. Both clocks
 enter on the east edge.
 
-Clock gates use the ICGx1 wrapper with its test enable on scan_en. They cover
-queue entries, fill staging entries, the read register and the walker.
-Registers that drive or capture a port are never gated, so that the tree can
-hold them within the port skew limit. In each queue that drives a port, the
-head entry is such a register and only the other entries are gated.
+Clock gates use the ICGx1 wrapper with its test enable on scan_en. Registers
+that drive or capture a port are never gated, so that the tree can hold them
+within the port skew limit. In each queue that drives a port, the head entry
+is such a register and only the other entries are gated. Every other group of
+four or more register bits that loads under an enable is behind a gate, and
+so are the data registers of both half-line channels. A gate is open in every
+cycle in which one of its registers can change, so a register that also loads
+on a reset or a clear has that condition in its gate's enable too.
+
+A gate's enable comes from registers of the gate's own clock domain. The body
+entries of the outbound queues and of the south data queue also take the port
+ready into their enable, because an entry there loads when the head is taken.
+Where the exact load condition of a register passes through the slot grant or
+a port ready, its gate opens on a wider condition from registers and the
+register keeps its own load condition behind the gate. This holds for the
+acknowledgement count and the status queue pointers. The notice seed masks
+are copied under a clk_notice gate that opens on the clear event alone, and
+the core domain's filter select is applied behind it.
+
+The table below lists the gates of the synthesized netlist, with the number
+of gates of each kind and the flops behind each gate. A letter in brackets
+stands for the entry, queue or half-line channel of the gate.
+
+=======================================  =====  ==========  ==============================================  =========================================================  ==========
+Gate                                     Count  Clock       Enable                                          Registers behind each gate                                 Flops each
+=======================================  =====  ==========  ==============================================  =========================================================  ==========
+u_fab_out.g_request[q].g_body[e].u_gate  6      clk_core    push into body entry e of request queue q       outbound request queue body entry                          632
+u_fab_out.u_response_gate                1      clk_core    push into the response body entry               outbound response queue body entry                         563
+u_fab_out.g_intake[e].u_gate             2      clk_core    remote operation taken into entry e             remote operation intake entry                              623
+u_rsp_queue.g_body[e].u_gate             7      clk_core    push into body entry e                          data queue body entry                                      523
+u_rsp_queue.g_status_body[e].u_gate      11     clk_core    first or second status push into entry e        status queue body entry                                    10
+u_rsp_queue.u_status_pointer_gate        1      clk_core    reset, status body filled, ACK or walk DONE     status queue read and write pointers                       8
+u_fill_stage.g_entry[i].u_gate           1      clk_core    fill taken into entry i                         fill line data                                             512
+u_fill_stage.g_entry[i].u_field_gate     1      clk_core    reset or fill taken into entry i                miss entry, version, home, line, way                       45
+u_miss_table.g_entry[e].u_gate           16     clk_core    reset, allocation or join of entry e            line, way, four waiting ids, waiter count                  66
+u_miss_table.u_free_gate                 1      clk_core    reset, allocation or free                       free entry count                                           5
+u_tag_pipe.u_acks_gate                   1      clk_core    reset, ACK pushed or a write at the south head  acknowledgements pending                                   4
+u_walker.g_result[i].u_gate              2      clk_core    result pushed into register i                   walk result register                                       144
+u_walker.u_done_gate                     1      clk_core    reset, walk start or retire                     walked-set pointer                                         9
+u_epoch_ctrl.u_config_gate               1      clk_core    reset or configuration applied                  epoch, previous epoch, own chiplet, way disables, walk id  28
+u_epoch_ctrl.u_seeds_gate                1      clk_core    reset or SEEDS applied                          seed masks for the next filter                             348
+u_epoch_ctrl.u_seeds_filter_gate         1      clk_core    end of a frozen epoch walk, notice domain up    seed masks of both filters                                 696
+u_epoch_ctrl.u_done_gate                 1      clk_core    reset or walk end                               id of the completed walk                                   8
+u_notice.u_row_gate                      1      clk_notice  reset, restart, wait or clear phase, clear      wait and clear row counters                                12
+u_notice.u_seeds_gate                    1      clk_notice  reset or clear event                            seed masks of both filters                                 696
+g_channel[h].u_data_path.u_t2_gate       2      clk_core    lookup in T1                                    T2 data and mask                                           288
+g_channel[h].u_data_path.u_t3_gate       2      clk_core    partial write hit in T2                         T3 data and mask                                           288
+g_channel[h].u_data_path.u_write_gate    2      clk_core    full write or install in T1, merge in T3        data macro write register                                  256
+g_channel[h].u_data_path.u_addr_gate     2      clk_core    data macro access in the next cycle             data macro address                                         8
+g_channel[h].u_data_path.u_way_gate      2      clk_core    hit in T2                                       way select                                                 4
+g_channel[h].u_data_path.u_read_gate     2      clk_core    read or fill delivery in T3                     read register                                              256
+=======================================  =====  ==========  ==============================================  =========================================================  ==========
+
+The 69 gates hold 15,287 of the 20,853 flops (73.3%). Of the 5,566 ungated
+flops, 4,318 are port registers: the south request entries, the inbound
+fabric register, the outbound request and response heads, the heads of both
+south response queues and the notice head and spare. Another 1,128 load in
+every cycle, mainly the tag pipeline's stage registers and the copy of the
+frozen filter's seeds. The last 120 are one-bit flags with enables of their
+own and queue pointers of two or three bits.
+
+The data registers of the half-line channels are read only when a later
+stage handles a lookup or a data macro access, so each loads only under the
+condition of that read. T2 keeps the request data of every lookup, which an
+outbound push may take. T3 loads for a partial write that hits, whose merge
+reads it. The write register loads for every data macro write of the next
+cycle, the address for every access and the way select on a hit. What the
+ports see is unchanged. The table below gives the duty of each enable in the
+workload activity of the release 1.0 sign-off run (run record *Review fixes,
+clean sign-off, hand-off views and release 1.0*, test workload, seed 1) and
+the saving that follows from the clock power of an ungated scan flop at that
+workload, 1.23 uW in the same run's per-instance power report.
+
+==========================  =====  ==================  ===========  ================
+Registers (both channels)   Flops  Enable              Duty         Estimated saving
+==========================  =====  ==================  ===========  ================
+T2 data and mask            576    lookup in T1        43.0%        0.40 mW
+T3 data and mask            576    partial write hit   9.9%         0.64 mW
+write register              512    data macro write    23.2%        0.48 mW
+address                     16     data macro access   55.8%        0.01 mW
+way select                  8      hit in T2           at most 39%  0.01 mW
+==========================  =====  ==================  ===========  ================
+
+The gates save about 1.5 mW of the 2.85 mW that these registers drew without
+them. Each of the ten gates costs about 2 uW, which is what the two read
+register gates draw in the same report.
 
 6.2 Crossings
 -------------
