@@ -269,6 +269,8 @@ module l2s
   logic [3:0]   data_way_next;
   logic         data_read_load;
   logic         data_read_fill;
+  logic         data_t2_load;
+  logic         data_write_load;
   logic [511:0] data_t2_data;
   logic [63:0]  data_t2_mask;
   logic [511:0] data_read_data;
@@ -482,7 +484,9 @@ module l2s
       .remote_data  (remote_data[256*half +: 256]),
       .remote_mask  (remote_mask[32*half +: 32]),
       .t1_remote    (data_t1_remote),
+      .t2_load      (data_t2_load),
       .write_select (data_write_select),
+      .write_load   (data_write_load),
       .fill_data_t1 (fill_data_t1[256*half +: 256]),
       .addr_next    (data_addr_next),
       .enable       (data_enable),
@@ -509,6 +513,7 @@ module l2s
   l2s_tag_pipe u_tag_pipe (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .south_valid          (south_valid),
     .south_class          (south_class),
     .south_id             (south_id),
@@ -626,6 +631,8 @@ module l2s
     .data_way_next        (data_way_next),
     .data_read_load       (data_read_load),
     .data_read_fill       (data_read_fill),
+    .data_t2_load         (data_t2_load),
+    .data_write_load      (data_write_load),
     .tag_enable           (tag_enable),
     .tag_write            (tag_write),
     .tag_addr             (tag_addr),
@@ -677,6 +684,7 @@ module l2s
   l2s_miss_table u_miss_table (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .south_lines        (south_lines),
     .head_select        (south_read_control_q),
     .most_waiters       (miss_most_waiters),
@@ -763,6 +771,7 @@ module l2s
   l2s_epoch_ctrl u_epoch_ctrl (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .config_apply       (config_apply),
     .config_kind        (config_kind),
     .config_id          (config_id),
@@ -807,6 +816,7 @@ module l2s
   l2s_notice u_notice (
     .clk                (clk_notice),
     .rst_n              (notice_rst_n),
+    .scan_en            (scan_en),
     .notice_valid       (notice_valid),
     .notice_ready       (notice_ready),
     .notice_addr        (notice_addr),

@@ -7,6 +7,7 @@ module l2s_tag_pipe
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // South head
   input  logic         south_valid,
@@ -146,6 +147,8 @@ module l2s_tag_pipe
   output logic [3:0]   data_way_next,
   output logic         data_read_load,
   output logic         data_read_fill,
+  output logic         data_t2_load,
+  output logic         data_write_load,
 
   // Tag macros
   output logic [3:0]   tag_enable,
@@ -590,7 +593,6 @@ module l2s_tag_pipe
       t1_remote_source_q    <= 1'b0;
       walk_yield_q          <= 1'b0;
       south_turn_q          <= 1'b0;
-      acks_pending_q        <= '0;
     end else begin
       t1_valid_q            <= grant_fill | grant_remote | walk_read | (grant_south & ~(config_grant & config_deferred));
       t1_south_read_q       <= grant_south & south_read;
@@ -613,11 +615,27 @@ module l2s_tag_pipe
       t1_remote_source_q    <= grant_remote;
       walk_yield_q          <= grant_walk & others_ok;
       south_turn_q          <= (south_turn_q | (grant_remote & south_ok)) & ~grant_south;
-      if ((grant_south & south_write) & ~ack_pushed) begin
-        acks_pending_q <= acks_up;
-      end else if (ack_pushed & ~(grant_south & south_write)) begin
-        acks_pending_q <= acks_down;
-      end
+    end
+  end
+
+  // Acknowledgements owed. The gate opens for any write at the south head,
+  // so that the grant decision stays off the enable path.
+  logic acks_clk;
+
+  l2s_clock_gate u_acks_gate (
+    .clk         (clk),
+    .enable      (~rst_n | ack_pushed | (south_valid & south_class[CLASS_WRITE])),
+    .test_enable (scan_en),
+    .gclk        (acks_clk)
+  );
+
+  always_ff @(posedge acks_clk) begin
+    if (~rst_n) begin
+      acks_pending_q <= '0;
+    end else if ((grant_south & south_write) & ~ack_pushed) begin
+      acks_pending_q <= acks_up;
+    end else if (ack_pushed & ~(grant_south & south_write)) begin
+      acks_pending_q <= acks_down;
     end
   end
 
@@ -919,6 +937,11 @@ module l2s_tag_pipe
   assign data_read_fill     = t3_read_fill_q;
   assign fill_read_index_t3 = t3_fill_index_q;
   assign fill_read_index_t1 = t1_fill_index_q;
+
+  // Loads of the channels' data registers: the request data of every lookup
+  // in T1, and the write register for every data macro write in the next T2
+  assign data_t2_load    = t1_lookup;
+  assign data_write_load = (t1_valid_q & t1_write & ~t1_partial_q) | (t1_valid_q & t1_install_q) | t3_partial_hit_q;
 
   assign fill_done_valid = t3_fill_report_q;
   assign fill_done_index = t3_fill_index_q;
