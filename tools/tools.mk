@@ -29,9 +29,12 @@ endef
 PNR            = laypnr
 PNR_OPTIONS    = -no_init -no_splash -threads $(THREADS) -exit
 
+# Options of laypnr's own, which flow/setup.tcl reads
+PNR_OPTIONS_FILE = tools/pnr_options.tcl
+
 # Run one flow stage: $(call pnr_stage,SCRIPT,LOG)
 define pnr_stage
-	$(PNR) $(PNR_OPTIONS) -log $(2) $(1) > /dev/null
+	PNR_OPTIONS_FILE=$(PNR_OPTIONS_FILE) $(PNR) $(PNR_OPTIONS) -log $(2) $(1) > /dev/null
 endef
 
 # ----------------------------------------------------------------------------
