@@ -26,7 +26,7 @@ $(BUILD)/$(1).odb: $(STAMPS)/$(1).sum $(3)
 $(BUILD)/$(1).odb: private THREADS = $(BACKEND_THREADS)
 endef
 
-$(eval $(call backend_stage,4_1_cts,cts,$(BUILD)/3_3_place.odb,flow/settings/cts.tcl $(BACKEND_COMMON)))
+$(eval $(call backend_stage,4_1_cts,cts,$(BUILD)/3_3_place.odb,flow/scan_order.tcl flow/settings/scan.tcl flow/settings/cts.tcl $(BACKEND_COMMON)))
 $(eval $(call backend_stage,5_2_route,route,$(BUILD)/4_1_cts.odb,flow/settings/route.tcl $(BACKEND_COMMON)))
 $(eval $(call backend_stage,5_3_eco,eco,$(BUILD)/5_2_route.odb,flow/settings/eco.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
 $(eval $(call backend_stage,6_final,finish,$(BUILD)/5_3_eco.odb,flow/settings/finish.tcl $(BACKEND_COMMON)))

@@ -5,6 +5,8 @@
 source flow/setup.tcl
 source flow/settings/scan.tcl
 
+# These chains give placement its scan wires. The clock tree stage orders
+# them again along the tree (flow/scan_order.tcl), with the same ends.
 load_stage 3_1_global_place
 
 set block [ord::get_db_block]
