@@ -133,8 +133,10 @@ foreach clock [all_clocks] {
 # ----------------------------------------------------------------------------
 # Each macro clock pin gets a copy of the nearest leaf buffer of its own
 # clock, driven from that leaf buffer's input, so that the macro sees the
-# arrival of the registers around it.
+# arrival of the registers around it. Once the constraints are read again,
+# the copy moves up the tree as far as the macro's hold asks.
 set macro_index 0
+set macro_copies {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm root_name
     set inst  [$iterm getInst]
@@ -171,10 +173,11 @@ foreach entry $macro_clock_pins {
     }
     $iterm connect [input_net $best]
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    insert_buffer -load_pins [get_pins $pin_name] \
-        -buffer_cell [[$best getMaster] getName] \
-        -buffer_name macro_clock_$macro_index -net_name macro_clock_$macro_index \
-        -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    set copy [insert_buffer -load_pins [get_pins $pin_name] \
+                  -buffer_cell [[$best getMaster] getName] \
+                  -buffer_name macro_clock_$macro_index -net_name macro_clock_$macro_index \
+                  -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]]]
+    lappend macro_copies [get_name $copy] $pin_name
     puts [format "%-40s on %-30s %6.1f um from its leaf" $pin_name [[input_net $best] getName] \
               [expr {$best_distance / double($dbu)}]]
     incr macro_index
@@ -219,6 +222,70 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 set_mode func
 read_sdc $::env(FLOW_SDC)
+
+# ----------------------------------------------------------------------------
+# Macro clocks ahead of their registers
+# ----------------------------------------------------------------------------
+# The SRAMs hold each input for 50 ps after their clock, longer than a
+# launching flop's clock-to-output at FF (about 36 ps), so a macro clocked
+# with its registers needs hold buffers on most write-data pins. Each macro's
+# clock buffer is instead fed one tree level higher at a time, a buffer stage
+# ahead of the registers, while its inputs miss the hold aim and their setup
+# keeps the floor.
+proc macro_input_pins {clock_pin} {
+    set pins {}
+    foreach edge [get_timing_edges -from $clock_pin] {
+        set pin [get_property $edge to_pin]
+        if {[get_property $pin direction] eq "input"} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc worst_slack {pins property} {
+    set worst 1e30
+    foreach pin $pins {
+        set worst [expr {min($worst, [get_property $pin $property])}]
+    }
+    return $worst
+}
+
+estimate_parasitics -placement
+foreach {copy_name pin_name} $macro_copies {
+    set copy   [$block findInst $copy_name]
+    set inputs [macro_input_pins [get_pins $pin_name]]
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} {
+            set input $iterm
+        }
+    }
+    set hold_before  [worst_slack $inputs slack_min]
+    set setup_before [worst_slack $inputs slack_max]
+    set levels 0
+    while {[worst_slack $inputs slack_min] < $hold_margin} {
+        set net [$input getNet]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![is_buffer_cell $driver]} break
+        $input disconnect
+        $input connect [input_net $driver]
+        estimate_parasitics -placement
+        if {[worst_slack $inputs slack_max] < $macro_setup_floor} {
+            $input disconnect
+            $input connect $net
+            estimate_parasitics -placement
+            break
+        }
+        incr levels
+    }
+    puts [format "%-40s %d levels up, hold %6.1f to %6.1f ps, setup %6.1f to %6.1f ps" $pin_name $levels \
+              $hold_before [worst_slack $inputs slack_min] $setup_before [worst_slack $inputs slack_max]]
+}
 
 report_clock_skew -scenes ss -digits 1 > $reports/cts_skew.txt
 report_clock_latency -scenes ss -digits 1 >> $reports/cts_skew.txt

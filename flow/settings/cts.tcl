@@ -29,6 +29,10 @@ set small_clock_sinks   10
 # Distance of a macro's clock buffer from the macro edge (um)
 set macro_buffer_offset 3.0
 
+# Setup that a macro's inputs keep when its clock moves up the tree (ps),
+# the closing repair's setup aim
+set macro_setup_floor   15.0
+
 # Repair margins (ps)
 set setup_margin        10.0
 set hold_margin         10.0
