@@ -104,7 +104,7 @@ FLOW_ENV = THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=
            FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
            FLOW_SLOW_LIBS="$(SLOW_CELL_LIBS)" FLOW_FAST_LIBS="$(FAST_CELL_LIBS)" \
            FLOW_MACRO_LIBS="$(MACRO_LIBS)"
-FLOW_COMMON    = flow/setup.tcl $(SDC_FILES) $(CELL_DONT_USE) tools/tools.mk
+FLOW_COMMON    = flow/setup.tcl $(SDC_FILES) $(CELL_DONT_USE) tools/tools.mk $(PNR_OPTIONS_FILE)
 LOGS           = $(BUILD)/logs
 
 # Stage NAME runs flow/SCRIPT.tcl from the database of stage PREVIOUS:

@@ -24,12 +24,14 @@ proc extract {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
 }
 
-# Setup and hold under their margins at either scene, and limit violations
+# Setup and hold under their aims at either scene, and limit violations
+set hold_aim [expr {$hold_margin + $hold_correlation}]
+
 proc misses {} {
     set found {}
     foreach scene {ss ff} {
         set handle [sta::find_scene $scene]
-        foreach {side name margin} [list max setup $::setup_margin min hold $::hold_margin] {
+        foreach {side name margin} [list max setup $::setup_margin min hold $::hold_aim] {
             set worst [sta::time_sta_ui [sta::worst_slack_scene $handle $side]]
             if {$worst < $margin} {
                 lappend found [format "%s %s %.1f ps" $name $scene $worst]
@@ -70,7 +72,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+
+    # Only ends under the hold aim get buffers. Padded beyond it as well, 63
+    # ends took 2,815 buffers here in release 1.0.
+    repair_timing -hold -hold_margin $hold_aim {*}$hold_repair_options
 
     # Cells that stand as they stood are locked while the new ones are placed.
     set locked {}

@@ -46,7 +46,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Ends that meet the hold aim get no buffer: the aim already holds the
+# margin for coupling and variation.
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

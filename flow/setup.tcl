@@ -7,6 +7,13 @@ set_thread_count $::env(THREADS)
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir    $::env(BUILD_DIR)
 
+# Options that only the place-and-route tool knows come from its own file,
+# which the environment names. Without it the commands run with OpenROAD's.
+set hold_repair_options {}
+if {[info exists ::env(PNR_OPTIONS_FILE)]} {
+    source $::env(PNR_OPTIONS_FILE)
+}
+
 # ----------------------------------------------------------------------------
 # Technology and cells
 # ----------------------------------------------------------------------------

@@ -10,5 +10,10 @@
 set setup_margin      15.0
 set hold_margin        8.0
 
+# Sign-off extracts the routed layout with another engine, which read hold
+# at FF up to 2.1 ps below the flow's own extraction of the same layout,
+# most on port inputs. Hold is repaired this much past its margin (ps).
+set hold_correlation   2.5
+
 # Most repair rounds, each a full incremental route
 set eco_rounds         2
