@@ -460,6 +460,37 @@ Mode func times both clocks at speed. Mode shift holds scan_en high and runs
 both clocks at 10 ns. The block has full scan in 17 chains, 16 on clk_core
 and one on clk_notice, inserted after synthesis. Every flop is a scan flop.
 
+6.6 Clock tree
+--------------
+
+Each clock has one tree, built under a skew bound of 25 ps over gated and free
+registers together, with its wires estimated on M5 and double spacing on the
+trunk. The SRAM clock pins are taken off before the tree is built, because
+the builder would give them a tree of their own, clocked well ahead of their
+registers. Each is then driven by a copy of the nearest leaf buffer of its
+clock.
+
+A macro clocked with the registers around it misses hold on its inputs. The
+SRAMs hold every input for 50 ps after their clock, while a launching scan
+flop's clock-to-output at FF is 35 to 45 ps (section 9.5). The copy that
+clocks a macro is therefore fed one tree level higher, so that the macro is
+clocked one buffer stage ahead of its registers, about 25 to 30 ps at FF and
+40 to 45 ps at SS. The flow moves the copy up one level at a time while the
+macro's inputs miss the hold aim of the clock tree stage (10 ps) and only as
+long as their setup keeps at least 15 ps. One level serves the data and tag
+macros. The write side of the Bloom macros meets hold at the leaf level and
+has little setup to give, so it stays there.
+
+The scan chains are stitched by location at global placement, which gives
+placement its scan wires, and ordered again once the tree stands, before any
+hold repair. The new order takes each tree depth first and, under every tree
+cell, the nearest register group or subtree first. Chain neighbours then
+share a leaf net, where the shift path meets hold through the flop's own
+clock-to-output, and otherwise the deepest tree cell that they can share.
+Each chain keeps its clock, its ports and its synchronizer pairs, the chains
+are cut to equal lengths, and the chain description is written from the new
+order.
+
 7 Floorplan
 ===========
 
@@ -717,15 +748,41 @@ the previous one took 1,118 cycles, since it waits for that walk and its clear.
 9.5 Buffers and hold
 --------------------
 
-The macros have 2,588 inputs, 44 on each tag macro, 266 on each data macro
-and 142 on each Bloom macro. Each has a 50 ps hold requirement, 55 ps with the
-derate. At FF the launching scan flop gives about 36 ps, so with the 8 ps
-uncertainty and about 20 ps of clock skew each input needs about 47 ps of
-added delay. Hold buffers give about 10 ps each at FF, so about five are
-needed per input, 12,940 in all. The clock tree and hold fixing on
-register-to-register paths add about 4,000, and the budget is 17,000 cells.
-At SS the five buffers cost about 125 ps on address and write-data paths, which
-leave a register with little logic and have room for it.
+The macros have 2,588 inputs, 44 on each tag macro, 266 on each data macro and
+142 on each Bloom macro. Each must hold for 50 ps after the macro clock (the
+10% derate of the typical-only view applies to setup). The launching scan
+flop gives 35 to 45 ps of clock-to-output at FF. On a copy of its nearest
+leaf buffer the macro is clocked 5 to 11 ps after the registers around it
+(run record *Clock tree and repair at both corners*), so with the 8 ps
+uncertainty and the hold aim of 10 ps at the clock tree stage an input needs
+up to 50 + 8 + 10 + 11 - 35 = 44 ps more than its wire gives. At about 10 ps
+a buffer at FF, that is up to four hold buffers on each input.
+
+One tree level ahead (section 6.6) the macro gains the delay of a leaf buffer
+stage, about 25 to 30 ps at FF, which covers the need of nearly every input
+together with its wire, and the hold repair buffers the few that are left.
+At SS the same stage costs about 45 ps of setup on the macro's inputs. Their
+write data and addresses leave a register with little logic, and the
+enables of the data macros have about 510 ps left at T2 (section 9.2). Of the
+macros that move, the tag macros have the least setup room.
+
+A shift path between chain neighbours needs the SI hold time of the capturing
+flop (about -5 ps at FF), the 8 ps uncertainty, the hold aim and the skew
+between the two flops. The launching flop's clock-to-QN at FF is 34 to 38 ps,
+so neighbours on one leaf net meet hold without buffers, while neighbours on
+different leaves or clock gates can lose all of it to skew, up to 34 ps at
+FF over the whole tree (run record *Review fixes, clean sign-off, hand-off
+views and release 1.0*). The order along the tree keeps neighbours on one
+leaf, so only the steps of a chain between leaves can need a buffer.
+
+The hold repairs after routing, on global-route and on extracted wires,
+buffer only the ends that miss their aim. The 8 ps margin already holds the
+allowance for coupling and variation, and padding the ends that meet it as
+well cost 2,815 buffers for 63 ends in the closing repair of release 1.0.
+Sign-off extracts the routed layout with another engine and reads hold at
+FF a few ps lower than the flow does, so the closing repair aims 2.5 ps past
+the margin on its own extraction. Most hold buffers that remain serve the
+port input registers, whose inputs may change at the mean clock arrival.
 
 9.6 Cells
 ---------
