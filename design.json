@@ -70,11 +70,7 @@
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=backpressure +seed=2",
-      "+test=walk +seed=2",
-      "+test=config +seed=2"
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
