@@ -381,7 +381,8 @@ while it is 0. Every flop shifts on the rising edge of its chain's clock.
 The scan flops drive the chain from their inverting output, so the file marks
 each cell that holds the complement of the bit shifted in and each chain
 whose output is inverted. The description is traced in the hand-off netlist
-and checked against the chain report of the stitching step.
+and checked against the chain report of the clock tree stage, which orders
+the chains along the tree.
 
 ==========  ==========  ============  ========================
 Chains      Clock       Length        Output
