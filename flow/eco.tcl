@@ -76,6 +76,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Only ends under the hold aim get buffers. Padded beyond it as well, 63
     # ends took 2,815 buffers here in release 1.0.
     repair_timing -hold -hold_margin $hold_aim {*}$hold_repair_options
+    set port_nets [keep_port_buffers]
 
     # Cells that stand as they stood are locked while the new ones are placed.
     set locked {}
@@ -109,6 +110,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                 dict set touched [$net getName] $net
             }
         }
+    }
+    foreach net $port_nets {
+        dict set touched [$net getName] $net
     }
     dict for {name net} $touched {
         set wire [$net getWire]

@@ -50,6 +50,7 @@ repair_timing -setup -setup_margin $setup_margin
 # margin for coupling and variation.
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 global_route -start_incremental
+keep_port_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement

@@ -142,3 +142,62 @@ proc check_flow_gates {} {
     }
     puts "flow gates: constrained, supplies connected, [llength $macros] macros legal"
 }
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching input drives one buffer and nothing else. Timing repair can
+# rebuild logic onto an input's net, so after each repair such loads go back
+# behind the port's buffer, and the net is kept from later repair. Returns
+# the nets that changed.
+proc keep_port_buffers {} {
+    set block   [ord::get_db_block]
+    set changed {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+
+        set buffer NULL
+        set others {}
+        set loads  {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend loads $iterm
+            set cell [lindex [get_lib_cells -quiet */[[[$iterm getInst] getMaster] getName]] 0]
+            if {$buffer eq "NULL" && $cell ne "" && [get_property $cell is_buffer]} {
+                set buffer [$iterm getInst]
+            } else {
+                lappend others $iterm
+            }
+        }
+        if {[llength $loads] == 1} {
+            set cell [lindex [get_lib_cells -quiet */[[[[lindex $loads 0] getInst] getMaster] getName]] 0]
+            if {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+                set others {}
+            }
+        }
+        if {[llength $others] == 0} {
+            $net setDoNotTouch 1
+            continue
+        }
+        if {$buffer eq "NULL"} {
+            error "input [$bterm getName] drives logic and no buffer"
+        }
+
+        set buffered NULL
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffered [$iterm getNet]
+            }
+        }
+        foreach iterm $others {
+            puts "[$bterm getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved behind [$buffer getName]"
+            $iterm disconnect
+            $iterm connect $buffered
+        }
+        $net setDoNotTouch 1
+        lappend changed $net $buffered
+    }
+    return $changed
+}
