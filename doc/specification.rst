@@ -477,9 +477,11 @@ clocks a macro is therefore fed one tree level higher, so that the macro is
 clocked one buffer stage ahead of its registers, about 25 to 30 ps at FF and
 40 to 45 ps at SS. The flow moves the copy up one level at a time while the
 macro's inputs miss the hold aim of the clock tree stage (10 ps) and only as
-long as their setup keeps at least 15 ps. One level serves the data and tag
-macros. The write side of the Bloom macros meets hold at the leaf level and
-has little setup to give, so it stays there.
+long as their setup keeps at least 15 ps. In the release 1.1 layout the data
+macros moved one or two levels and the Bloom macros' write clocks one level.
+The tag macros and the Bloom macros' read clocks stay at the leaf level,
+because the tag macros' inputs have under 35 ps of setup there and the read
+clocks' inputs meet hold already.
 
 The scan chains are stitched by location at global placement, which gives
 placement its scan wires, and ordered again once the tree stands, before any
