@@ -301,26 +301,26 @@ in the model and no slack in flat timing fails the check, as does a port with
 flat slack and no arc.
 
 The largest differences that the model check gave on the layout and views
-of release 1.0 (commit d3c5ae8) are given below, as model minus flat slack
-over setup and hold. Positive figures read better in the model.
+of release 1.1 are given below, as model minus flat slack over setup and
+hold. Positive figures read better in the model.
 
 ======  ======  =================  ================  ================  ===============
 Mode    Corner  Group better (ps)  Group worse (ps)  Port better (ps)  Port worse (ps)
 ======  ======  =================  ================  ================  ===============
-func    SS      +1.0               -0.9              +5.9              -6.3
-func    FF      +0.9               -0.4              +5.6              -4.8
-shift   SS      +0.4               -0.6              +0.4              -0.9
-shift   FF      +0.0               -0.1              +0.2              -0.4
+func    SS      +1.1               -5.9              +5.5              -5.9
+func    FF      +1.6               -1.6              +6.9              -3.0
+shift   SS      +0.5               -0.7              +0.7              -1.0
+shift   FF      +1.6               -1.4              +1.6              -1.6
 ======  ======  =================  ================  ================  ===============
 
 Shift is judged at the scan ports only. The largest single-port differences
-are in hold at the three input pins with the longest wire inside the block
-(xbar_req_wmask[39], fab_in_data[38] and fab_in_data[94], 14.5 to 15.7 fF).
-A Liberty pin carries that wire as one lumped capacitance, so a BUFx2 in
-front of it takes about 8 ps longer at SS than into the resistive wire. The
-data then reach such a pin later at the chip than in flat timing, which reads
-better in hold and worse in setup. These pins have at least 91 ps of hold
-slack at SS and 47 ps at FF within the budgets.
+are in hold at the input pins with the longest wire inside the block
+(fab_in_data[178] on this layout). A Liberty pin carries that wire as one
+lumped capacitance, so a BUFx2 in front of it takes longer at SS than into
+the resistive wire. The data then reach such a pin later at the chip than in
+flat timing, which reads better in hold and worse in setup. A single port
+may read up to 8 ps better, and the group bound of 2 ps holds at the worst
+port of every group.
 
 7.5 Port budgets and clock arrival
 ----------------------------------
@@ -333,17 +333,17 @@ register nearest the mean at both corners as the reference pin of every
 input and output delay; the budget is counted from that register's early
 arrival for minimum delays and from its late arrival for maximum delays.
 
-The arrivals measured on the hand-off views of commit d3c5ae8, from the clock
+The arrivals measured on the hand-off views of release 1.1, from the clock
 pin without a driving cell, are given below. The views build writes them to
 ``views/l2s_ss.latency`` and ``views/l2s_ff.latency``.
 
 ==========  ======  ============  =================================
 Clock       Corner  Mean (ps)     Reference early and late (ps)
 ==========  ======  ============  =================================
-clk_core    SS      359.4         335.5, 383.4
-clk_notice  SS      244.9         229.4, 260.5
-clk_core    FF      223.4         208.7, 238.2
-clk_notice  FF      155.5         146.8, 166.4
+clk_core    SS      356.0         331.1, 380.8
+clk_notice  SS      273.6         255.2, 292.0
+clk_core    FF      218.8         205.0, 232.6
+clk_notice  FF      177.3         165.7, 188.9
 ==========  ======  ============  =================================
 
 7.6 Constraints
@@ -359,9 +359,9 @@ exceptions and derates, and it reads in a fresh session with only the
 netlist, the SPEF and the kit's libraries. The committed constraints choose
 the reference register at the one corner of each session, and the hand-off
 constraints one register for both corners, chosen in shift with the scan
-enable held at the port. In the model check on the layout of release 1.0
-the port slacks of the two differed by at most 0.5 ps in functional mode and
-1.7 ps in shift.
+enable held at the port. In the model check on the layout of release 1.1
+the port slacks of the two differed by at most 1.7 ps in functional mode and
+4.9 ps in shift.
 
 The committed constraints ask for clock arrivals while they are read. OpenSTA
 then keeps the reduced parasitics of every net from that first timing update,
