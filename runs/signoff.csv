@@ -8,16 +8,16 @@ l2s,bench_read_bytes_per_cycle,64
 l2s,bench_south_wait_cycles,12
 l2s,bench_walk_cycles,523
 l2s,bench_write_bytes_per_cycle,64
-l2s,cell_area_um2,14651
+l2s,cell_area_um2,13108
 l2s,core_area_um2,79135.2
 l2s,die_area_um2,80457.8
-l2s,excepted_endpoints,46194
+l2s,excepted_endpoints,46272
 l2s,exceptions,9
-l2s,hold_slack_ns,0.010536
+l2s,hold_slack_ns,0.008836
 l2s,max_delays_ns,0.9375
 l2s,period_ns,0.9375
-l2s,power_mw,133.892
-l2s,setup_slack_ns,0.020693
-l2s,synth_cells,58285
-l2s,timed_endpoints,111893
-l2s,wire_length_um,1.11068e+06
+l2s,power_mw,125.526
+l2s,setup_slack_ns,0.017973
+l2s,synth_cells,56660
+l2s,timed_endpoints,112004
+l2s,wire_length_um,1.11428e+06
