@@ -456,3 +456,92 @@ model results from Protocol model checking, section 3.
      - own step worst-paths of make signoff, tests/test_worst_paths.py
      - fixed. Hold +10.5 ps on a scan shift path at FF, +13.4 ps on the
        worst path through an SRAM (run record 011, section 3)
+
+3 Review of the power recovery
+==============================
+
+Findings P1 to P3 came from a reading of the release 1.1 plan, which recovers
+power and area at the released outline, against the released design. Findings
+H1 to H3 came from a reading of the release 1.0 hand-off. Statuses come from
+the whole sign-off run and the release run of release 1.1 (run record 012).
+
+The table below gives each finding with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 25 22 18
+
+   * - Finding and failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - P1. The plan's first targets (126 mW, 85% of registers gated) could
+       not be met, because registers that drive or capture a port stay
+       ungated by the specification, and they alone are about a fifth of
+       all registers.
+     - medium
+     - The targets are at most 130 mW and at least 65% of registers behind
+       a clock gate, with every port register left ungated. Gating a port
+       register would be an architecture change with its own review.
+     - goal power_mw of the sign-off configuration, own check gating-final
+       of make signoff, tests/test_power_checks.py
+     - met. 125.5 mW at the workload and 15,287 of 20,853
+       registers (73.3%) behind 69 gates, with 4,338 port registers
+       ungated (run record 012)
+   * - P2. The mutant bar had no margin against new clock gates. A mutant on
+       a gate whose registers hold fixed data through the enabled cycle
+       survives as mutant 11 does, and the locked testbench cannot take a
+       new test.
+     - medium
+     - The mutants check runs on the first gated RTL commit, before layout
+       work. A survivor stays listed with its change and the reason the
+       bench cannot see it, and bench runs are only added.
+     - sign-off mutants check on the first gated RTL commit and in the whole
+       sign-off run
+     - covered. On commit 6eb5ce2 the eleven runs caught 25 of 30,
+       and with the random run at seed 4 added, 26 of 30. Survivors 0, 13,
+       29 and 31 are listed with their reasons in the verification
+       document (run record 012, section 6)
+   * - P3. The model check's shift sessions held scan_en at 1 on every pin,
+       so the timer passed no edge through a clock gate and lost every gated
+       register, and the check skipped a port with a model arc but no flat
+       slack without failing.
+     - high
+     - Finding H2 below.
+     - make model-check, tests/test_views.py
+     - fixed, as H2
+   * - H1. The timing models read up to 11 ps better than flat timing
+       (notice_ready -14.1 ps setup, +11.0 ps hold at SS), which was put
+       down to derates left out of their setup and hold arcs, and the
+       integration notes asked the chip to add up to 20 ps of hold margin.
+     - high
+     - The arcs hold the derates. The difference came from the check's flat
+       sessions: they kept the clock ports' driving cell, which the models
+       are written without, and read the parasitics before the constraints,
+       so the output loads set later never reached notice_ready and the
+       other outputs. Flat sessions now read the constraints without the
+       driving cell and the parasitics after them. The bound is 2 ps at
+       each group's worst port, and the notes ask for no extra margin.
+     - make model-check, tests/test_views.py
+     - fixed. Every group within +1.6 ps better on the release 1.1
+       layout (run record 012, section 7). The check fails on a model with
+       the hold arc of xbar_req_valid removed
+   * - H2. In shift mode a clock gate whose test enable is held at 1 passes
+       no edge in the timer, so gated registers had no flat slack, and the
+       scan ports that they drive or capture passed unmeasured.
+     - high
+     - In the model check's flat and resolved shift sessions scan_en is
+       held at 1 only on the scan flops' scan enable pins, and the gates'
+       test enables are left free. The check fails a port that has a model
+       arc and no flat slack where arcs are required.
+     - make model-check, tests/test_views.py
+     - fixed. On release 1.0, 19 of the 34 scan ports had a model arc
+       and no flat slack in shift. None has on release 1.1, and the test
+       with such a port fails the check
+   * - H3. The protocol models had not run as a whole on a released commit.
+     - low
+     - make model runs every configuration on the release commit.
+     - make model
+     - run. All 33 configurations as expected (run record 012,
+       section 8)

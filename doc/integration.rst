@@ -394,8 +394,9 @@ Chains      Clock       Length        Output
 7.8 Power and bumps
 -------------------
 
-The power of the testbench's workload run at the typical corner is 133.9 mW
-(sign-off run of commit d3c5ae8, run record 011). It is an estimate, because
+The power of the testbench's workload run at the typical corner is 125.5 mW
+in release 1.1 (sign-off run of commit 894b841, run record 012), against
+133.9 mW in release 1.0. It is an estimate, because
 the macros' views are typical only. The supply pins and the bump map assumption are those of
 section 6. The static IR drop that sign-off reports is measured from one
 source point under each bump of that map, and a different bump map needs a

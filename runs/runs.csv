@@ -32,3 +32,6 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 011_closure_and_release,RTL ef2b024 347.4x231.6,cts,0.1,0.0,10.2,,,38625,91729,d3c5ae8
 011_closure_and_release,RTL ef2b024 347.4x231.6,route,-12.0,-12.0,10.4,0,0,38958,95073,d3c5ae8
 011_closure_and_release,RTL ef2b024 347.4x231.6,finish,18.5,0.0,12.0,,0,39193,97888,d3c5ae8
+012_power_recovery_release_1_1,RTL 6eb5ce2 347.4x231.6,cts,1.4,0.0,10.8,,,37564,78157,894b841
+012_power_recovery_release_1_1,RTL 6eb5ce2 347.4x231.6,route,9.5,0.0,8.3,0,0,37650,78646,894b841
+012_power_recovery_release_1_1,RTL 6eb5ce2 347.4x231.6,finish,17.2,0.0,10.7,,0,37650,78650,894b841
