@@ -25,15 +25,15 @@ and the other rows total power.
 ==============================================  =========  ==========  =========
 Group                                           Instances  Power (mW)  Each (uW)
 ==============================================  =========  ==========  =========
-registers outside every clock gate                 10,169       13.21      1.30
-of those, loading under an enable                   7,353        9.23      1.26
-of those, driving or capturing a port               4,345        5.56      1.28
-registers behind the 32 clock gates                10,684        0.90      0.08
-clock tree buffers                                  1,567        6.21      3.96
-hold buffers (``hold*``)                           19,548        1.15      0.06
-repair buffers (``rebuffer*``)                      8,148        2.69      0.33
-standard cells, total                                            30.08
-SRAM macros, Liberty power                             14       47.81
+registers outside every clock gate              10,169     13.21       1.30
+of those, loading under an enable               7,353      9.23        1.26
+of those, driving or capturing a port           4,345      5.56        1.28
+registers behind the 32 clock gates             10,684     0.90        0.08
+clock tree buffers                              1,567      6.21        3.96
+hold buffers (``hold*``)                        19,548     1.15        0.06
+repair buffers (``rebuffer*``)                  8,148      2.69        0.33
+standard cells, total                                      30.08
+SRAM macros, Liberty power                      14         47.81
 ==============================================  =========  ==========  =========
 
 The power check adds the specification's declared SRAM power of 56 mW to
