@@ -543,5 +543,5 @@ The table below gives each finding with the test or run that covers it.
      - low
      - make model runs every configuration on the release commit.
      - make model
-     - run. All 33 configurations as expected (run record 012,
-       section 8)
+     - run. All 33 configurations as expected on the release commit
+       1482f73 (run record 012, sections 8 and 9)

@@ -304,8 +304,24 @@ recorded error.
 
 The record of section 4 was committed as commit 1482f73, the release
 commit. ``make release`` from a clean clone of it, with an empty build
-folder, was started at the time of writing, and its result is not part of
-this record yet.
+folder, checked that the checkout had no changes, built the layout and the
+views, ran the sign-off command with ``--release`` (66 minutes, 4 jobs), the
+worst paths, the own checks and the model check. The record check compared
+the 24 figures with ``runs/signoff.csv``::
+
+    PASS  routing      6 of 6 items passed, 3936 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS l2s: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    release-run passed    3945 s
+    gating-final passed       6 s
+    hold-final passed       7 s
+    model-check passed     202 s
+    11 passed, 0 failed
+
+``make model`` ran on a clean clone of the release commit at the same time
+(25 minutes) and gave every recorded result (model checks: all as
+expected).
 
 10 Not run, failed or changed on the way
 ----------------------------------------

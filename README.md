@@ -3,8 +3,8 @@
 One replica-versioned L2 slice of a multi-chiplet GPU: 64 KB in 256 sets of four ways, replicas tagged with an epoch
 version and invalidated at each kernel boundary by a walker that probes a frozen Bloom filter of the epoch's remote
 write notices. ASAP7, 937.5 ps core clock, 14 SRAM macros, restricted cell list.
-Signed off: the layout of release 1.1 (commit 1482f73) ends with SIGNOFF PASS in the whole sign-off run with
-`--record` (`make signoff`, run record 012). Its release run under `--release` (`make release`) is not yet recorded. Release 1.0 (commit 378e3f6)
+Signed off: release 1.1 (commit 1482f73) ends with SIGNOFF PASS under `--release` (`make release`, 29 passed, record
+24 of 24), on the layout whose whole sign-off run with `--record` is recorded in run record 012. Release 1.0 (commit 378e3f6)
 stays buildable from its commit.
 
 ![Routed layout](doc/images/l2s_layout.png)
@@ -95,8 +95,9 @@ What each holds and how integration uses it is in the integration notes, hand-of
 
 Release 1.1 is commit 1482f73. It recovers power and area at the outline, pins, keep-out, port budgets, function and
 speed of release 1.0, so integration can take it in place of 1.0.
-The whole sign-off run of its layout with `--record` ended with SIGNOFF PASS (28 passed) and every own check passed;
-the release run under `--release` is not yet recorded.
+`make release` from a clean clone of it, with an empty build folder, rebuilt the layout and the views, and the
+sign-off command with `--release` ended with SIGNOFF PASS (29 passed, record check 24 of 24 against
+`runs/signoff.csv`); every own check and the model check passed (11 of 11 steps, run record 012, section 9).
 
 | Figure | Release 1.0 (378e3f6) | Release 1.1 (1482f73) |
 |---|---|---|
@@ -111,7 +112,7 @@ the release run under `--release` is not yet recorded.
 | Die area, keep-out, pins, port budgets | as released | unchanged |
 | Throughput, hit latency, walk | 64/64/32 bytes, 5 cycles, 523 cycles | unchanged |
 
-Closed for release 1.1: every check of the sign-off command, the three release goals in the
+Closed for release 1.1: every check of the sign-off command and its release bars, the three release goals in the
 sign-off configuration (power, setup, hold), the own checks for gated registers and hold buffers, the model check at
 its 2 ps bound with the scan groups measured in shift, and `make model` (design review, section 3). Open: nothing on
 the pending list. The views that changed (LEF, both Liberty models, netlist, SPEF, SDC, scan chain description, GDS)
@@ -137,7 +138,7 @@ are rebuilt by `make views`, and the LEF and Liberty copies under `views/` are c
 ## Status
 
 Closed: every check of the sign-off command and every own check of `make signoff` on the layout of release 1.1; the
-model check on that layout; review findings A1 to A5 and C1 to C3 (design review, section 2) and
+release run of commit 1482f73 with the model check; review findings A1 to A5 and C1 to C3 (design review, section 2) and
 P1 to P3 and H1 to H3 (section 3); both protocol models.
 
 Open and known limits: the pending list is empty. The bench judges the freeze-acknowledge window of a walk at the
