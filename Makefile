@@ -3,13 +3,25 @@
 # ============================================================================
 
 TOP            = l2s
+
+# The ECO in work on the release 1.1 database. ECO= builds and signs off
+# release 1.1 alone, from the frozen RTL, bench and flow.
+ECO_IN_WORK    = eco1
+ECO           ?= $(ECO_IN_WORK)
+ifneq ($(ECO),)
+BUILD         ?= build/$(ECO)/$(TOP)
+RTL_FILELIST  ?= build/$(ECO)/src/$(TOP).f
+SIGNOFF_CONFIG ?= signoff/$(TOP)_$(ECO).toml
+SIGNOFF_OUT   ?= build/signoff/$(ECO)
+COMMITTED_VIEWS ?= views/$(ECO)/$(TOP)_ss.lib views/$(ECO)/$(TOP)_ff.lib
+endif
 BUILD         ?= build/$(TOP)
 STAMPS         = $(BUILD)/stamps
 
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final power-table all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
+.PHONY: eco-function model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final power-table all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -140,6 +152,11 @@ place: $(BUILD)/3_3_place.odb
 # Clock tree, routing, finishing and views
 -include flow/backend.mk
 
+# The ECO's stages on the release 1.1 database
+ifneq ($(ECO),)
+include eco/$(ECO)/eco.mk
+endif
+
 all: $(if $(wildcard flow/backend.mk),finish,place)
 
 # ----------------------------------------------------------------------------
@@ -186,8 +203,13 @@ test:
 # Landing checks
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the run fails if any step did.
+# The flow and its checks run on the release 1.1 design that the ECO starts
+# from; the ECO's patched RTL and bench get the function checks.
 ci:
-	@MAKE="$(MAKE)" scripts/ci.sh test function place equiv early check xcheck
+	@MAKE="$(MAKE) ECO=" scripts/ci.sh test function eco-function place equiv early check xcheck
+
+eco-function:
+	@$(MAKE) --no-print-directory ECO=$(ECO_IN_WORK) CI_FUNCTION_CHECKS=design,bench,mutants function
 
 # ----------------------------------------------------------------------------
 # Outside CI: protocol models and the whole sign-off from a clean checkout
@@ -224,7 +246,7 @@ floorplan-final:
 	    --def $(BUILD)/6_final.def --settings flow/settings
 
 sources-final:
-	python3 scripts/bump_sources.py --check $(BUILD)/6_final.def $(SIGNOFF_CONFIG)
+	python3 scripts/bump_sources.py --check $(BUILD)/6_final.def signoff/$(TOP)_common.toml
 
 # ----------------------------------------------------------------------------
 # Clock gating, hold buffers and power by group

@@ -28,7 +28,10 @@ endef
 
 $(eval $(call backend_stage,4_1_cts,cts,$(BUILD)/3_3_place.odb,flow/scan_order.tcl flow/settings/scan.tcl flow/settings/cts.tcl $(BACKEND_COMMON)))
 $(eval $(call backend_stage,5_2_route,route,$(BUILD)/4_1_cts.odb,flow/settings/route.tcl $(BACKEND_COMMON)))
+# An ECO build makes its closing database from its own stages.
+ifeq ($(ECO),)
 $(eval $(call backend_stage,5_3_eco,eco,$(BUILD)/5_2_route.odb,flow/settings/eco.tcl flow/settings/route.tcl $(BACKEND_COMMON)))
+endif
 $(eval $(call backend_stage,6_final,finish,$(BUILD)/5_3_eco.odb,flow/settings/finish.tcl $(BACKEND_COMMON)))
 
 cts:    $(BUILD)/4_1_cts.odb
@@ -130,7 +133,7 @@ views: $(VIEWS)/manifest.txt
 
 # Committed copies of the abstract and the timing models, which sign-off
 # compares with the ones just built
-COMMITTED_VIEWS = views/$(TOP).lef views/$(TOP)_ss.lib views/$(TOP)_ff.lib
+COMMITTED_VIEWS ?= views/$(TOP).lef views/$(TOP)_ss.lib views/$(TOP)_ff.lib
 
 views/%: $(VIEWS)/%
 	@mkdir -p $(@D)
