@@ -61,7 +61,9 @@ and the crossbar retires their ids without a response.
 After a core reset the epoch is 0. When the package is in another epoch, the
 crossbar sends an EPOCH packet with the current epoch before the first READ,
 and a SEEDS packet before the first WALK_START, because the filter opened at
-the end of the first walk takes the seeds configured last.
+the end of the first walk takes the seeds configured last. While the slice's
+notice link is faulty, a FILTER_OFF packet that sets the bit joins this
+sequence (section 2.5).
 
 2.3 Epoch boundary
 ------------------
@@ -111,6 +113,31 @@ While the notice domain of a slice is in reset, the notice source may drop the
 notices for that slice and count them as delivered for the epoch boundary.
 The walks of that slice in this time are clear-all walks, and it trusts
 neither filter afterwards.
+
+2.5 Notice link faults
+----------------------
+
+A walk keeps an entry of the ending epoch only when its filter reports no
+notice for the line, so the filter is only as good as the notice link that
+filled it. A link can lose notices while the notice domain is up, for example
+through a lane that drops notices or a notice source that firmware has
+switched off. The slice cannot see such a fault, so the system
+reports it with the FILTER_OFF configuration packet (kind 5, the filter-off
+bit in wdata[8]). While the bit is 1 every epoch walk is a clear-all walk,
+which invalidates every entry of the ending epoch. Unlike EPOCH, the packet
+needs no epoch number and leaves the open miss entries as they are. It is
+answered with DONE once it is applied (*Icefield-L2S slice interface*,
+sections on configuration packets and trusted filters). A slice of release
+1.1 answers kind 5 with ERROR, and there an EPOCH before each WALK_START is
+the only way to force clear-all walks.
+
+While a slice's notice link is faulty, the system sends FILTER_OFF with the
+bit set after every core reset of that slice, before its first WALK_START.
+A core reset clears the bit, and the two clear-all walks after the reset
+would otherwise leave both filters trusted, so that the third walk could keep
+a replica whose notice was lost. A notice reset keeps the bit. The system
+clears the bit only after the link is good again. The two walks after that
+FILTER_OFF are clear-all walks, and the third is the first normal walk.
 
 3 Clocks and resets
 ===================

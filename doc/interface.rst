@@ -219,8 +219,8 @@ Value  Name    Sent for
 =====  ======  ============================================================================
 0      DATA    a READ, with the line in xbar_rsp_data
 1      ACK     a WRITE, once its forward has been transferred and its local update is done
-2      DONE    a CONFIG packet of kinds 0 to 4, once its effect is complete (section 5.3)
-3      ERROR   op 3, a CONFIG packet of kinds 5 to 15, and a READ or WRITE before the own chiplet is known
+2      DONE    a CONFIG packet of kinds 0 to 5, once its effect is complete (section 5.3)
+3      ERROR   op 3, a CONFIG packet of kinds 6 to 15, and a READ or WRITE before the own chiplet is known
 =====  ======  ============================================================================
 
 A request answered with ERROR has no effect. It makes no lookup, no
@@ -232,8 +232,9 @@ Responses come from two queues, which are listed below.
 ============  =======  ==================================================================
 Queue         Entries  Holds
 ============  =======  ==================================================================
-data queue    8        DATA, ERROR and the DONE of OWN_CHIPLET, EPOCH and SEEDS, in the
-                       order in which their operations passed the tag slot
+data queue    8        DATA, ERROR and the DONE of OWN_CHIPLET, EPOCH, SEEDS and
+                       FILTER_OFF, in the order in which their operations passed the
+                       tag slot
 status queue  12       ACK, in the order in which the forwards were transferred, and the
                        DONE of WAY_DISABLE and WALK_START when their walk ends
 ============  =======  ==================================================================
@@ -268,10 +269,13 @@ Kind  Name         Field                 Applied                               D
 4     WALK_START   none                  when the walker is idle and the       when the walk has ended
                                          clear after the last epoch walk
                                          is done or skipped
+5     FILTER_OFF   wdata[8]              when the walker is idle and the       when applied
+                                         clear after the last epoch walk
+                                         is done or skipped
 ====  ===========  ====================  ====================================  =====================================
 
 The walker is idle when no walk runs and the DONE of the last walk has entered
-the status queue.
+the status queue. Kinds 6 to 15 are answered with ERROR and have no effect.
 
 OWN_CHIPLET sets the chiplet number of this slice. Until the first one after a
 core reset, READ and WRITE requests are answered with ERROR and
@@ -295,6 +299,16 @@ and DONE is sent when that walk ends. A zero bit enables its way again.
 WAY_DISABLE leaves open miss entries as they are.
 
 WALK_START ends the epoch (section 8.3).
+
+FILTER_OFF writes wdata[8] into the filter-off bit. Every FILTER_OFF makes
+both filters untrusted, whether it sets the bit or clears it, and while the
+bit is 1 no filter becomes trusted, so every epoch walk is a clear-all walk
+(section 8.5). It waits for the closing clear of the last walk for the same
+reason as EPOCH. Unlike EPOCH it needs no epoch number and leaves E, the
+seeds, the way disables, the open miss entries, the queues and all other state
+as they are. FILTER_OFF serves a slice whose notice link loses notices while
+the notice domain is up (integration notes, section on notice link faults).
+Release 1.1 has no filter-off bit and answers kind 5 with ERROR.
 
 6 Fabric messages
 =================
@@ -398,9 +412,9 @@ south WRITE                       an entry in the outbound request queue of its 
 remote READ                       an entry on outbound channels 1 and 2
 remote WRITE                      an entry on outbound channel 2
 FILL                              a data queue place for each of its slots
-CONFIG, kinds 0 to 4              the two stages after the slot empty (section 5.3), and a data
+CONFIG, kinds 0 to 5              the two stages after the slot empty (section 5.3), and a data
                                   queue place for a packet answered when applied
-CONFIG, kinds 5 to 15             a data queue place for its ERROR
+CONFIG, kinds 6 to 15             a data queue place for its ERROR
 op 3                              a data queue place for its ERROR
 READ or WRITE before OWN_CHIPLET  a data queue place for its ERROR
 ================================  ==============================================================
@@ -583,8 +597,8 @@ last epoch walk is done or was skipped. It then takes effect:
 DONE is sent when the walk ends. If the walk froze its filter and the core
 domain has not seen the notice domain in reset since, the filter of parity E-1
 is then cleared and opened for epoch E+1 with the masks last configured, and
-it becomes trusted. Otherwise the clear is skipped, and the filter stays open
-and untrusted.
+it becomes trusted unless the filter-off bit is 1. Otherwise the clear is
+skipped, and the filter stays open and untrusted.
 
 A frozen filter takes no notice until its clear has opened it again. Notices
 of epoch E+1 can arrive as soon as every slice has sent its DONE, which may be
@@ -624,11 +638,20 @@ freeze has been acknowledged.
 -------------------
 
 A filter becomes trusted when it is cleared and opened at the end of an epoch
-walk that froze it. A core reset, a notice reset as seen by the core domain,
-and an EPOCH packet make both filters untrusted, so the next two walks are
-clear-all walks. An active walk becomes a clear-all walk, inline probes
-included, as soon as the core domain sees a notice reset. It then drops its
-freeze and skips its closing clear, so that filter stays untrusted.
+walk that froze it, provided that the filter-off bit is 0. A core reset, a
+notice reset as seen by the core domain, an EPOCH packet and a FILTER_OFF
+packet make both filters untrusted, so the next two walks are clear-all walks.
+An active walk becomes a clear-all walk, inline probes included, as soon as
+the core domain sees a notice reset. It then drops its freeze and skips its
+closing clear, so that filter stays untrusted.
+
+While the filter-off bit is 1, the closing clear of an epoch walk still clears
+its filter and opens it, and the filter gathers notices as before, but it does
+not become trusted. Every epoch walk is then a clear-all walk, inline probes
+included. After a FILTER_OFF that clears the bit, the next two walks are
+clear-all walks and their closing clears make both filters trusted, so the
+third walk is the first normal walk again. A walk never sees the bit change
+while it runs, because FILTER_OFF waits for the walker to be idle.
 
 A clear-all walk reports every entry of epoch E-1 and so invalidates it. It
 waits for the freeze acknowledge when the notice domain is up, and never for
@@ -686,8 +709,8 @@ channel leave in slot order too.
      - The FILL is delivered and not installed.
    * - WALK_START or EPOCH against open misses
      - Every open entry becomes deliver-only. Its READs get the FILL data, and
-       later READs open new entries. WAY_DISABLE leaves open entries as they
-       are.
+       later READs open new entries. WAY_DISABLE and FILTER_OFF leave open
+       entries as they are.
    * - WRITE to an entry of version E or E-1
      - The entry is updated, whatever the probe and the walk state.
    * - READ of an entry of version E-1 in a set not yet walked
@@ -728,14 +751,49 @@ channel leave in slot order too.
        written. While the filter is frozen or being cleared, the notice waits
        with notice_ready low, and all later notices wait behind it.
    * - CONFIG against south traffic
-     - In slot order. EPOCH, WAY_DISABLE and WALK_START wait as given in
-       section 5.3, and the south requests behind a waiting packet wait with
-       it, while fabric traffic and fills go on. Remote requests wait too
-       once the packet waits only for the two stages after the slot to empty.
+     - In slot order. EPOCH, WAY_DISABLE, WALK_START and FILTER_OFF wait as
+       given in section 5.3, and the south requests behind a waiting packet
+       wait with it, while fabric traffic and fills go on. Remote requests
+       wait too once the packet waits only for the two stages after the slot
+       to empty.
        Requests behind a WALK_START see the new epoch.
    * - OWN_CHIPLET and SEEDS against traffic
      - Applied in the cycle after the slot, for operations in later slots.
        SEEDS affect only the next filter opened.
+   * - FILTER_OFF after a WALK_START, while the walk runs or its closing
+       clear is pending
+     - FILTER_OFF waits at the slot, and the south requests behind it wait
+       too. It is applied only after the walk's DONE has entered the status
+       queue and the closing clear is done or skipped. The walk and its
+       clear follow the bit as it was before the packet, and FILTER_OFF then
+       makes both filters untrusted. The walk's DONE leaves by the status
+       queue and FILTER_OFF's DONE by the data queue, so the order of the two
+       DONEs at the port is free. The application point shows only in the
+       next walk.
+   * - WALK_START after FILTER_OFF
+     - Slot order. The walk finds both filters untrusted and is a clear-all
+       walk, whichever value FILTER_OFF wrote.
+   * - FILTER_OFF and EPOCH
+     - Slot order, and each waits for the walker and the closing clear. The
+       outcome is the same in either order: both filters untrusted, E from
+       EPOCH, the filter-off bit from FILTER_OFF, and open miss entries
+       deliver-only from EPOCH.
+   * - FILTER_OFF and WAY_DISABLE
+     - Slot order. A FILTER_OFF behind a WAY_DISABLE waits until the clear
+       walk's DONE has entered the status queue. A WAY_DISABLE behind a
+       FILTER_OFF starts its clear walk once FILTER_OFF is applied. Neither
+       changes the state that the other writes, and the order of their DONEs
+       at the port is free.
+   * - FILTER_OFF against a notice reset
+     - The filter-off bit is kept, and both filters become untrusted. The
+       core domain drops a pending closing clear when it sees the notice
+       reset, so a FILTER_OFF that waits for that clear is applied once the
+       walker is idle. FILTER_OFF never waits for the end of a notice reset.
+   * - FILTER_OFF against a core reset
+     - The core reset clears the bit, whether or not a FILTER_OFF accepted
+       before the reset was applied, and that packet gets no response. The
+       system sends FILTER_OFF again after the reset while the notice link
+       is faulty (integration notes, section on notice link faults).
    * - READ or WRITE before the first OWN_CHIPLET
      - Answered with ERROR, no effect. fab_in_ready[0] is low until
        OWN_CHIPLET has been applied.
@@ -767,17 +825,19 @@ clock with that clock running. The effect of each reset alone is given below.
 =============  ===============================================================================
 Reset          Effect
 =============  ===============================================================================
-rst_core_n     Queues, miss table and fill staging empty. E, way disables and seeds zero,
-               own chiplet unknown, both filters untrusted, no walk. After release a sweep
-               of the 256 sets invalidates every tag. The notice domain sees the reset,
-               restarts its handshakes, clears both filters and then raises notice_ready.
-               A walk that starts before then freezes its filter later (section 8.3).
-               Responses to requests accepted before the reset are never sent.
+rst_core_n     Queues, miss table and fill staging empty. E, way disables, seeds and the
+               filter-off bit zero, own chiplet unknown, both filters untrusted, no walk.
+               After release a sweep of the 256 sets invalidates every tag. The notice
+               domain sees the reset, restarts its handshakes, clears both filters and
+               then raises notice_ready. A walk that starts before then freezes its
+               filter later (section 8.3). Responses to requests accepted before the
+               reset are never sent.
 rst_notice_n   Both filters are lost and cleared, and both handshakes restart from zero.
-               The core domain drops any pending freeze or clear and marks both filters
-               untrusted. A walk during which the core domain sees the notice domain in
-               reset is clear-all from then on and skips its closing clear, and a walk
-               that starts in that time freezes nothing. South and fabric traffic go on.
+               The core domain drops any pending freeze or clear, marks both filters
+               untrusted and keeps the filter-off bit. A walk during which the core
+               domain sees the notice domain in reset is clear-all from then on and skips
+               its closing clear, and a walk that starts in that time freezes nothing.
+               South and fabric traffic go on.
 =============  ===============================================================================
 
 The readies during and after each reset are given below. A valid output is low
@@ -816,8 +876,11 @@ epoch E          6       0            EPOCH, WALK_START
 seed masks       348     0            SEEDS, for the next filter opened
 filter masks     2x348   0            copied from the seed masks when a filter is opened
 way disables     4       0            WAY_DISABLE
-filter trusted   2       0            set when a filter is cleared and opened at a walk end,
-                                      cleared by EPOCH and by either reset
+filter trusted   2       0            set when a filter is cleared and opened at a walk end
+                                      while filter off is 0, cleared by EPOCH, by FILTER_OFF
+                                      and by either reset
+filter off       1       0            FILTER_OFF, cleared by a core reset and kept through a
+                                      notice reset
 ===============  ======  ===========  ========================================================
 
 With all masks zero both hashes are zero, so every notice sets bit 0 of its row

@@ -48,12 +48,13 @@ Notices arrive on their own clock. Each notice sets two bits in one row of the
 open filter. A boundary is a configuration packet, WALK_START, which
 increments the epoch and starts the walker. The walk freezes the filter of the
 ending epoch whenever the notice domain is up. When that filter is not
-trusted, which means that it was not cleared at the end of its previous walk
-or that a reset or EPOCH packet came since, the walk is a clear-all walk,
-which treats every entry of the ending epoch as reported. When the walk ends,
-the notice side clears the frozen filter and opens it for the epoch after
-next. A filter that was not frozen, or whose freeze was lost to a notice
-reset, is not cleared.
+trusted, which means that it was not cleared at the end of its previous walk,
+that the filter-off bit was set when it was cleared, or that a reset, EPOCH
+or FILTER_OFF packet came since, the walk is a clear-all walk, which treats
+every entry of the ending epoch as reported. When the walk ends, the notice
+side clears the frozen filter and opens it for the epoch after next. A filter
+that was not frozen, or whose freeze was lost to a notice reset, is not
+cleared.
 
 3 Pipeline
 ==========
@@ -296,6 +297,10 @@ four or more register bits that loads under an enable is behind a gate, and
 so are the data registers of both half-line channels. A gate is open in every
 cycle in which one of its registers can change, so a register that also loads
 on a reset or a clear has that condition in its gate's enable too.
+The filter-off bit (filter_off_q in u_epoch_ctrl) loads on a core reset and
+when FILTER_OFF is applied, which the enable of u_config_gate
+(~rst_n | config_apply) already covers, so it is clocked from that gate and
+the enable is unchanged.
 
 A gate's enable comes from registers of the gate's own clock domain. The body
 entries of the outbound queues and of the south data queue also take the port
@@ -327,7 +332,8 @@ u_miss_table.u_free_gate                 1      clk_core    reset, allocation or
 u_tag_pipe.u_acks_gate                   1      clk_core    reset, ACK pushed or a write at the south head  acknowledgements pending                                   4
 u_walker.g_result[i].u_gate              2      clk_core    result pushed into register i                   walk result register                                       144
 u_walker.u_done_gate                     1      clk_core    reset, walk start or retire                     walked-set pointer                                         9
-u_epoch_ctrl.u_config_gate               1      clk_core    reset or configuration applied                  epoch, previous epoch, own chiplet, way disables, walk id  28
+u_epoch_ctrl.u_config_gate               1      clk_core    reset or configuration applied                  epoch, previous epoch, own chiplet, way disables,          29
+                                                                                                                walk id, filter-off bit
 u_epoch_ctrl.u_seeds_gate                1      clk_core    reset or SEEDS applied                          seed masks for the next filter                             348
 u_epoch_ctrl.u_seeds_filter_gate         1      clk_core    end of a frozen epoch walk, notice domain up    seed masks of both filters                                 696
 u_epoch_ctrl.u_done_gate                 1      clk_core    reset or walk end                               id of the completed walk                                   8
@@ -341,13 +347,16 @@ g_channel[h].u_data_path.u_way_gate      2      clk_core    hit in T2           
 g_channel[h].u_data_path.u_read_gate     2      clk_core    read or fill delivery in T3                     read register                                              256
 =======================================  =====  ==========  ==============================================  =========================================================  ==========
 
-The 69 gates hold 15,287 of the 20,853 flops (73.3%). Of the 5,566 ungated
-flops, 4,318 are port registers: the south request entries, the inbound
-fabric register, the outbound request and response heads, the heads of both
-south response queues and the notice head and spare. Another 1,128 load in
-every cycle, mainly the tag pipeline's stage registers and the copy of the
-frozen filter's seeds. The last 120 are one-bit flags with enables of their
-own and queue pointers of two or three bits.
+The flop counts of u_config_gate and the totals are those of release 1.2,
+which adds the filter-off flop behind that gate to the layout of release 1.1
+and removes no flop. The 69 gates hold 15,288 of the 20,854 flops (73.3%),
+against 28 flops behind u_config_gate and 15,287 of 20,853 in release 1.1.
+Of the 5,566 ungated flops, 4,318 are port registers: the south request
+entries, the inbound fabric register, the outbound request and response
+heads, the heads of both south response queues and the notice head and spare.
+Another 1,128 load in every cycle, mainly the tag pipeline's stage registers
+and the copy of the frozen filter's seeds. The last 120 are one-bit flags with
+enables of their own and queue pointers of two or three bits.
 
 The data registers of the half-line channels are read only when a later
 stage handles a lookup or a data macro access, so each loads only under the
@@ -411,8 +420,8 @@ accepted for the filter is written. Until the acknowledge is seen, inline
 probes report every line and the walker holds its first set read. For a
 clear, the notice side writes zero into the 64 rows, copies the masks, opens
 the filter for the epoch after next and flips its acknowledge, and the core
-domain marks the filter trusted. The clear is requested only at the end of a
-walk that still holds its freeze.
+domain marks the filter trusted unless the filter-off bit is set. The clear is
+requested only at the end of a walk that still holds its freeze.
 
 Every walk freezes its filter because the closing clear is requested with DONE.
 Notices of the next epoch can arrive once the system has every DONE, and a
@@ -422,6 +431,20 @@ and the walk after next would keep lines written elsewhere. The protocol
 model stops on this stale data when the freeze is left out (Protocol model
 checking, configuration clear_all_without_freeze).
 
+The filter-off bit, written by FILTER_OFF, enters only the next state of the
+two trusted bits. A FILTER_OFF clears both trusted bits, and a completed
+closing clear sets the trusted bit of its filter only while the filter-off
+bit is 0. The walk start takes its clear-all decision from the trusted bit of
+the ending filter alone and does not read the filter-off bit. An untrusted
+filter already makes the walk clear-all, so a second gate on the bit would be
+redundant, and neither the protocol model nor the testbench could ever see it
+matter. A fault in either gate would go unseen by both.
+
+The bit reaches the tag slot only through the trusted bits and the clear-all
+register that the walk start loads from them. The new logic therefore stays
+off the tag slot's one-cycle path (tag compare, version check and way select
+into the data-macro enables, section 9.2).
+
 6.4 Resets
 ----------
 
@@ -430,14 +453,17 @@ clock, and every flop in the block resets synchronously, because the ASAP7
 scan flops have no asynchronous reset.
 
 A core reset alone empties every queue, the miss table and fill staging, sets
-the epoch, way disables and seed masks to zero, and forgets the own chiplet.
+the epoch, way disables, seed masks and the filter-off bit to zero, and
+forgets the own chiplet.
 After release the tag pipeline sweeps all 256 sets to invalidate every tag
 before xbar_req_ready and fab_in_ready rise. The notice domain sees the core
 reset through its synchronizer and restarts. A walk that starts before the
 restart has finished requests its freeze once the core domain sees the notice
 domain up, provided that at least two sets remain to be read, and the walker
 holds those reads until the acknowledge. The walk then ends with its clear, so
-the two walks after a core reset leave both filters trusted.
+the two walks after a core reset leave both filters trusted. For this reason a
+system with a faulty notice link sends FILTER_OFF after every core reset
+(integration notes, section on notice link faults).
 
 A notice reset alone loses both filters. After any restart the notice side
 returns its toggles to zero, waits a few cycles, clears both filters and only
@@ -446,9 +472,9 @@ it returns its own toggles to zero, drops any pending handshake and clears
 both trusted bits. An active walk becomes a clear-all walk, inline probes
 included, drops its freeze and skips its closing clear, so the filter that it
 would have cleared stays untrusted until its next walk. South and fabric
-traffic go on throughout. An EPOCH packet clears both trusted bits too. The
-timing of each reset at the ports is given in the interface, section on
-resets.
+traffic go on throughout. A notice reset keeps the filter-off bit. An EPOCH
+or FILTER_OFF packet clears both trusted bits too. The timing of each reset
+at the ports is given in the interface, section on resets.
 
 No ready is high while the logic behind its port is in reset or sweeping, and
 no valid output is high during its own domain's reset.
@@ -459,6 +485,9 @@ no valid output is high during its own domain's reset.
 Mode func times both clocks at speed. Mode shift holds scan_en high and runs
 both clocks at 10 ns. The block has full scan in 17 chains, 16 on clk_core
 and one on clk_notice, inserted after synthesis. Every flop is a scan flop.
+The filter-off flop of release 1.2 is added to the routed layout of release
+1.1 and joins the clk_core chain nearest to it, so that one chain grows by one
+flop and the chain description is written again.
 
 6.6 Clock tree
 --------------
