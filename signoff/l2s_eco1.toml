@@ -21,11 +21,20 @@ gds   = "build/eco1/l2s/6_final.gds"
 # Frozen layout
 # ----------------------------------------------------------------------------
 
+# The ECO only adds cells, with every start cell locked in place. Excepted:
+# the gates of the changed registers' old cones that drive nothing once the
+# patched cones are in (entry_class_q bits 2 and 5 of both south entries,
+# _087150_ to _087163_; trusted_q of both filters, _060842_ to _060844_,
+# _093454_ to _093458_ and rebuffer9803), and the new filter-off register,
+# which joins a leaf of the configuration gate's clock tree.
 [frozen]
 start  = "build/l2s/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled from the first ECO run"
+except = ["_087150_", "_087157_", "_087160_", "_087163_",
+          "_060842_", "_060843_", "_060844_", "_093454_", "_093455_", "_093456_", "_093457_", "_093458_",
+          "rebuffer9803",
+          "u_epoch_ctrl.filter_off_q$_DFFE_PP_"]
+reason = "removed: the old cones' gates of the changed registers, which drive nothing after the patch; added to the clock tree: the filter-off register of the patch"
 
 # ----------------------------------------------------------------------------
 # Release 1.2 goals

@@ -92,3 +92,25 @@ eco-patch: $(BUILD)/7_1_patch.odb
 views/$(ECO)/%: $(VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Hold correlation
+# ----------------------------------------------------------------------------
+# Hold of every register on the flow's extraction against sign-off's, from
+# the sign-off run's parasitics; fails when sign-off reads hold lower than the
+# flow by more than the closing repair's guard.
+.PHONY: hold-correlation hold-correlation-release
+
+hold-correlation hold-correlation-release: hold-correlation%:
+	@mkdir -p $(BUILD)/reports
+	@$(FLOW_ENV) ECO_REGISTERS=eco/$(ECO)/registers.txt \
+	    SIGNOFF_SPEF_SS=$(SIGNOFF_OUT)/$(or $(*:-%=%),full)/parasitics/SS.spef \
+	    SIGNOFF_SPEF_FF=$(SIGNOFF_OUT)/$(or $(*:-%=%),full)/parasitics/FF.spef \
+	    CORRELATION_REPORT=$(BUILD)/reports/hold_correlation$*.txt \
+	    $(call pnr_stage,eco/$(ECO)/correlation.tcl,$(LOGS)/hold_correlation$*.log); \
+	 status=$$?; cat $(BUILD)/reports/hold_correlation$*.txt; \
+	 if [ $$status -ne 0 ]; then grep -h "^Error\|ERROR" $(LOGS)/hold_correlation$*.log; fi; exit $$status
+
+SIGNOFF_CHECKS += hold-correlation
+RELEASE_CHECKS = release-tree release-run worst-paths-release hold-correlation-release \
+                 $(filter-out signoff-run worst-paths hold-correlation,$(SIGNOFF_CHECKS)) model-check

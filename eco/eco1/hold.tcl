@@ -1,5 +1,5 @@
 # ============================================================================
-# hold.tcl    Second ECO round: whole-block timing and hold repair
+# hold.tcl    Second ECO round: whole-block timing, setup and hold repair
 # ============================================================================
 
 source flow/setup.tcl
@@ -69,7 +69,8 @@ proc extract {} {
 # Hold round
 # ----------------------------------------------------------------------------
 # Every end under the hold aim gets buffers, ends of the release 1.1 layout
-# included. Cells of the start database keep their masters and places.
+# included. The patched cones are timed on routed wires here for the first
+# time, so setup is repaired too, on the patch's own cells.
 set hold_aim [expr {$hold_margin + $hold_correlation}]
 
 proc misses {} {
@@ -119,11 +120,17 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     puts "eco1 hold round $round: [expr {[llength $found] ? [join $found {, }] : {nothing to repair}}]"
     if {![llength $found]} break
 
+    # Cells of the start database keep their masters and places.
     set before_cells {}
+    set locked {}
     foreach inst [$block getInsts] {
-        dict set before_cells [$inst getName] [[$inst getMaster] getName]
+        dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
         if {[dict exists $start_names [$inst getName]]} {
             $inst setDoNotTouch 1
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
     }
     set before_pins [net_pins]
@@ -133,16 +140,15 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     repair_timing -hold -hold_margin $hold_aim {*}$hold_repair_options
     keep_port_buffers
 
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_names $name] && [lrange [dict get $before_cells $name] 1 2] ne [$inst getLocation]} {
+            error "eco1 hold round $round: $name of the start database moved"
+        }
     }
 
     # Nets whose pins changed, and those of resized cells, whose pins may
@@ -155,7 +161,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     }
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before_cells $name] || [dict get $before_cells $name] eq [[$inst getMaster] getName]} continue
+        if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

@@ -400,10 +400,16 @@ global_connect
 # ----------------------------------------------------------------------------
 # New nets get placement estimates; every other net keeps sign-off's
 # parasitics, which the hold aim is set on, so it needs no correlation guard.
-# Nothing that stands in the database is resized or removed by repair.
+# Nothing that stands in the database is resized, removed or moved by
+# repair or legalization.
+set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]]} {
         $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
 }
 estimate_parasitics -placement
@@ -417,18 +423,22 @@ keep_port_buffers
 # ----------------------------------------------------------------------------
 # Placement of new cells, every other cell locked
 # ----------------------------------------------------------------------------
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
+
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lrange [dict get $start $name] 1 2] ne [$inst getLocation]} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    error "eco1: cells of the start database moved: [join [lrange $moved 0 9] {, }]"
+}
 
 # ----------------------------------------------------------------------------
 # Routing of the nets whose pins changed
