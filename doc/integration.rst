@@ -131,8 +131,11 @@ sections on configuration packets and trusted filters). A slice of release
 1.1 answers kind 5 with ERROR, and there an EPOCH before each WALK_START is
 the only way to force clear-all walks.
 
-While a slice's notice link is faulty, the system sends FILTER_OFF with the
-bit set after every core reset of that slice, before its first WALK_START.
+When a slice's notice link becomes faulty, the system sends FILTER_OFF with
+the bit set before the next WALK_START of that slice, because the filter that
+gathers notices at that time has already lost some. While the link stays
+faulty, the system sends FILTER_OFF with the bit set again after every core
+reset of that slice, before its first WALK_START.
 A core reset clears the bit, and the two clear-all walks after the reset
 would otherwise leave both filters trusted, so that the third walk could keep
 a replica whose notice was lost. A notice reset keeps the bit. The system

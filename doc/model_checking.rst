@@ -24,6 +24,19 @@ addressed to the slice are discarded until it is released. Besides the data
 checks, every open miss entry must at all times have its READ or its FILL in
 flight, so that a request lost anywhere is caught in the state that loses it.
 
+The message model also holds the FILTER_OFF packet (kind 5) and the notice
+link of each slice. A link is good or faulty, and neither a core reset nor a
+notice reset changes it. While it is faulty, every notice to the slice passes
+through the notice port, where it may be lost. The filter-off bit is cleared
+by a core reset and kept through a notice reset. A FILTER_OFF is queued in
+order with the WALK_STARTs of its slice and holds the south requests behind
+it. It is applied when no walk runs and the closing clear of the last walk is
+done or skipped, in any state of the restart sequence, and a core reset
+discards it with the other queued packets. Applying it makes both filters
+untrusted. While the bit is set, a closing clear opens its filter without
+making it trusted. A checker counts the walks after the bit is cleared, and
+the first two must be clear-all walks.
+
 The pipeline model holds the tag slot of one set cycle by cycle, from the
 grant at T0 to the responses at T4. It contains the tag and data ways, the
 miss table with its waiting ids, one fill staging entry, the outbound queues
@@ -46,6 +59,22 @@ configuration packet counts every remote request granted while it waits only
 for T1 and T2 to empty. A south READ or WRITE counts the remote requests that
 take the last channel-2 place that it needs while it could go. The count
 starts again when the south request is granted.
+
+For FILTER_OFF the pipeline model also holds the trusted registers, named by
+role rather than by parity: the filter of the current epoch, which the next
+walk probes, and the filter of the previous epoch, which the last walk froze
+and its closing clear opened. A walk starts as a clear-all walk when the
+filter that it probes is untrusted, and it does not read the bit. A filter
+has missed notices when the link was faulty at any time since its freeze, and
+only then may a WALK_START report fewer lines than were written elsewhere.
+FILTER_OFF waits at the slot as WALK_START does and takes effect in the cycle
+after its slot. Its DONE passes the pipeline to the response queue at T4, with
+a place reserved at T0 as for EPOCH.
+
+In both models the system sends FILTER_OFF set whenever it owes one, that is
+after the link fails and after a core reset while the link is faulty, and it
+sends the slice no WALK_START while it owes one. It sends FILTER_OFF clear only
+while the bit is set, the link is good and nothing is owed.
 
 ``make model`` (``protocol/run.sh``) builds each configuration with rumur,
 compiles it with ``-O2 -mcx16`` and runs it on four threads with a limit of
@@ -97,61 +126,103 @@ cannot tell a forwarded READ still in the slice from one held by memory. It
 therefore does not separate the discard rule from the quiescence rule, and
 shows only that quiescence covering forwarded READs removes the loss.
 
+The FILTER_OFF configurations have a faulty link at chiplet 1 only. The table
+below lists what each of them leaves out.
+
+=======================  ========  ====================================================
+Configuration            Model     Left out
+=======================  ========  ====================================================
+filter_off_core_reset    messages  the third chiplet, notice resets, evictions and the
+                                   order check (up to two core resets of chiplet 1)
+filter_off_notice_reset  messages  the third chiplet, core resets, evictions and the
+                                   order check (one notice reset of chiplet 1)
+filter_off_walks         pipeline  the second way and line, way disables, remote
+                                   requests and notice resets
+filter_off_remote        pipeline  the second way and line, way disables, partial
+                                   writes and notice resets (one south request
+                                   outstanding)
+=======================  ========  ====================================================
+
+In the message model configurations chiplet 0 homes the line and writes it,
+and chiplet 1 reads it, so every lost notice comes from a write at the home.
+Remote writes forwarded to the home, faulty links at more than one slice, and
+core and notice resets together with FILTER_OFF are left out. With a third
+chiplet the core reset configuration ran past five minutes. Redundant packets,
+a set while nothing is owed or a clear while the bit is clear, are not sent.
+
+In the pipeline model a notice reset still only turns the active walk into a
+clear-all walk and leaves the trusted registers, whose handling at a notice
+reset the message model covers, so the FILTER_OFF configurations of the
+pipeline model have no notice resets. In filter_off_remote a FILTER_OFF never
+meets an open miss entry, because it is the one outstanding south request,
+and the remote requests granted while it waits are counted against a limit
+of three, as in packet_behind_remote. A
+clear-all walk that starts on an untrusted filter does not wait for the freeze
+acknowledge in the model, which only adds orders.
+
 3 Results
 =========
 
 The table below gives every configuration with its result as expected. The
-message model results come from the last full run of ``make model`` on
-2026-12-22, from 21:55 to 22:20 UTC. The pipeline model gained the hold of
-remote requests behind a waiting packet and the turn between remote and south
-requests after that run, and all its configurations ran again on the same
-day, from 22:31 to 22:38 UTC. Configurations with an expected error switch
-one rule back to an earlier form of the specification, or one interlock off,
-and must stop on that error. The states of such a configuration vary from run
-to run, because the four threads reach the error in different orders.
+figures come from one run of ``protocol/run.sh`` on the working tree that
+adds FILTER_OFF to both models, on 2026-12-23 from 16:37 to 17:15 UTC.
+Configurations with an expected error switch one rule, interlock or system
+contract to a wrong or earlier form and must stop on that error. The states
+of such a configuration vary from run to run, because the four threads reach
+the error in different orders. Every configuration without FILTER_OFF that
+must pass explored exactly as many states as before the change, so the new
+state leaves its behaviour unchanged.
 
 ==========================  ========  ===============================  ============  ======
 Configuration               Model     Expected                         States        Time
 ==========================  ========  ===============================  ============  ======
-epochs                      messages  pass                             7,507,234     78 s
-joins                       messages  pass                             4,938,980     49 s
-notice_reset                messages  pass                             4,167,762     39 s
-core_reset                  messages  pass                             2,732,224     26 s
-both_resets                 messages  pass                             17,315,700    178 s
+epochs                      messages  pass                             7,507,234     79 s
+joins                       messages  pass                             4,938,980     47 s
+notice_reset                messages  pass                             4,167,762     38 s
+core_reset                  messages  pass                             2,732,224     25 s
+both_resets                 messages  pass                             17,315,700    177 s
 channels                    messages  pass                             84,402        1 s
-shared_memory_channel       messages  deadlock                         378           0 s
-joins_across_walk_start     messages  stale data                       9,047         0 s
-clear_all_without_freeze    messages  stale data                       2,358,044     20 s
-reset_clear_opens_none      messages  deadlock                         27,704        1 s
-walk_start_before_done      messages  stale data                       297,842       3 s
+shared_memory_channel       messages  deadlock                         52            0 s
+joins_across_walk_start     messages  stale data                       4,809         0 s
+clear_all_without_freeze    messages  stale data                       682,989       5 s
+reset_clear_opens_none      messages  deadlock                         31,665        0 s
+walk_start_before_done      messages  stale data                       264,221       2 s
 reset_drops_requests        messages  fabric dropped                   16            0 s
-home_reset_forwards         messages  pass                             1,048,768     12 s
-home_reset_drops_forwards   messages  open miss entry                  131           0 s
-home_reset_drops_reads      messages  open miss entry                  26            0 s
-memory_line_order           messages  pass                             1,780,416     26 s
-memory_reorders_line        messages  home copy current                1,580         0 s
-lookups                     pipeline  pass                             4,925,418     19 s
-remote_requests             pipeline  pass                             1,638,252     8 s
-way_disables                pipeline  pass                             28,743,168    107 s
-walks                       pipeline  pass                             35,737,932    131 s
-walks_one_way               pipeline  pass                             12,986,186    39 s
-walks_remote                pipeline  pass                             1,048,128     4 s
-packet_behind_remote        pipeline  pass                             692,022       2 s
-south_behind_remote_writes  pipeline  pass                             1,289,370     6 s
-partial_without_interlock   pipeline  stale data                       117,284       0 s
-compare_without_flight      pipeline  stale data                       158,099       1 s
-fill_ignores_writes         pipeline  stale data                       80,159        0 s
-reserve_after_slot          pipeline  queue overflow                   739           0 s
-walker_without_interlock    pipeline  data of another line             1,719,822     4 s
-writes_skip_unusable        pipeline  stale data                       545,477       1 s
-packet_without_hold         pipeline  starved: a configuration packet  46,896        1 s
-south_without_turn          pipeline  starved: a south request         40,448        0 s
+home_reset_forwards         messages  pass                             1,048,768     13 s
+home_reset_drops_forwards   messages  open miss entry                  61            0 s
+home_reset_drops_reads      messages  open miss entry                  31            0 s
+memory_line_order           messages  pass                             1,780,416     29 s
+memory_reorders_line        messages  home copy current                1,591         0 s
+filter_off_core_reset       messages  pass                             7,005,854     60 s
+filter_off_notice_reset     messages  pass                             13,813,336    111 s
+clear_trusts_while_off      messages  stale data                       817,109       5 s
+filter_off_before_clear     messages  fewer than two clear-all walks   192,583       1 s
+filter_off_not_resent       messages  stale data                       2,494,751     19 s
+lookups                     pipeline  pass                             4,925,418     24 s
+remote_requests             pipeline  pass                             1,638,252     10 s
+way_disables                pipeline  pass                             28,743,168    142 s
+walks                       pipeline  pass                             35,737,932    212 s
+walks_one_way               pipeline  pass                             12,986,186    65 s
+walks_remote                pipeline  pass                             1,048,128     5 s
+filter_off_walks            pipeline  pass                             7,451,966     37 s
+filter_off_remote           pipeline  pass                             11,552,676    69 s
+partial_without_interlock   pipeline  stale data                       37,906        0 s
+compare_without_flight      pipeline  stale data                       221,880       1 s
+fill_ignores_writes         pipeline  stale data                       247,346       1 s
+reserve_after_slot          pipeline  queue overflow                   971           0 s
+walker_without_interlock    pipeline  data of another line             4,425,052     20 s
+writes_skip_unusable        pipeline  stale data                       3,028,540     13 s
+packet_behind_remote        pipeline  pass                             692,022       5 s
+south_behind_remote_writes  pipeline  pass                             1,289,370     7 s
+walks_trust_while_off       pipeline  stale data                       5,174,694     26 s
+packet_without_hold         pipeline  starved: a configuration packet  47,049        0 s
+south_without_turn          pipeline  starved: a south request         16,782        0 s
 ==========================  ========  ===============================  ============  ======
 
-The times count the model run only, 433 s for the message model and 323 s
+The times count the model run only, 612 s for the message model and 637 s
 for the pipeline model. With the build of each configuration the full run
-took 25 minutes and the pipeline run 7 minutes, on a machine shared with
-other jobs.
+took 38 minutes, on a machine shared with other jobs. The longest
+configuration, walks, took 212 s of its 300 s limit.
 
 4 Findings
 ==========
@@ -257,3 +328,73 @@ The model lets the walker take both slots after a partial WRITE, n+1 and n+2,
 and passes, so the walker needs no distance from a partial write. A READ whose
 stale entry lies in a disabled way is delivered only, so a set never holds two
 valid entries of one line, in a disabled way or not.
+
+4.3 FILTER_OFF
+--------------
+
+The writer of the models had to decide the following.
+
+* The faulty link is a state of each slice that neither reset changes. It may
+  fail and be repaired any number of times, and it loses notices only while
+  faulty.
+* A link that fails owes a FILTER_OFF set before the next WALK_START, as a core
+  reset during a fault does. Notices lost before the bit is applied are covered
+  only because applying it makes the filter of the current epoch untrusted
+  before the walk that would probe it. With that obligation removed, a separate
+  run of the message model with the settings of clear_trusts_while_off, but
+  the closing clear as specified, stopped on stale data after 17,820 states,
+  at the first walk after the fault.
+* The system clears the bit only while the link is good and it owes nothing.
+* The bit enters only the closing clear. The clear-all decision of a walk
+  start reads the trusted registers alone. A separate run of
+  clear_trusts_while_off in which the walk start also read the bit ended
+  without error after 1,283,762 states, so that second gate would hide the
+  fault that the configuration shows.
+* A filter's missed state starts again at its freeze and not at its clear,
+  because notices of the next epoch can wait for the clear and be lost while
+  they wait.
+
+The system contract that follows is stated with the restart sequence in
+*Icefield-L2S slice integration notes*. FILTER_OFF set must reach the slice
+before the first WALK_START after the link may have lost a notice, and again
+after every core reset before the first WALK_START, for as long as the link is
+faulty. FILTER_OFF clear is sent only once the link is good.
+
+With these rules the four FILTER_OFF configurations that must pass find no
+stale data, no deadlock and no other error. Each counterexample below is a
+directed case of the testbench.
+
+* clear_trusts_while_off: the link of chiplet 1 fails and the system sends
+  FILTER_OFF set, which chiplet 1 applies before its next WALK_START, so that
+  walk is a clear-all walk. Its closing clear makes its filter trusted
+  although the bit is set. The next walk probes the other filter, which is
+  still untrusted, and is a clear-all walk too. In the epoch after it,
+  chiplet 1 reads the line and installs it from memory, chiplet 0 writes it,
+  and the notice is lost on the link. The third walk probes the trusted
+  filter and keeps the replica, and the next read of chiplet 1 returns the
+  line without the write. walks_trust_while_off shows the same case in the
+  pipeline model.
+* filter_off_not_resent: the link of chiplet 1 fails, and chiplet 1 is reset
+  before the system has sent FILTER_OFF set. The system restarts it with
+  OWN_CHIPLET and EPOCH only. The first two walks after the reset are
+  clear-all walks, and the closing clear of the first makes its filter
+  trusted, because the reset cleared the bit. Chiplet 1 then reads the line,
+  chiplet 0 writes it, the notice is lost, and the third walk trusts that
+  filter and keeps the stale replica.
+* filter_off_before_clear: FILTER_OFF clear is applied while the closing clear
+  of the last walk is pending. That clear then makes its filter trusted, and
+  the second walk after the bit is cleared is a normal walk. With the count
+  check removed, a separate run of the same configuration found no stale data
+  in 1,127,598 states. FILTER_OFF clear has already made the other filter
+  untrusted, so the first walk after it drops every replica of the epochs in
+  which notices were lost. The wait for the clear therefore keeps the two
+  clear-all walks of the specification rather than the data, and the
+  testbench can see it only through the second walk after the clear, which
+  must drop a replica whose line has no notice.
+
+Cover statements in a separate copy of both models, run on the four
+FILTER_OFF configurations that pass, confirmed that the models reach a
+FILTER_OFF applied before EPOCH, during a notice reset, behind a queued
+WALK_START and with open miss entries and staged fills, a lost notice, a
+clear-all walk that drops a replica while the bit is set, and a normal walk
+after the bit is cleared.

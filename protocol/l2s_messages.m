@@ -24,6 +24,12 @@ const
   RESETS_LAST       : 2;
   ORDER_CHECK       : true;
 
+  -- FILTER_OFF packets and notice link faults, on the chiplets in range
+  FILTER_OFF_PACKETS : false;
+  LINK_FAULTS        : false;
+  LINKS_FIRST        : 0;
+  LINKS_LAST         : 2;
+
   -- Orders in which memory may perform the requests of channel 2
   CHANNEL_ORDER     : 0;
   LINE_ORDER        : 1;
@@ -40,6 +46,9 @@ const
   QUIESCE_INBOUND   : true;
   QUIESCE_FORWARDS  : true;
   MEMORY_ORDER      : LINE_ORDER;
+  OFF_GATES_TRUST   : true;
+  OFF_WAITS_CLEAR   : true;
+  SYSTEM_SENDS_OFF  : true;
 
   LIVE              : 3;
   ISSUED            : 0;
@@ -111,6 +120,10 @@ type
     notice_down  : boolean;
     late         : boolean;
     starting     : boolean;
+    filter_off   : boolean;
+    off_queued   : boolean;
+    off_value    : boolean;
+    off_behind   : 0..2;
   end;
 
   NoticeSide : record
@@ -134,13 +147,20 @@ var
   resets_left  : 0..RESET_LIMIT;
   draining     : boolean;
 
+  -- The notice link of each slice, and the FILTER_OFF set that the system
+  -- owes the slice before its next WALK_START
+  link_faulty  : array[Chiplet] of boolean;
+  owes_off     : array[Chiplet] of boolean;
+
   -- Checker state: the latest value performed at the home, the epoch age at
-  -- which each value was overwritten there, how far each write has got, and
-  -- each chiplet's last write of a line.
+  -- which each value was overwritten there, how far each write has got,
+  -- each chiplet's last write of a line, and the clear-all walks still owed
+  -- after FILTER_OFF clears the bit.
   home_value   : array[Line] of Value;
   superseded   : array[Value] of Age;
   reached      : array[Value] of Reach;
   last_write   : array[Chiplet] of array[Line] of LastWrite;
+  forced_walks : array[Chiplet] of 0..2;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -623,14 +643,20 @@ end;
 
 function south_open(c: Chiplet): boolean;
 begin
-  return !draining & slice[c].setup = RUNNING & slice[c].walk_starts = 0;
+  return !draining & slice[c].setup = RUNNING & slice[c].walk_starts = 0 & !slice[c].off_queued;
+end;
+
+-- A FILTER_OFF at the head of the packets, ahead of every queued WALK_START
+function off_at_head(c: Chiplet): boolean;
+begin
+  return slice[c].off_queued & slice[c].off_behind = 0;
 end;
 
 function quiet(): boolean;
 begin
   for c: Chiplet do
     if slice[c].setup != RUNNING | slice[c].walk != NO_WALK | slice[c].walk_starts > 0
-       | slice[c].out_slice.count > 0 | slice[c].out_memory.count > 0
+       | slice[c].off_queued | slice[c].out_slice.count > 0 | slice[c].out_memory.count > 0
        | fills[c].count > 0 then
       return false;
     endif;
@@ -715,7 +741,12 @@ begin
       s.notice_down := false;
       s.late := false;
       s.starting := false;
+      s.filter_off := false;
+      s.off_queued := false;
     end;
+    link_faulty[c] := false;
+    owes_off[c] := false;
+    forced_walks[c] := 0;
     notice[c].in_reset := false;
     notice[c].clear_needed := false;
     notice[c].open[0] := true;
@@ -821,7 +852,9 @@ ruleset c: Chiplet; l: Line do
         if BOUNDARIES then
           for d: Chiplet do
             if d != c then
-              if notice_accepts(d, 0) then
+              -- A faulty link passes every notice through the port, where
+              -- it may be lost.
+              if notice_accepts(d, 0) & !link_faulty[d] then
                 notice[d].bit[0][l] := true;
               else
                 notice[d].pending[0][l] := true;
@@ -1028,6 +1061,7 @@ rule "kernel boundary"
          -> slice[c].walk_starts = 0 & slice[c].walk != WALKING
      end)
   & (forall c: Chiplet do slice[c].walk_starts < 2 end)
+  & (forall c: Chiplet do owes_off[c] -> slice[c].setup = IN_RESET end)
   & !exists l: Line do write_to_home_pending(l) end
   & (forall c: Chiplet do forall l: Line do
        !notice[c].pending[0][l] | notice[c].in_reset end end)
@@ -1089,13 +1123,21 @@ ruleset c: Chiplet do
 
   rule "walk-start applied"
     slice[c].setup = RUNNING & slice[c].walk_starts > 0 & slice[c].walk = NO_WALK
-    & (freezes(c) -> notice_running(c))
+    & !off_at_head(c) & (freezes(c) -> notice_running(c))
   ==>
   var q: Parity;
   begin
     alias s: slice[c] do
       q := s.epoch % 2;
       s.walk_starts := s.walk_starts - 1;
+      if s.off_queued then
+        s.off_behind := s.off_behind - 1;
+      endif;
+      if forced_walks[c] > 0 then
+        assert !freezes(c) | !s.trusted[q]
+          "filter off: fewer than two clear-all walks after the bit was cleared";
+        forced_walks[c] := forced_walks[c] - 1;
+      endif;
       s.froze := false;
       if freezes(c) then
         -- The freeze handshake completes before E moves on, and the
@@ -1167,8 +1209,83 @@ ruleset c: Chiplet do
       notice[c].bit[q][l] := false;
     end;
     notice[c].open[q] := true;
-    slice[c].trusted[q] := true;
+    slice[c].trusted[q] := !(OFF_GATES_TRUST & slice[c].filter_off);
     slice[c].walk := NO_WALK;
+  end;
+
+end;
+
+-- ----------------------------------------------------------------------------
+-- FILTER_OFF and the notice link
+-- ----------------------------------------------------------------------------
+
+-- The system sends FILTER_OFF set when it owes one, and clear once the link
+-- is good again. The packet waits behind the WALK_STARTs already queued.
+ruleset c: Chiplet; v: boolean do
+
+  rule "filter-off sent"
+    FILTER_OFF_PACKETS & c >= LINKS_FIRST & c <= LINKS_LAST & !draining
+    & slice[c].setup != IN_RESET & !slice[c].off_queued
+    & (v -> owes_off[c])
+    & (!v -> slice[c].filter_off & !link_faulty[c] & !owes_off[c])
+  ==>
+  begin
+    slice[c].off_queued := true;
+    slice[c].off_value := v;
+    slice[c].off_behind := slice[c].walk_starts;
+    if v then
+      owes_off[c] := false;
+    endif;
+  end;
+
+end;
+
+ruleset c: Chiplet do
+
+  rule "filter-off applied"
+    off_at_head(c) & slice[c].setup != IN_RESET
+    & (slice[c].walk = NO_WALK | (!OFF_WAITS_CLEAR & slice[c].walk = CLEARING))
+  ==>
+  begin
+    alias s: slice[c] do
+      s.filter_off := s.off_value;
+      s.trusted[0] := false;
+      s.trusted[1] := false;
+      if !s.off_value then
+        forced_walks[c] := 2;
+      endif;
+      s.off_queued := false;
+      undefine s.off_value;
+      undefine s.off_behind;
+    end;
+  end;
+
+  -- Notices lost before FILTER_OFF takes effect are covered only if it
+  -- comes ahead of the next WALK_START, so a fault owes one as well.
+  rule "link fails"
+    LINK_FAULTS & c >= LINKS_FIRST & c <= LINKS_LAST & !draining & !link_faulty[c]
+  ==>
+  begin
+    link_faulty[c] := true;
+    owes_off[c] := true;
+  end;
+
+  rule "link repaired"
+    link_faulty[c] & !draining
+  ==>
+  begin
+    link_faulty[c] := false;
+  end;
+
+end;
+
+ruleset c: Chiplet; q: Parity; l: Line do
+
+  rule "notice lost"
+    notice[c].pending[q][l] & link_faulty[c]
+  ==>
+  begin
+    notice[c].pending[q][l] := false;
   end;
 
 end;
@@ -1300,7 +1417,13 @@ ruleset c: Chiplet do
       s.notice_down := false;
       s.late := false;
       s.starting := true;
+      s.filter_off := false;
+      s.off_queued := false;
+      undefine s.off_value;
+      undefine s.off_behind;
     end;
+    owes_off[c] := SYSTEM_SENDS_OFF & link_faulty[c];
+    forced_walks[c] := 0;
     notice[c].clear_needed := true;
     notice[c].open[0] := false;
     notice[c].open[1] := false;

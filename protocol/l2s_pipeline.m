@@ -20,6 +20,10 @@ const
   WALK_STARTS       : true;
   NOTICE_RESETS     : true;
 
+  -- FILTER_OFF packets, sent only in answer to notice link faults
+  FILTER_OFF_PACKETS : false;
+  LINK_FAULTS        : false;
+
   -- Remote grants ahead of the south request at the head before it counts
   -- as starved; 0 leaves it unchecked.
   PACKET_WAIT_LIMIT  : 0;
@@ -35,6 +39,7 @@ const
   WRITES_UNUSABLE     : true;
   PACKET_HOLDS_REMOTE : true;
   SOUTH_TURN          : true;
+  OFF_GATES_TRUST     : true;
 
 type
   Way     : 0..WAYS-1;
@@ -48,7 +53,7 @@ type
   Version : enum { CURRENT, PREVIOUS, OLDER };
 
   Kind : enum { BUBBLE, READ, WRITE, PARTIAL, REMOTE_READ, REMOTE_WRITE,
-                FILL, WALK_READ, WALK_WRITE, WALK_START, WAY_DISABLE };
+                FILL, WALK_READ, WALK_WRITE, WALK_START, WAY_DISABLE, FILTER_OFF };
 
   Reader : record
     valid     : boolean;
@@ -116,6 +121,7 @@ type
     mask     : array[Way] of boolean;
     reported : array[Line] of boolean;
     written  : array[Line] of boolean;
+    off      : boolean;
   end;
 
   WalkKind : enum { NO_WALK, EPOCH_WALK, DISABLE_WALK };
@@ -147,6 +153,17 @@ var
   clear_pending : boolean;
   done_pending  : boolean;
 
+  -- The filter of the current epoch, which the next walk probes, and that of
+  -- the previous epoch, frozen by the last walk and opened by its clear. A
+  -- filter has missed notices if the link was faulty since its freeze.
+  filter_off       : boolean;
+  trusted_current  : boolean;
+  trusted_previous : boolean;
+  missed_current   : boolean;
+  missed_previous  : boolean;
+  link_faulty      : boolean;
+  owes_off         : boolean;
+
   out_slice    : 0..QUEUE_DEPTH;
   out_memory   : 0..QUEUE_DEPTH;
   out_response : 0..QUEUE_DEPTH;
@@ -164,6 +181,11 @@ var
 function is_lookup(k: Kind): boolean;
 begin
   return k = READ | k = WRITE | k = PARTIAL | k = REMOTE_READ | k = REMOTE_WRITE;
+end;
+
+function is_packet(k: Kind): boolean;
+begin
+  return k = WALK_START | k = WAY_DISABLE | k = FILTER_OFF;
 end;
 
 function is_write(k: Kind): boolean;
@@ -303,7 +325,7 @@ begin
   if k = READ | k = WRITE | k = PARTIAL then
     return 1;
   endif;
-  if k = FILL then
+  if k = FILL | k = FILTER_OFF then
     return 1;
   endif;
   return 0;
@@ -469,6 +491,9 @@ begin
   if south.kind = WAY_DISABLE then
     return walk = NO_WALK & !done_pending;
   endif;
+  if south.kind = FILTER_OFF then
+    return walk = NO_WALK & !clear_pending & !done_pending & room(FILTER_OFF, 0);
+  endif;
   return false;
 end;
 
@@ -486,7 +511,7 @@ begin
   if !south.valid then
     return false;
   endif;
-  if south.kind = WALK_START | south.kind = WAY_DISABLE then
+  if is_packet(south.kind) then
     return stage[1].kind = BUBBLE & stage[2].kind = BUBBLE & packet_ready();
   endif;
   if south.kind = READ & !read_can_go(south.line) then
@@ -679,29 +704,41 @@ begin
     endif;
   end;
 
+  -- The walk freezes the filter of the ending epoch and probes it, and the
+  -- other filter takes the new epoch. The bit is not read here.
+  clear_all := !trusted_current;
+  trusted_current := trusted_previous;
+  trusted_previous := false;
+  missed_current := missed_previous;
+  missed_previous := link_faulty;
+
   walk := EPOCH_WALK;
   frozen := false;
   walk_arrived := false;
   walk_read := false;
   walk_decided := false;
   walked := false;
-  clear_all := false;
   reported := r.reported;
 end;
 
 -- Configuration packets take effect in the cycle after their slot
 procedure apply_config();
 begin
-  if stage[1].kind = WALK_START then
+  switch stage[1].kind
+  case WALK_START:
     begin_epoch_walk(south);
-  else
+  case WAY_DISABLE:
     disabled := south.mask;
     walk := DISABLE_WALK;
     walk_arrived := false;
     walk_read := false;
     walk_decided := false;
     walked := false;
-  endif;
+  else
+    filter_off := south.off;
+    trusted_current := false;
+    trusted_previous := false;
+  endswitch;
   undefine south;
   south.valid := false;
 end;
@@ -748,7 +785,7 @@ begin
   yield := walker_yield;
   walker_yield := false;
 
-  if stage[1].kind = WALK_START | stage[1].kind = WAY_DISABLE then
+  if is_packet(stage[1].kind) then
     apply_config();
     return;
   endif;
@@ -866,7 +903,7 @@ begin
     passed_over := 0;
     south_turn := false;
     o.kind := south.kind;
-    if o.kind = WALK_START | o.kind = WAY_DISABLE then
+    if is_packet(o.kind) then
       return;
     endif;
     o.line := south.line;
@@ -1054,7 +1091,7 @@ begin
       assert out_response < QUEUE_DEPTH "outbound read data queue overflow";
       out_response := out_response + 1;
     endif;
-  case FILL:
+  case FILL, FILTER_OFF:
     respond(1);
   else
   endswitch;
@@ -1130,6 +1167,13 @@ begin
   end;
   clear_pending := false;
   done_pending := false;
+  filter_off := false;
+  trusted_current := true;
+  trusted_previous := true;
+  missed_current := false;
+  missed_previous := false;
+  link_faulty := false;
+  owes_off := false;
   out_slice := 0;
   out_memory := 0;
   out_response := 0;
@@ -1179,26 +1223,85 @@ ruleset l: Line; k: Kind do
   end;
 end;
 
+-- Lines of a pattern: bit l of the number stands for line l
+function in_pattern(pattern: 0..7; l: Line): boolean;
+var bit: 0..8;
+begin
+  bit := 1;
+  for k: Line do
+    if k < l then
+      bit := bit * 2;
+    endif;
+  end;
+  return (pattern / bit) % 2 = 1;
+end;
+
+function within(part: 0..7; whole: 0..7): boolean;
+begin
+  for l: Line do
+    if in_pattern(part, l) & !in_pattern(whole, l) then
+      return false;
+    endif;
+  end;
+  return true;
+end;
+
 -- The walk-start carries the lines written elsewhere in the ending epoch.
--- The frozen filter reports those lines, or every line with false positives.
-ruleset written: 0..7; extra: boolean do
+-- The frozen filter reports those lines, or every line with false positives,
+-- less the lost ones when it has missed notices. The system sends no
+-- WALK_START while it owes a FILTER_OFF.
+ruleset written: 0..7; extra: boolean; lost: 0..7 do
   rule "walk-start packet"
-    WALK_STARTS & !draining & !south.valid & outstanding < OUTSTANDING_LIMIT
+    WALK_STARTS & !draining & !south.valid & outstanding < OUTSTANDING_LIMIT & !owes_off
     & written < FILTER_PATTERNS & (FALSE_POSITIVES | !extra)
+    & lost < FILTER_PATTERNS & within(lost, written) & (lost = 0 | missed_current)
   ==>
-  var bit: 0..8;
   begin
     undefine south;
     south.valid := true;
     south.kind := WALK_START;
-    bit := 1;
     for l: Line do
-      south.written[l] := (written / bit) % 2 = 1;
-      south.reported[l] := south.written[l] | extra;
-      bit := bit * 2;
+      south.written[l] := in_pattern(written, l);
+      south.reported[l] := (south.written[l] & !in_pattern(lost, l)) | extra;
     end;
     outstanding := outstanding + 1;
   end;
+end;
+
+-- FILTER_OFF set is sent when the system owes one, and clear once the link
+-- is good again.
+ruleset off: boolean do
+  rule "filter-off packet"
+    FILTER_OFF_PACKETS & !draining & !south.valid & outstanding < OUTSTANDING_LIMIT
+    & (off -> owes_off) & (!off -> filter_off & !link_faulty & !owes_off)
+  ==>
+  begin
+    undefine south;
+    south.valid := true;
+    south.kind := FILTER_OFF;
+    south.off := off;
+    outstanding := outstanding + 1;
+    if off then
+      owes_off := false;
+    endif;
+  end;
+end;
+
+rule "link fails"
+  LINK_FAULTS & !draining & !link_faulty
+==>
+begin
+  link_faulty := true;
+  missed_current := true;
+  missed_previous := true;
+  owes_off := true;
+end;
+
+rule "link repaired"
+  link_faulty & !draining
+==>
+begin
+  link_faulty := false;
 end;
 
 ruleset mask0: boolean; mask1: boolean do
@@ -1274,6 +1377,7 @@ rule "clear handshake done"
 ==>
 begin
   clear_pending := false;
+  trusted_previous := !(OFF_GATES_TRUST & filter_off);
 end;
 
 -- DONE takes a response entry only when one is free beyond those reserved
