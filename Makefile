@@ -220,7 +220,7 @@ model:
 # The own checks cover what the sign-off command does not measure. Each runs,
 # also after a failure, and the target fails if any did.
 SIGNOFF_CHECKS = signoff-run worst-paths scan-final celllist-final floorplan-final sources-final gating-final \
-                 hold-final xcheck
+                 hold-final xcheck $(ECO_CHECKS)
 
 signoff: $(BUILD)/6_final.gds
 	@MAKE="$(MAKE)" scripts/ci.sh $(SIGNOFF_CHECKS)

@@ -62,6 +62,10 @@ puts $report [format "%-28s %.1f" near_ps $near]
 puts $report [format "%-28s %.1f" guard_ps $hold_correlation]
 puts $report [format "%-28s %.2f" largest_gap_ps $worst_gap]
 puts $report [format "%-28s %s" largest_gap_end $worst_end]
+if {$worst_end ne ""} {
+    puts $report [format "%-28s flow %.1f, sign-off %.1f" largest_gap_slacks_ps \
+        [dict get $flow $worst_end] [dict get $signoff $worst_end]]
+}
 puts $report ""
 puts $report "# ends of the patched cones"
 set registers {}
@@ -75,8 +79,10 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 foreach register $registers {
     foreach pin {D SI} {
-        set name $register/$pin
-        if {![dict exists $flow $name]} continue
+        set name [string map {[ \\[ ] \\]} $register]/$pin
+        if {![dict exists $flow $name]} {
+            error "no hold slack of $name"
+        }
         puts $report [format "%-52s flow %7.1f  sign-off %7.1f" $name [dict get $flow $name] [dict get $signoff $name]]
     }
 }

@@ -111,6 +111,6 @@ hold-correlation hold-correlation-release: hold-correlation%:
 	 status=$$?; cat $(BUILD)/reports/hold_correlation$*.txt; \
 	 if [ $$status -ne 0 ]; then grep -h "^Error\|ERROR" $(LOGS)/hold_correlation$*.log; fi; exit $$status
 
-SIGNOFF_CHECKS += hold-correlation
+ECO_CHECKS = hold-correlation
 RELEASE_CHECKS = release-tree release-run worst-paths-release hold-correlation-release \
                  $(filter-out signoff-run worst-paths hold-correlation,$(SIGNOFF_CHECKS)) model-check
