@@ -545,3 +545,85 @@ The table below gives each finding with the test or run that covers it.
      - make model
      - run. All 33 configurations as expected on the release commit
        1482f73 (run record 012, sections 8 and 9)
+
+4 Review of the FILTER_OFF ECO
+==============================
+
+Findings E1 to E5 came from a reading of the release 1.2 plan, which adds
+configuration kind 5 (FILTER_OFF) as an ECO on the routed release 1.1
+database, against the released design. Finding J1 came from a reading of the
+release 1.1 hand-off. Statuses come from the runs of run record 013.
+
+The table below gives each finding with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 25 22 18
+
+   * - Finding and failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - E1. The locked case file of the configuration run expects ERROR for
+       kind 5, so a patched bench that plays the locked case files fails on
+       the patched RTL.
+     - high
+     - The ECO's bench copy plays the case files that make writes into the
+       ECO copy with the patched reference model. The locked case files stay
+       as they are for release 1.1.
+     - make eco-sources, bench check of the ECO configuration
+     - closed. The whole sign-off run of commit f5a6b0a passed the bench check (16 of 16, twelve runs on the RTL and both netlists) on the patched RTL and bench (run record 013, section 5)
+   * - E2. A core reset clears the filter-off bit while the link may still be
+       faulty, and a model that drops notices only while the bit is 1 cannot
+       see the stale hit of the third walk after the reset.
+     - high
+     - The protocol models hold the faulty link as a state that a core reset
+       does not clear, and the system sends FILTER_OFF set after each core
+       reset before its first WALK_START (integration notes, system
+       contract). A configuration without that packet must find the stale
+       hit.
+     - make model (configurations with the faulty link), bench case 4
+     - closed. filter_off_core_reset passes and filter_off_not_resent finds the stale hit, with every configuration as expected in make model (38 minutes). Bench case 4 sees the stale hit without FILTER_OFF and none with it
+   * - E3. Repairs after the detailed route leave unrouted cells, and the new
+       sink moves the hold of the existing registers on its leaf, which sit
+       0.8 ps above the goal.
+     - high
+     - Every repair of the ECO runs inside an incremental route session, and
+       the nets of new and resized cells are routed again before the round
+       ends. A second round extracts and times the whole block and repairs
+       hold at every end below 8 ps plus the correlation guard, existing ends
+       included. The run record gives the hold of the ends on the touched
+       clock nets before and after.
+     - ECO stages 7_1_patch and 5_3_eco, routing and slack checks of the ECO
+       configuration
+     - closed. Both rounds ended with 0 router violations and every net routed. The hold round found no end under 10.5 ps, and the leaf's registers moved by +0.3 to +3.4 ps (run record 013, section 4). Sign-off hold is +9.1 ps
+   * - E4. Gating the walk start's clear-all decision on the bit as well as
+       on the trusted registers makes the model's failing configuration pass
+       and leaves a mutant that no test can catch.
+     - medium
+     - The bit enters only the trusted registers' next state. The walk start
+       reads the trusted registers alone.
+     - make model (configuration that trusts a filter while the bit is 1),
+       mutants check of the ECO configuration
+     - closed. clear_trusts_while_off and walks_trust_while_off find stale data. With the walk start also reading the bit, clear_trusts_while_off passed in a separate run (1,283,762 states). Mutants caught 28 of 30 and 20 of 20, and no survivor lies in the new logic
+   * - E5. The walk's DONE leaves by the status queue and FILTER_OFF's DONE by
+       the data queue, so their order at the port is free, and a bench that
+       judges the application point by the order of the DONEs fails on a
+       correct design.
+     - medium
+     - The interface document states that the order is free. The bench
+       judges the application point by its effect on the next walk.
+     - bench case 3 of the ECO bench
+     - closed. The interface document, section on ordering, leaves the order free, and case 3 passes in the config and walk runs
+   * - J1. Hold at sign-off is +8.8 ps against the 8 ps goal and rests on a
+       2.5 ps correlation guard between the flow's extraction and sign-off's,
+       measured once.
+     - medium
+     - The ECO's first round is timed on sign-off's own parasitics and aims
+       at 8 ps, so it spends no guard. The second round aims at 8 ps plus the
+       guard on the flow's extraction. make signoff measures the guard again
+       on the ECO layout (own check hold-correlation) and fails if sign-off
+       reads any register's hold lower than the flow by more than the guard.
+     - own check hold-correlation, slack check of the ECO configuration
+     - open, on the pending list. The guard measured again on the ECO layout is 2.66 ps, at g_channel[0].u_data_path.t2_data_q[23]/D (flow +14.9 ps, sign-off +12.2 ps), so the check fails. Sign-off hold is +9.1 ps, and the new cones' ends read within 1.8 ps on both extractions (run record 013, section 6)

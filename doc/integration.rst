@@ -414,12 +414,17 @@ whose output is inverted. The description is traced in the hand-off netlist
 and checked against the chain report of the clock tree stage, which orders
 the chains along the tree.
 
-==========  ==========  ============  ========================
-Chains      Clock       Length        Output
-==========  ==========  ============  ========================
-0 to 15     clk_core    1253 to 1254  inverted on 2, 8 and 13
-16          clk_notice  792           true
-==========  ==========  ============  ========================
+The chains of release 1.1 and of release 1.2 are listed below. The ECO of
+release 1.2 puts its one new flop into chain 7, which grows by one flop and
+whose output becomes inverted.
+
+=======  ==========  ==========  ============  ==============================
+Release  Chains      Clock       Length        Output
+=======  ==========  ==========  ============  ==============================
+1.1      0 to 15     clk_core    1253 to 1254  inverted on 2, 8 and 13
+1.2      0 to 15     clk_core    1253 to 1255  inverted on 2, 7, 8 and 13
+both     16          clk_notice  792           true
+=======  ==========  ==========  ============  ==============================
 
 7.8 Power and bumps
 -------------------
@@ -431,6 +436,28 @@ the macros' views are typical only. The supply pins and the bump map assumption 
 section 6. The static IR drop that sign-off reports is measured from one
 source point under each bump of that map, and a different bump map needs a
 new IR analysis.
+
+7.9 Taking release 1.2
+----------------------
+
+Release 1.2 is an ECO on the routed database of release 1.1. The outline,
+the pins and their order, the port budgets, the abstract and the place of
+every cell of release 1.1 are unchanged, so the chip keeps its floorplan and
+takes the block in place of release 1.1. The committed LEF abstract
+(``views/l2s.lef``) is the same file. Integration takes these new views:
+
+* the Liberty models of the ECO layout, committed as ``views/eco1/l2s_ss.lib``
+  and ``views/eco1/l2s_ff.lib``, in place of ``views/l2s_ss.lib`` and
+  ``views/l2s_ff.lib``;
+* the scan-inserted netlist, the scan chain description (chain 7 is one flop
+  longer and its output is inverted), the SPEF, the SDC and the GDS, which
+  ``make views`` builds under ``build/eco1/l2s/views`` and
+  ``build/eco1/l2s``;
+* configuration kind 5 (FILTER_OFF) for software, with the system contract
+  of section 2.5 for a faulty notice link.
+
+``make views ECO=`` still builds the views of release 1.1 from the frozen
+RTL and flow under ``build/l2s``.
 
 8 Restricted cells
 ==================

@@ -35,3 +35,6 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 012_power_recovery_release_1_1,RTL 6eb5ce2 347.4x231.6,cts,1.4,0.0,10.8,,,37564,78157,894b841
 012_power_recovery_release_1_1,RTL 6eb5ce2 347.4x231.6,route,9.5,0.0,8.3,0,0,37650,78646,894b841
 012_power_recovery_release_1_1,RTL 6eb5ce2 347.4x231.6,finish,17.2,0.0,10.7,,0,37650,78650,894b841
+013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch) 347.4x231.6,eco patch,-79.6,-126.1,10.7,,0,37659,78752,f5a6b0a
+013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch) 347.4x231.6,eco hold,17.0,0.0,10.7,,0,37659,78752,f5a6b0a
+013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch) 347.4x231.6,signoff,18.2,0.0,9.1,,0,37659,70858,f5a6b0a
