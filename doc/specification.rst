@@ -350,7 +350,9 @@ g_channel[h].u_data_path.u_read_gate     2      clk_core    read or fill deliver
 The flop counts of u_config_gate and the totals are those of release 1.2,
 which adds the filter-off flop behind that gate to the layout of release 1.1
 and removes no flop. The 69 gates hold 15,288 of the 20,854 flops (73.3%),
-against 28 flops behind u_config_gate and 15,287 of 20,853 in release 1.1.
+against 28 flops behind u_config_gate and 15,287 of 20,853 in release 1.1,
+as the own check gating-final counted them in the routed netlists of both
+releases.
 Of the 5,566 ungated flops, 4,318 are port registers: the south request
 entries, the inbound fabric register, the outbound request and response
 heads, the heads of both south response queues and the notice head and spare.
