@@ -3,49 +3,54 @@
 One replica-versioned L2 slice of a multi-chiplet GPU: 64 KB in 256 sets of four ways, replicas tagged with an epoch
 version and invalidated at each kernel boundary by a walker that probes a frozen Bloom filter of the epoch's remote
 write notices. ASAP7, 937.5 ps core clock, 14 SRAM macros, restricted cell list.
-Signed off: release 1.1 (commit 1482f73) ends with SIGNOFF PASS under `--release` (`make release`, 29 passed, record
-24 of 24), on the layout whose whole sign-off run with `--record` is recorded in run record 012. Release 1.0 (commit 378e3f6)
-stays buildable from its commit.
+Release 1.2 (configuration kind 5, FILTER_OFF) is an ECO on the routed database of release 1.1: the whole sign-off
+run of its configuration `signoff/l2s_eco1.toml` with `--record` (commit f5a6b0a, run record 013) ends with SIGNOFF
+PASS, 30 passed, and every own check of `make signoff` passes except the hold correlation check, which stands on the
+pending list (see Status). `make release` of commit a94733b gives SIGNOFF PASS under `--release` (31 passed, record 24 of 24), with the same one own check open. Release 1.1 (commit 1482f73)
+and release 1.0 (commit 378e3f6) stay signed off and buildable from their commits.
 
 ![Routed layout](doc/images/l2s_layout.png)
 
-Routed layout of release 1.1 (commit 1482f73, RTL of commit 6eb5ce2), 347.4 x 231.6 um (`make picture`, reduced
-to 1,000 pixels wide).
+Routed layout of release 1.2 (ECO layout of commit f5a6b0a on the release 1.1 layout), 347.4 x 231.6 um (the flow's
+picture script on `build/eco1/l2s/6_final.def`, reduced to 1,000 pixels wide).
 
 ## Targets and measured results
 
 Unless noted, figures come from the whole sign-off run `make signoff` (with `--record`) from a clean checkout of
-commit 894b841 (RTL of commit 6eb5ce2), recorded in run record 012 and `runs/signoff.csv`. The SRAM macros have
-typical-only timing views, so every figure that involves them is an estimate: the timing rows (the worst paths through
-a macro are given in run record 012, section 4), power and the IR drop, which rests on that power.
+commit f5a6b0a, the release 1.2 ECO configuration, recorded in run record 013 and `runs/signoff.csv`. The SRAM macros
+have typical-only timing views, so every figure that involves them is an estimate: the timing rows (the worst paths
+through a macro are given in run record 013, section 7), power and the IR drop, which rests on that power.
 
 | Target | Specification or release 1.1 | Measured | Source |
 |---|---|---|---|
 | Read, write, partial-write bytes per cycle | >= 64, 64, 32 | 64, 64, 32 | goals check |
 | Hit latency (acceptance to response) | <= 7 cycles | 5 | goals check |
-| Unloaded walk | <= 530 cycles | 523 | goals check |
+| Unloaded walk, also with the filter-off bit set | <= 530 cycles | 524 | goals check |
 | Die area | <= 80,460 um2 | 80,458 um2 (347.4 x 231.6 um) | goals check |
 | Bench runs | all pass | 12 of 12 (RTL, synthesized and final netlists) | bench, gatesim checks |
 | Line and branch coverage | >= 90% | 100%, 99.2% | coverage check |
-| Mutants caught | >= 85% | 86.7% (26 of 30), control logic 100% | mutants check |
-| Setup at 937.5 ps, func and shift, all corners | >= 15 ps (release 1.1 goal) | +18.0 ps (estimate: macro paths +26.4 ps) | slack check (36 of 36), goals check |
-| Hold, func and shift, all corners | >= 8 ps (release 1.1 goal) | +8.8 ps (estimate: macro paths +11.7 ps) | slack check, goals check |
-| Power (workload, typical) | <= 130 mW (release 1.1 goal) | 125.5 mW, estimate | power check, goals check |
-| Registers behind a clock gate | >= 65% | 73.3% (15,287 of 20,853) | own check `gating-final` |
+| Mutants caught (patched RTL) | >= 85% | 93.3% (28 of 30), control logic 100% | mutants check |
+| Setup at 937.5 ps, func and shift, all corners | >= 15 ps (release 1.2 goal) | +18.2 ps (estimate: macro paths +26.3 ps) | slack check (36 of 36), goals check |
+| Hold, func and shift, all corners | >= 8 ps (release 1.2 goal) | +9.1 ps (estimate: macro paths +11.7 ps) | slack check, goals check |
+| Power (workload, typical) | <= 130 mW (release 1.2 goal) | 124.5 mW, estimate | power check, goals check |
+| Cells added by the ECO | <= 300 (release 1.2 goal) | 115 (13 removed, none resized or moved) | frozen check, goals check |
+| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | pass (13 removed gates, 1 new register) | frozen check |
+| Hold correlation guard of the closing repair | sign-off within 2.5 ps of the flow | 2.66 ps, missed (pending) | own check `hold-correlation` |
+| Registers behind a clock gate | >= 65% | 73.3% (15,288 of 20,854) | own check `gating-final` |
 | Hold buffers in the routed netlist | <= 6,500 | 1,915 | own check `hold-final` |
-| Cells at synthesis | about 50,000, at most 100,000 | 56,660 (FILL_ENTRIES = 1) | size check |
+| Cells at synthesis (patched RTL) | about 50,000, at most 100,000 | 56,676 (FILL_ENTRIES = 1) | size check |
 | Utilization, core less keep-out | 52% at release 1.0, falls with recovered area | 50.0% | own check, `make signoff` |
 | SLVT share of cells | <= 32% | 3.2% | own check |
 | Cells outside the restricted list | 0 | 0 (fill and tap cells counted apart) | own check |
 | Keep-out: cells, M1 to M5 metal | none | 0, 0 | own check |
 | Static IR drop per rail | <= 2% | 1.55% (10.8 mV), estimate | ir check, bumps of the integration notes |
 | DRC, LVS, routing, crossings, clocks, SDC, exceptions, electrical | pass | pass | sign-off checks |
-| Hand-off views equal the committed copies | pass | pass (LEF, Liberty SS and FF) | rebuilt check |
-| Timing models against flat timing | within 2 ps at each group's worst port | pass, +1.6 ps at most | `make model-check`, run record 012 |
-| Scan shift through 17 chains | pass | pass, 20,853 flops | own check |
+| Hand-off views equal the committed copies | pass | pass (the release 1.1 LEF, the ECO's Liberty SS and FF) | rebuilt check |
+| Timing models against flat timing | within 2 ps at each group's worst port | release 1.1: pass, +1.6 ps at most (run record 012); release 1.2: release run | `make model-check` |
+| Scan shift through 17 chains | pass | pass, 20,854 flops | own check |
 | Equivalence, netlist and RTL | pass | pass | equiv check |
-| Clock insertion and skew, registers | reported | clk_core 357 to 396 ps, skew 38.3 ps at SS | `make clock-report`, run record 012 |
-| Protocol models | expected results | all 33 configurations as expected | `make model`, Protocol model checking |
+| Clock insertion and skew, registers | reported | release 1.1: clk_core 357 to 396 ps, skew 38.3 ps at SS; not rerun on 1.2 | `make clock-report`, run record 012 |
+| Protocol models | expected results | all configurations as expected, FILTER_OFF included (38 minutes) | `make model`, Protocol model checking |
 
 ## RTL freeze
 
@@ -118,17 +123,57 @@ its 2 ps bound with the scan groups measured in shift, and `make model` (design 
 the pending list. The views that changed (LEF, both Liberty models, netlist, SPEF, SDC, scan chain description, GDS)
 are rebuilt by `make views`, and the LEF and Liberty copies under `views/` are committed with their rebuilt entries.
 
+## Release 1.2
+
+Release 1.2 adds configuration kind 5 (FILTER_OFF), which forces clear-all walks on a slice whose notice link loses
+notices, as an ECO on the routed database of release 1.1 (interface document, section on configuration packets;
+integration notes, sections on notice link faults and taking release 1.2). The frozen RTL, bench and flow stay as
+they are, so `make ECO=` still builds and signs off release 1.1 from them. The change is a set of patches in
+`eco/eco1/` (RTL, reference model, bench) that make applies to a copy under `build/eco1/src`, and the ECO is a
+script stage on the release 1.1 database: the changed registers' fan-in cones come from the synthesis of the patched
+copy by register name, the new register joins the nearest leaf of its configuration gate and the nearest scan chain,
+and a second round repairs setup and hold on the routed block. Its sign-off configuration `signoff/l2s_eco1.toml`
+has the locked limits, a [frozen] table and the ECO's goals.
+
+The whole sign-off run with `--record` of commit f5a6b0a (commit a94733b records it in `runs/signoff.csv`) gave
+SIGNOFF PASS (30 passed) with the goals below, against release 1.1's run of commit 894b841 (run record 013).
+
+| Figure | Release 1.1 (1482f73) | Release 1.2 (f5a6b0a) |
+|---|---|---|
+| Setup, hold (all modes and corners) | +18.0 ps, +8.8 ps | +18.2 ps, +9.1 ps |
+| Power at the workload, typical | 125.5 mW | 124.5 mW (the workload run now has walks with the bit set) |
+| Cells added, removed, resized, moved | | 115, 13, 0, 0 (goal: at most 300 added) |
+| Standard cells without fill and taps | 70,756 | 70,858 |
+| Registers behind a clock gate | 15,287 of 20,853 | 15,288 of 20,854 |
+| Mutants caught | 26 of 30, 20 of 20 | 28 of 30, 20 of 20 (patched RTL and bench) |
+| Bench walk figure | 523 cycles | 524 cycles |
+| Outline, pins, pin order, port budgets, LEF | as released | unchanged (frozen and rebuilt checks) |
+| Scan chains | 1253 to 1254 flops | chain 7 one flop longer (1255) |
+
+`make release` of commit a94733b from a clean clone (its build folder linked to the working build, not empty) gave
+SIGNOFF PASS under `--release` (31 passed, record 24 of 24, frozen 7 of 7) and passed every own check and the model
+check but the hold correlation check, which failed with the same 2.66 ps gap (11 of 12 steps, run record 013,
+section 9). Release 1.2 is therefore signed off by the sign-off command, with one own check open on the pending list.
+
+Integration takes the ECO's Liberty models (`views/eco1/`), netlist, SPEF, SDC, scan chain description and GDS, keeps
+the LEF of release 1.1, and gets the new configuration kind (integration notes, section on taking release 1.2).
+
 ## Use
 
-- Test command (CI): `make ci`
+- Test command (CI): `make ci` (the flow and function checks of the release 1.1 design, and the design, bench and
+  mutants checks of the ECO configuration)
+- Every target builds the release 1.2 ECO by default (`ECO=eco1`, under `build/eco1/l2s`); `ECO=` builds release 1.1
+  alone under `build/l2s`.
 - Flow: `make place`, `make finish` (GDS), `make views` (hand-off views), `make model-check`, `make clock-report`,
-  `make picture`; `make model` runs the protocol models (about 25 minutes).
-- `make signoff` builds the layout and the views, runs the whole sign-off with `--record` and the project's own
-  checks (worst paths of each mode and corner, scan shift through every chain, cells outside the restricted list,
-  utilization, SLVT share, keep-out cells and metal, bump feed points, registers behind a clock gate, hold buffers by
-  the pin class they feed, reset four-state check) and fails if any failed. `make power-table` groups the power
-  check's per-instance report by register and buffer kind. `make release` refuses a checkout with changes, then builds the same from it, runs the sign-off command
-  with `--release` (which compares the figures with `runs/signoff.csv`), the own checks and the model check.
+  `make picture`; `make eco-sources` makes the patched copy; `make model` runs the protocol models (about 40 minutes).
+- `make signoff` builds the release 1.1 layout, sign-off's parasitics of it, the ECO and the views, runs the ECO
+  configuration's whole sign-off with `--record` and the project's own checks (worst paths of each mode and corner,
+  scan shift through every chain, cells outside the restricted list, utilization, SLVT share, keep-out cells and
+  metal, bump feed points, registers behind a clock gate, hold buffers by the pin class they feed, reset four-state
+  check, hold correlation of the flow's and sign-off's extraction) and fails if any failed. `make power-table` groups
+  the power check's per-instance report by register and buffer kind. `make release` refuses a checkout with changes,
+  then builds the same from it, runs the sign-off command with `--release` (which compares the figures with
+  `runs/signoff.csv`), the own checks and the model check.
 - Required tools: the installed `signoff` command (sign-off), and the synthesis, place-and-route, simulation and
   equivalence tools listed with their versions in `tools/README.rst`, with OpenROAD and OpenSTA, KLayout, rumur and
   Python 3 with pytest.
@@ -137,14 +182,17 @@ are rebuilt by `make views`, and the LEF and Liberty copies under `views/` are c
 
 ## Status
 
-Closed: every check of the sign-off command and every own check of `make signoff` on the layout of release 1.1; the
-release run of commit 1482f73 with the model check; review findings A1 to A5 and C1 to C3 (design review, section 2) and
-P1 to P3 and H1 to H3 (section 3); both protocol models.
+Closed: every check of the sign-off command on the release 1.2 ECO layout (whole run of commit f5a6b0a), with its
+goals (setup, hold, power, cells added) and the [frozen] table; every own check of `make signoff` but one; `make
+model` with the FILTER_OFF configurations; review findings E1 to E5 (design review, section 4), and those of the
+earlier releases.
 
-Open and known limits: the pending list is empty. The bench judges the freeze-acknowledge window of a walk at the
-ports only, the random runs judge hit or miss only where the port history decides it, the response queues' overflow
-is judged at the ports, and four mutants survive for the reasons given in the verification document (two of them, 0
-and 31, have directed cases that wait for a later release of the frozen testbench). A single input pin of the timing
-models can read up to 6.9 ps better in hold than flat timing, because a Liberty pin holds its wire as one lumped
-load (integration notes, hand-off section). The SRAM views are typical only. The bump map is an assumption until chip
-integration confirms it.
+Open and known limits: the pending list holds one row, `hold-correlation`. The closing repair's hold guard of 2.5 ps
+is 0.16 ps short on the ECO layout: sign-off's extraction read one register's hold 2.66 ps below the flow's (flow
++14.9 ps, sign-off +12.2 ps), so finding J1 is open (design review, section 4; run record 013, section 6). Sign-off
+hold is +9.1 ps, above the 8 ps goal; a larger guard needs another hold round and another whole sign-off run. The
+bench judges the freeze-acknowledge window of a walk at the ports only, the random runs judge hit or miss only where
+the port history decides it, and mutants 13 and 29 survive for the reasons given in the verification document. A
+single input pin of the timing models can read up to 6.9 ps better in hold than flat timing on release 1.1 (integration
+notes, hand-off section). The SRAM views are typical only. The bump map is an assumption until chip integration
+confirms it.
