@@ -5,6 +5,7 @@
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/settings/eco.tcl
+source eco/eco1/settings.tcl
 
 set ::clock_tree_built 1
 read_db [stage_db 6_final]
