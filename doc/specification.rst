@@ -814,7 +814,10 @@ allowance for coupling and variation, and padding the ends that meet it as
 well cost 2,815 buffers for 63 ends in the closing repair of release 1.0.
 Sign-off extracts the routed layout with another engine and reads hold at
 FF a few ps lower than the flow does, so the closing repair aims 2.5 ps past
-the margin on its own extraction. Most hold buffers that remain serve the
+the margin on its own extraction. The hold round of the release 1.2 ECO aims
+3.5 ps past it, because sign-off read hold up to 3.07 ps below the flow at
+the ends within 18.5 ps of hold on the ECO layout (run record *FILTER_OFF as
+an ECO on the release 1.1 database, and release 1.2*, section 10). Most hold buffers that remain serve the
 port input registers, whose inputs may change at the mean clock arrival.
 
 9.6 Cells

@@ -241,7 +241,8 @@ ps short on this layout. No end misses the goal, since sign-off's worst hold
 is +9.1 ps, but an end repaired to exactly 10.5 ps on the flow's extraction
 could read 7.84 ps at sign-off. The miss stands in signoff/pending. A larger
 guard needs another hold round and another whole sign-off run, which this
-record does not include. The ends of the patched cones read as listed below.
+record does not include; section 10 raises the guard and section 11 gives
+those runs. The ends of the patched cones read as listed below.
 
 ====================================  =====  ========  =========
 Register                              Pin    Flow ps   Sign-off ps
@@ -323,10 +324,136 @@ release run's own parasitics, with the same 2.66 ps gap; it stands on the
 pending list. The model check passed at its 2 ps bound in every group on the
 ECO's timing models.
 
-10 Not run and known limits
+10 Hold guard of 3.5 ps
+-----------------------
+
+Sections 5 to 9 describe the ECO with the 2.5 ps guard of release 1.1.
+Commit 5bd3b84 sets the ECO's own guard to 3.5 ps in
+``eco/eco1/settings.tcl`` (the frozen flow of release 1.1 keeps 2.5 ps), and
+the hold correlation check now reads that guard. The value comes from one
+measurement on the release 1.1 layout, rebuilt by make from an empty build
+folder: its sign-off parasitics (``signoff run signoff/l2s.toml --only
+parasitics``) against the flow's extraction, for the hold of every register
+data and scan pin (worse scene, 41,706 pins)::
+
+    window (flow hold, ps)   ends   largest gap (ps)   end
+    <= 15.5                   279   2.62               g_channel[0].u_data_path.t2_data_q[23]/D
+    <= 17.0                   450   3.02               g_channel[0].u_data_path.t2_mask_q[28]/D
+    <= 18.5                   698   3.02               g_channel[0].u_data_path.t2_mask_q[28]/D
+    <= 20.0                  1006   3.24               g_channel[0].u_data_path.t2_data_q[27]/D
+
+Every largest gap lies at a data register of channel 0's data path. The
+check compares the ends within 8 ps plus three guards of hold, so its window
+widens with the guard: a guard of 3.0 ps would have failed at 3.02 ps in its
+17 ps window, while 3.5 ps covers its 18.5 ps window with 0.48 ps to spare.
+The hold round then aims at 11.5 ps instead of 10.5 ps.
+
+The ECO stages rerun on that guard found the same patch and, in the hold
+round, 7 ends under 11.5 ps (flow hold at FF +10.7 ps before the round). The
+round added 8 hold buffers and routed 31 nets again; its second pass found
+nothing to repair.
+
+===============================  ==================  ==================
+Figure                           guard 2.5 (f5a6b0a)  guard 3.5 (5bd3b84)
+===============================  ==================  ==================
+cells added                      115                 123 (8 hold buffers)
+cells removed, resized, moved    13, 0, 0            13, 0, 0
+flow setup WNS at SS             +17.0 ps            +17.0 ps
+flow hold WNS at FF              +10.7 ps            +11.7 ps
+router violations, antennas      0, 0                0, 0
+===============================  ==================  ==================
+
+The hold of the touched leaf's registers (section 4) and of the patched
+cones' ends (section 6) is unchanged. Before the whole run, a parasitics-only
+sign-off run of the new layout (``--only parasitics``) and ``make
+hold-correlation`` on it gave::
+
+    ends_compared                676
+    near_ps                      18.5
+    guard_ps                     3.5
+    largest_gap_ps               3.07
+    largest_gap_end              g_channel\[0\].u_data_path.t2_mask_q\[28\]$_DFF_P_/D
+    largest_gap_slacks_ps        flow 17.2, sign-off 14.1
+
+The lowest register hold on sign-off's parasitics rose from +8.92 ps (release
+1.1, t2_data_q[89]) to +10.34 ps (u_notice_sync.stage2_q[0]/SI).
+
+11 Whole sign-off and release runs of the 3.5 ps guard
+------------------------------------------------------
+
+``make signoff`` from a clean clone of commit 5bd3b84, its build folder
+linked to the working build (which make had built from an empty folder in the
+same session, so the clone rebuilt only the constraints views), ran the ECO
+configuration's whole sign-off with ``--record`` in 87 minutes (4 jobs), then
+the own checks, in 89 minutes in all. Every check passed::
+
+    PASS  rebuilt      3 of 3 items passed, 6 s
+    PASS  equiv        6 of 6 items passed, 250 s
+    PASS  bench        16 of 16 items passed, 337 s
+    PASS  frozen       7 of 7 items passed, 414 s
+    PASS  power        4 of 4 items passed, 2130 s
+    PASS  gatesim      24 of 24 items passed, 2582 s
+    PASS  slack        36 of 36 items passed, 2646 s
+    PASS  drc          3 of 3 items passed, 4352 s
+    PASS  mutants      2 of 2 items passed, 4494 s
+    PASS  routing      6 of 6 items passed, 5197 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS l2s_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    hold-correlation: largest_gap_ps               3.07
+    10 passed, 0 failed
+
+The hold correlation check ran in this run on its own parasitics and passed
+(676 ends compared, largest gap 3.07 ps against the 3.5 ps guard, the figures
+of section 10). The figures against the 2.5 ps guard's run are listed below.
+
+====================================  =====================  =====================
+Figure                                guard 2.5 (f5a6b0a)    guard 3.5 (5bd3b84)
+====================================  =====================  =====================
+Setup, all modes and corners          +18.2 ps               +17.4 ps
+Hold, all modes and corners           +9.1 ps                +10.2 ps
+Power at the workload, typical        124.5 mW               124.5 mW
+Static IR drop, VDD                   1.55% (10.8 mV)        1.55% (10.8 mV)
+Cells added, removed, resized, moved  115, 13, 0, 0          123, 13, 0, 0
+Nets routed again (frozen check)      183                    199
+Standard cells without fill and taps  70,858                 70,866
+Hold buffers                          1,915                  1,923
+Registers behind a clock gate         15,288 of 20,854       15,288 of 20,854
+Mutants caught, all and control       28 of 30, 20 of 20     28 of 30, 20 of 20
+Bench walk figure                     524 cycles             524 cycles
+====================================  =====================  =====================
+
+The worst hold is now at FF on xbar_req_wdata[382] into entry_wdata_q[0][382]
+(+10.2 ps, port to register), and the register path of release 1.1 (into
+t2_data_q[89]) has a hold buffer. Setup stays at the same endpoint
+(fab_in_vc into u_fab_out.in_data_q[357]) and is 0.8 ps lower; that path
+has no new cell, and two of the new hold buffers sit on inputs of
+u_fab_out's intake registers nearby, but the cause was not traced further.
+The worst path of each mode and corner (``make worst-paths`` on this run)
+beside the rows of section 7 is listed below.
+
+======  ======  =====  =====  =========  =========  =========
+Mode    Corner  Check  Path   1.1 ps     2.5 ps     3.5 ps
+======  ======  =====  =====  =========  =========  =========
+func    SS      setup  worst  +18.0      +18.2      +17.4
+func    SS      setup  SRAM   +26.4      +26.3      +26.3
+func    SS      hold   worst  +37.5      +38.1      +37.4
+func    TT      setup  worst  +141.9     +140.5     +139.8
+func    TT      hold   worst  +22.4      +21.8      +22.8
+func    FF      setup  worst  +199.4     +198.9     +194.3
+func    FF      hold   worst  +8.8       +9.1       +10.2
+func    FF      hold   SRAM   +11.7      +11.7      +11.7
+shift   SS      setup  worst  +224.5     +218.3     +218.3
+shift   FF      hold   worst  +8.8       +9.1       +10.2
+======  ======  =====  =====  =========  =========  =========
+
+The release run of this layout is not part of this commit.
+
+12 Not run and known limits
 ---------------------------
 
-* The hold guard miss of section 6 stands on the pending list.
+* The guard of 3.5 ps rests on two measurements of one layout family
+  (release 1.1 and the ECO, section 10); the largest gaps sit at one group
+  of registers, and their cause in the two extractions was not traced.
 * The first round's repair sees only placement estimates on the new nets, so
   the cones' setup is repaired in the second round, on routed wires (section
   2). A larger patch would need a global-route estimate in the first round.

@@ -30,16 +30,16 @@ l2s_eco1,bench_read_bytes_per_cycle,64
 l2s_eco1,bench_south_wait_cycles,12
 l2s_eco1,bench_walk_cycles,524
 l2s_eco1,bench_write_bytes_per_cycle,64
-l2s_eco1,cell_area_um2,13116.7
+l2s_eco1,cell_area_um2,13117.3
 l2s_eco1,core_area_um2,79135.2
 l2s_eco1,die_area_um2,80457.8
 l2s_eco1,excepted_endpoints,46274
 l2s_eco1,exceptions,9
-l2s_eco1,hold_slack_ns,0.009065
+l2s_eco1,hold_slack_ns,0.01016
 l2s_eco1,max_delays_ns,0.9375
 l2s_eco1,period_ns,0.9375
 l2s_eco1,power_mw,124.502
-l2s_eco1,setup_slack_ns,0.018218
+l2s_eco1,setup_slack_ns,0.017404
 l2s_eco1,synth_cells,56676
 l2s_eco1,timed_endpoints,112009
 l2s_eco1,wire_length_um,1.11696e+06
