@@ -573,7 +573,7 @@ The table below gives each finding with the test or run that covers it.
        ECO copy with the patched reference model. The locked case files stay
        as they are for release 1.1.
      - make eco-sources, bench check of the ECO configuration
-     - closed. The whole sign-off run of commit f5a6b0a passed the bench check (16 of 16, twelve runs on the RTL and both netlists) on the patched RTL and bench (run record 013, section 5)
+     - closed. The whole sign-off runs of commits f5a6b0a and 5bd3b84 passed the bench check (16 of 16, twelve runs on the RTL and both netlists) on the patched RTL and bench (run record 013, sections 5 and 11)
    * - E2. A core reset clears the filter-off bit while the link may still be
        faulty, and a model that drops notices only while the bit is 1 cannot
        see the stale hit of the third walk after the reset.
@@ -597,7 +597,7 @@ The table below gives each finding with the test or run that covers it.
        clock nets before and after.
      - ECO stages 7_1_patch and 5_3_eco, routing and slack checks of the ECO
        configuration
-     - closed. Both rounds ended with 0 router violations and every net routed. The hold round found no end under 10.5 ps, and the leaf's registers moved by +0.3 to +3.4 ps (run record 013, section 4). Sign-off hold is +9.1 ps
+     - closed. Both rounds ended with 0 router violations and every net routed. With the 3.5 ps guard the hold round found 7 ends under 11.5 ps and added 8 hold buffers inside its incremental route, and the leaf's registers moved by +0.3 to +3.4 ps (run record 013, sections 4 and 10). Sign-off hold is +10.2 ps in the whole run of commit 5bd3b84
    * - E4. Gating the walk start's clear-all decision on the bit as well as
        on the trusted registers makes the model's failing configuration pass
        and leaves a mutant that no test can catch.
@@ -624,6 +624,8 @@ The table below gives each finding with the test or run that covers it.
        at 8 ps, so it spends no guard. The second round aims at 8 ps plus the
        guard on the flow's extraction. make signoff measures the guard again
        on the ECO layout (own check hold-correlation) and fails if sign-off
-       reads any register's hold lower than the flow by more than the guard.
+       reads the hold of a register within 8 ps plus three guards of hold
+       lower than the flow by more than the guard. The ECO's guard is 3.5 ps,
+       set apart from the frozen flow's 2.5 ps.
      - own check hold-correlation, slack check of the ECO configuration
-     - open, on the pending list. The guard measured again on the ECO layout is 2.66 ps, at g_channel[0].u_data_path.t2_data_q[23]/D (flow +14.9 ps, sign-off +12.2 ps), so the check fails. Sign-off hold is +9.1 ps, and the new cones' ends read within 1.8 ps on both extractions (run record 013, section 6)
+     - closed. The guard measured again on the ECO layout with 2.5 ps was 2.66 ps, at g_channel[0].u_data_path.t2_data_q[23]/D (flow +14.9 ps, sign-off +12.2 ps), so the check failed in the run of commit f5a6b0a (run record 013, section 6). On the release 1.1 layout the largest gap within 18.5 ps of hold was 3.02 ps, so the ECO's hold round now aims at 8 ps plus a 3.5 ps guard (commit 5bd3b84). In the whole run of commit 5bd3b84 the check passed (676 ends, largest gap 3.07 ps) and sign-off hold is +10.2 ps, and the new cones' ends read within 1.8 ps on both extractions (run record 013, sections 10 and 11)

@@ -446,7 +446,25 @@ shift   SS      setup  worst  +224.5     +218.3     +218.3
 shift   FF      hold   worst  +8.8       +9.1       +10.2
 ======  ======  =====  =====  =========  =========  =========
 
-The release run of this layout is not part of this commit.
+In the same session ``make model`` ran every configuration as expected in
+42 minutes beside the layout jobs, on the models as committed in 0791a29
+(walks took 234 s of its 300 s budget), and a local run of ``.ci/run`` on
+commit 5f6ad69 with an empty home and an empty build folder passed in 615 s.
+
+``make release`` from a clean clone of commit 5f6ad69 (the commit that
+records the run above in ``runs/signoff.csv``), with an empty build folder,
+rebuilt the release 1.1 layout (its DEF equal to the working build's byte for
+byte), sign-off's parasitics of it, the ECO (final DEF equal to the working
+build's) and the views, ran the sign-off command with ``--release`` in 90
+minutes, then every own check and the model check, in 129 minutes in all::
+
+    PASS  frozen       7 of 7 items passed, 410 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS l2s_eco1: 31 passed; not applicable: antenna, levels, faults
+    hold-correlation-release: largest_gap_ps               3.07
+    model-check: MODEL CHECK PASS
+    12 passed, 0 failed
 
 12 Not run and known limits
 ---------------------------
@@ -461,5 +479,7 @@ The release run of this layout is not part of this commit.
   that a cone reads. The release 1.1 paths through those nets kept their
   slack here, but the rule was not tested on a net of the tag slot's
   one-cycle path with less margin.
-* The clean-clone runs of this record used the working build folder, so the
-  base layout was not rebuilt from an empty folder in them.
+* The whole sign-off runs of sections 5 and 11 used the working build folder;
+  only the release run of section 11 started from an empty one.
+* Setup fell by 0.8 ps with the 3.5 ps guard, at an endpoint whose path has
+  no new cell (section 11); the cause was not traced.

@@ -38,3 +38,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch) 347.4x231.6,eco patch,-79.6,-126.1,10.7,,0,37659,78752,f5a6b0a
 013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch) 347.4x231.6,eco hold,17.0,0.0,10.7,,0,37659,78752,f5a6b0a
 013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch) 347.4x231.6,signoff,18.2,0.0,9.1,,0,37659,70858,f5a6b0a
+013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch; hold guard 3.5 ps) 347.4x231.6,eco hold,17.0,0.0,11.7,,0,37660,78760,5bd3b84
+013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch; hold guard 3.5 ps) 347.4x231.6,signoff,17.4,0.0,10.2,,0,37660,70866,5bd3b84

@@ -4,20 +4,22 @@ One replica-versioned L2 slice of a multi-chiplet GPU: 64 KB in 256 sets of four
 version and invalidated at each kernel boundary by a walker that probes a frozen Bloom filter of the epoch's remote
 write notices. ASAP7, 937.5 ps core clock, 14 SRAM macros, restricted cell list.
 Release 1.2 (configuration kind 5, FILTER_OFF) is an ECO on the routed database of release 1.1: the whole sign-off
-run of its configuration `signoff/l2s_eco1.toml` with `--record` (commit f5a6b0a, run record 013) ends with SIGNOFF
-PASS, 30 passed, and every own check of `make signoff` passes except the hold correlation check, which stands on the
-pending list (see Status). `make release` of commit a94733b gives SIGNOFF PASS under `--release` (31 passed, record 24 of 24), with the same one own check open. Release 1.1 (commit 1482f73)
-and release 1.0 (commit 378e3f6) stay signed off and buildable from their commits.
+run of its configuration `signoff/l2s_eco1.toml` with `--record` (commit 5bd3b84, run record 013, section 11) ends
+with SIGNOFF PASS, 30 passed, and every own check of `make signoff` passes, the hold correlation check included; the
+pending list is empty. `make release` of commit 5f6ad69 from a clean clone with an empty build folder gives SIGNOFF
+PASS under `--release` (31 passed, record 24 of 24), and every own check and the model check pass. Release 1.1
+(commit 1482f73) and release 1.0 (commit 378e3f6) stay signed off and buildable from their commits.
 
 ![Routed layout](doc/images/l2s_layout.png)
 
-Routed layout of release 1.2 (ECO layout of commit f5a6b0a on the release 1.1 layout), 347.4 x 231.6 um (the flow's
+Routed layout of release 1.2 (ECO layout of commit 5bd3b84 on the release 1.1 layout), 347.4 x 231.6 um (the flow's
 picture script on `build/eco1/l2s/6_final.def`, reduced to 1,000 pixels wide).
 
 ## Targets and measured results
 
 Unless noted, figures come from the whole sign-off run `make signoff` (with `--record`) from a clean checkout of
-commit f5a6b0a, the release 1.2 ECO configuration, recorded in run record 013 and `runs/signoff.csv`. The SRAM macros
+commit 5bd3b84, the release 1.2 ECO configuration with the 3.5 ps hold guard, recorded in run record 013 (sections
+10 and 11) and `runs/signoff.csv` (commit 5f6ad69). The SRAM macros
 have typical-only timing views, so every figure that involves them is an estimate: the timing rows (the worst paths
 through a macro are given in run record 013, section 7), power and the IR drop, which rests on that power.
 
@@ -30,14 +32,14 @@ through a macro are given in run record 013, section 7), power and the IR drop, 
 | Bench runs | all pass | 12 of 12 (RTL, synthesized and final netlists) | bench, gatesim checks |
 | Line and branch coverage | >= 90% | 100%, 99.2% | coverage check |
 | Mutants caught (patched RTL) | >= 85% | 93.3% (28 of 30), control logic 100% | mutants check |
-| Setup at 937.5 ps, func and shift, all corners | >= 15 ps (release 1.2 goal) | +18.2 ps (estimate: macro paths +26.3 ps) | slack check (36 of 36), goals check |
-| Hold, func and shift, all corners | >= 8 ps (release 1.2 goal) | +9.1 ps (estimate: macro paths +11.7 ps) | slack check, goals check |
+| Setup at 937.5 ps, func and shift, all corners | >= 15 ps (release 1.2 goal) | +17.4 ps (estimate: macro paths +26.3 ps) | slack check (36 of 36), goals check |
+| Hold, func and shift, all corners | >= 8 ps (release 1.2 goal) | +10.2 ps (estimate: macro paths +11.7 ps) | slack check, goals check |
 | Power (workload, typical) | <= 130 mW (release 1.2 goal) | 124.5 mW, estimate | power check, goals check |
-| Cells added by the ECO | <= 300 (release 1.2 goal) | 115 (13 removed, none resized or moved) | frozen check, goals check |
+| Cells added by the ECO | <= 300 (release 1.2 goal) | 123 (13 removed, none resized or moved) | frozen check, goals check |
 | Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | pass (13 removed gates, 1 new register) | frozen check |
-| Hold correlation guard of the closing repair | sign-off within 2.5 ps of the flow | 2.66 ps, missed (pending) | own check `hold-correlation` |
+| Hold correlation guard of the ECO's hold round | sign-off within 3.5 ps of the flow within 18.5 ps of hold | 3.07 ps (676 ends) | own check `hold-correlation` |
 | Registers behind a clock gate | >= 65% | 73.3% (15,288 of 20,854) | own check `gating-final` |
-| Hold buffers in the routed netlist | <= 6,500 | 1,915 | own check `hold-final` |
+| Hold buffers in the routed netlist | <= 6,500 | 1,923 | own check `hold-final` |
 | Cells at synthesis (patched RTL) | about 50,000, at most 100,000 | 56,676 (FILL_ENTRIES = 1) | size check |
 | Utilization, core less keep-out | 52% at release 1.0, falls with recovered area | 50.0% | own check, `make signoff` |
 | SLVT share of cells | <= 32% | 3.2% | own check |
@@ -46,11 +48,11 @@ through a macro are given in run record 013, section 7), power and the IR drop, 
 | Static IR drop per rail | <= 2% | 1.55% (10.8 mV), estimate | ir check, bumps of the integration notes |
 | DRC, LVS, routing, crossings, clocks, SDC, exceptions, electrical | pass | pass | sign-off checks |
 | Hand-off views equal the committed copies | pass | pass (the release 1.1 LEF, the ECO's Liberty SS and FF) | rebuilt check |
-| Timing models against flat timing | within 2 ps at each group's worst port | release 1.1: pass, +1.6 ps at most (run record 012); release 1.2: release run | `make model-check` |
+| Timing models against flat timing | within 2 ps at each group's worst port | release 1.1: pass, +1.6 ps at most (run record 012); release 1.2: pass in the release run of 5f6ad69 (func 1.7 ps at most) | `make model-check` |
 | Scan shift through 17 chains | pass | pass, 20,854 flops | own check |
 | Equivalence, netlist and RTL | pass | pass | equiv check |
-| Clock insertion and skew, registers | reported | release 1.1: clk_core 357 to 396 ps, skew 38.3 ps at SS; not rerun on 1.2 | `make clock-report`, run record 012 |
-| Protocol models | expected results | all configurations as expected, FILTER_OFF included (38 minutes) | `make model`, Protocol model checking |
+| Clock insertion and skew, registers | reported | release 1.2 (layout of 5bd3b84): clk_core registers 357.3 to 395.5 ps, skew 38.2 ps at SS (release 1.1: 38.3 ps) | `make clock-report`, run record 012 |
+| Protocol models | expected results | all configurations as expected, FILTER_OFF included (42 minutes, models as committed in 0791a29, walks 234 s of its 300 s budget) | `make model`, Protocol model checking |
 
 ## RTL freeze
 
@@ -135,25 +137,33 @@ copy by register name, the new register joins the nearest leaf of its configurat
 and a second round repairs setup and hold on the routed block. Its sign-off configuration `signoff/l2s_eco1.toml`
 has the locked limits, a [frozen] table and the ECO's goals.
 
-The whole sign-off run with `--record` of commit f5a6b0a (commit a94733b records it in `runs/signoff.csv`) gave
-SIGNOFF PASS (30 passed) with the goals below, against release 1.1's run of commit 894b841 (run record 013).
+The ECO's hold round aims at 8 ps plus a guard for the gap between the flow's extraction and sign-off's. The first
+whole run (commit f5a6b0a, guard 2.5 ps as in release 1.1) passed the sign-off command but not the own hold
+correlation check: sign-off read one register's hold 2.66 ps below the flow's. Commit 5bd3b84 raises the ECO's guard
+to 3.5 ps from a measurement of the largest gap near hold (3.02 ps on the release 1.1 layout; run record 013, section
+10), and the hold round then adds 8 hold buffers. The whole sign-off run with `--record` of commit 5bd3b84 (commit
+5f6ad69 records it in `runs/signoff.csv`) gave SIGNOFF PASS (30 passed) with the goals below, and every own check
+passed (10 of 10, hold correlation 3.07 ps against the 3.5 ps guard), against release 1.1's run of commit 894b841
+(run record 013, section 11).
 
-| Figure | Release 1.1 (1482f73) | Release 1.2 (f5a6b0a) |
+| Figure | Release 1.1 (1482f73) | Release 1.2 (5bd3b84) |
 |---|---|---|
-| Setup, hold (all modes and corners) | +18.0 ps, +8.8 ps | +18.2 ps, +9.1 ps |
+| Setup, hold (all modes and corners) | +18.0 ps, +8.8 ps | +17.4 ps, +10.2 ps |
 | Power at the workload, typical | 125.5 mW | 124.5 mW (the workload run now has walks with the bit set) |
-| Cells added, removed, resized, moved | | 115, 13, 0, 0 (goal: at most 300 added) |
-| Standard cells without fill and taps | 70,756 | 70,858 |
+| Cells added, removed, resized, moved | | 123, 13, 0, 0 (goal: at most 300 added) |
+| Standard cells without fill and taps | 70,756 | 70,866 |
+| Hold buffers | 1,915 | 1,923 |
 | Registers behind a clock gate | 15,287 of 20,853 | 15,288 of 20,854 |
 | Mutants caught | 26 of 30, 20 of 20 | 28 of 30, 20 of 20 (patched RTL and bench) |
 | Bench walk figure | 523 cycles | 524 cycles |
 | Outline, pins, pin order, port budgets, LEF | as released | unchanged (frozen and rebuilt checks) |
 | Scan chains | 1253 to 1254 flops | chain 7 one flop longer (1255) |
 
-`make release` of commit a94733b from a clean clone (its build folder linked to the working build, not empty) gave
-SIGNOFF PASS under `--release` (31 passed, record 24 of 24, frozen 7 of 7) and passed every own check and the model
-check but the hold correlation check, which failed with the same 2.66 ps gap (11 of 12 steps, run record 013,
-section 9). Release 1.2 is therefore signed off by the sign-off command, with one own check open on the pending list.
+`make release` of commit 5f6ad69 from a clean clone with an empty build folder rebuilt the release 1.1 layout (its
+DEF equal to the working build's), sign-off's parasitics of it, the ECO and the views (equal to the committed
+copies), and gave SIGNOFF PASS under `--release` (31 passed, frozen 7 of 7, record 24 of 24) in 90 minutes; every own
+check and the model check passed (12 of 12 steps, hold correlation 3.07 ps, 129 minutes in all; run record 013,
+section 11). An earlier release run of commit a94733b (2.5 ps guard) had failed the hold correlation check.
 
 Integration takes the ECO's Liberty models (`views/eco1/`), netlist, SPEF, SDC, scan chain description and GDS, keeps
 the LEF of release 1.1, and gets the new configuration kind (integration notes, section on taking release 1.2).
@@ -182,15 +192,14 @@ the LEF of release 1.1, and gets the new configuration kind (integration notes, 
 
 ## Status
 
-Closed: every check of the sign-off command on the release 1.2 ECO layout (whole run of commit f5a6b0a), with its
-goals (setup, hold, power, cells added) and the [frozen] table; every own check of `make signoff` but one; `make
-model` with the FILTER_OFF configurations; review findings E1 to E5 (design review, section 4), and those of the
-earlier releases.
+Closed: every check of the sign-off command on the release 1.2 ECO layout (whole run of commit 5bd3b84), with its
+goals (setup, hold, power, cells added) and the [frozen] table; every own check of `make signoff`, the hold
+correlation check included; `make model` with the FILTER_OFF configurations; review findings E1 to E5 and J1 (design
+review, section 4), and those of the earlier releases. The pending list is empty.
 
-Open and known limits: the pending list holds one row, `hold-correlation`. The closing repair's hold guard of 2.5 ps
-is 0.16 ps short on the ECO layout: sign-off's extraction read one register's hold 2.66 ps below the flow's (flow
-+14.9 ps, sign-off +12.2 ps), so finding J1 is open (design review, section 4; run record 013, section 6). Sign-off
-hold is +9.1 ps, above the 8 ps goal; a larger guard needs another hold round and another whole sign-off run. The
+Open and known limits: the ECO's 3.5 ps hold guard rests on two measurements of one layout family, and the cause of
+the largest gaps (all at data registers of channel 0's data path) in the two extractions was not traced (run record
+013, section 12). Setup fell by 0.8 ps with the hold buffers, at the same endpoint, for a cause not traced. The
 bench judges the freeze-acknowledge window of a walk at the ports only, the random runs judge hit or miss only where
 the port history decides it, and mutants 13 and 29 survive for the reasons given in the verification document. A
 single input pin of the timing models can read up to 6.9 ps better in hold than flat timing on release 1.1 (integration
