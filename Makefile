@@ -4,10 +4,9 @@
 
 TOP            = l2s
 
-# The ECO in work on the release 1.1 database. ECO= builds and signs off
-# release 1.1 alone, from the frozen RTL, bench and flow.
-ECO_IN_WORK    = eco1
-ECO           ?= $(ECO_IN_WORK)
+# No ECO is in work. make ECO=NAME builds the functional ECO of folder
+# eco/NAME on the released database (eco/eco.mk).
+ECO           ?=
 ifneq ($(ECO),)
 BUILD         ?= build/$(ECO)/$(TOP)
 RTL_FILELIST  ?= build/$(ECO)/src/$(TOP).f
@@ -21,7 +20,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: eco-function model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final power-table all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
+.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final power-table all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -152,9 +151,9 @@ place: $(BUILD)/3_3_place.odb
 # Clock tree, routing, finishing and views
 -include flow/backend.mk
 
-# The ECO's stages on the release 1.1 database
+# The stages of a functional ECO on the released database
 ifneq ($(ECO),)
-include eco/$(ECO)/eco.mk
+include eco/eco.mk
 endif
 
 all: $(if $(wildcard flow/backend.mk),finish,place)
@@ -203,13 +202,8 @@ test:
 # Landing checks
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the run fails if any step did.
-# The flow and its checks run on the release 1.1 design that the ECO starts
-# from; the ECO's patched RTL and bench get the function checks.
 ci:
-	@MAKE="$(MAKE) ECO=" scripts/ci.sh test function eco-function place equiv early check xcheck
-
-eco-function:
-	@$(MAKE) --no-print-directory ECO=$(ECO_IN_WORK) CI_FUNCTION_CHECKS=design,bench,mutants function
+	@MAKE="$(MAKE)" scripts/ci.sh test function place equiv early check xcheck
 
 # ----------------------------------------------------------------------------
 # Outside CI: protocol models and the whole sign-off from a clean checkout
@@ -220,7 +214,7 @@ model:
 # The own checks cover what the sign-off command does not measure. Each runs,
 # also after a failure, and the target fails if any did.
 SIGNOFF_CHECKS = signoff-run worst-paths scan-final celllist-final floorplan-final sources-final gating-final \
-                 hold-final xcheck $(ECO_CHECKS)
+                 hold-final hold-correlation xcheck
 
 signoff: $(BUILD)/6_final.gds
 	@MAKE="$(MAKE)" scripts/ci.sh $(SIGNOFF_CHECKS)

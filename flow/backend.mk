@@ -2,7 +2,8 @@
 # backend.mk    Clock tree, routing, closing ECO, finish and hand-off views
 # ============================================================================
 
-.PHONY: cts route eco finish views committed-views model-check release release-run release-tree picture clock-report
+.PHONY: cts route eco finish views committed-views model-check release release-run release-tree picture clock-report \
+        hold-correlation hold-correlation-release
 
 BACKEND_THREADS ?= 6
 BACKEND_COMMON   = flow/corners.tcl
@@ -220,6 +221,24 @@ model-check:
 	    status=$$?; cat $(MODEL_CHECK_DIR)/report.txt; exit $$status
 
 # ----------------------------------------------------------------------------
+# Hold correlation
+# ----------------------------------------------------------------------------
+# Hold of every register on the flow's extraction against sign-off's, from
+# the sign-off run's parasitics; fails when sign-off reads hold lower than the
+# flow by more than the closing repair's guard, within the margin plus three
+# guards of hold.
+hold-correlation hold-correlation-release: hold-correlation%:
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	@$(FLOW_ENV) $(HOLD_CORRELATION_ENV) \
+	    SIGNOFF_SPEF_SS=$(SIGNOFF_OUT)/$(or $(*:-%=%),full)/parasitics/SS.spef \
+	    SIGNOFF_SPEF_FF=$(SIGNOFF_OUT)/$(or $(*:-%=%),full)/parasitics/FF.spef \
+	    CORRELATION_REPORT=$(BUILD)/reports/hold_correlation$*.txt \
+	    $(call pnr_stage,flow/hold_correlation.tcl,$(LOGS)/hold_correlation$*.log); \
+	 status=$$?; cat $(BUILD)/reports/hold_correlation$*.txt; \
+	 if [ $$status -ne 0 ]; then grep -h "^Error\|ERROR" $(LOGS)/hold_correlation$*.log; fi; exit $$status
+hold-correlation hold-correlation-release: private THREADS = $(BACKEND_THREADS)
+
+# ----------------------------------------------------------------------------
 # Release
 # ----------------------------------------------------------------------------
 # The views join the sign-off run, whose check 'rebuilt' compares them with
@@ -227,8 +246,8 @@ model-check:
 # runs sign-off with the release bars and every own check.
 signoff: $(VIEWS)/manifest.txt
 
-RELEASE_CHECKS = release-tree release-run worst-paths-release \
-                 $(filter-out signoff-run worst-paths,$(SIGNOFF_CHECKS)) model-check
+RELEASE_CHECKS = release-tree release-run worst-paths-release hold-correlation-release \
+                 $(filter-out signoff-run worst-paths hold-correlation,$(SIGNOFF_CHECKS)) model-check
 
 release: $(VIEWS)/manifest.txt
 	@MAKE="$(MAKE)" scripts/ci.sh $(RELEASE_CHECKS)

@@ -360,10 +360,11 @@ module l2s
 
   assign port_class[CLASS_READ]        = xbar_req_op == OP_READ;
   assign port_class[CLASS_WRITE]       = xbar_req_op == OP_WRITE;
-  assign port_class[CLASS_CONFIG]      = port_config & (port_kind <= CONFIG_WALK_START);
+  assign port_class[CLASS_CONFIG]      = port_config & (port_kind <= CONFIG_FILTER_OFF);
   assign port_class[CLASS_DEFERRED]    = port_config & ((port_kind == CONFIG_WAY_DISABLE) | (port_kind == CONFIG_WALK_START));
   assign port_class[CLASS_WAITS_WALK]  = port_config & ((port_kind == CONFIG_EPOCH) | (port_kind == CONFIG_WAY_DISABLE));
-  assign port_class[CLASS_WAITS_CLEAR] = port_config & ((port_kind == CONFIG_EPOCH) | (port_kind == CONFIG_WALK_START));
+  assign port_class[CLASS_WAITS_CLEAR] = port_config & ((port_kind == CONFIG_EPOCH) | (port_kind == CONFIG_WALK_START)
+                                                        | (port_kind == CONFIG_FILTER_OFF));
 
   for (genvar entry = 0; entry < 2; entry++) begin : g_south
     logic capture;

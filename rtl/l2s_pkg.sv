@@ -33,6 +33,7 @@ package l2s_pkg;
   localparam logic [3:0] CONFIG_SEEDS       = 4'd2;
   localparam logic [3:0] CONFIG_WAY_DISABLE = 4'd3;
   localparam logic [3:0] CONFIG_WALK_START  = 4'd4;
+  localparam logic [3:0] CONFIG_FILTER_OFF  = 4'd5;
 
   // Request class, decoded when a request is taken in
   localparam int CLASS_READ        = 0;

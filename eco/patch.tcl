@@ -7,7 +7,9 @@ source flow/corners.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
 source flow/settings/finish.tcl
-source eco/eco1/settings.tcl
+# The ECO folder (eco/NAME) holds the settings, registers and patches
+set ::eco_name [file tail $::env(ECO_DIR)]
+source [file join $::env(ECO_DIR) settings.tcl]
 
 set block   NULL
 set reports [file join $build_dir reports]
@@ -45,7 +47,7 @@ proc net_pins {} {
     return $pins
 }
 
-write_stage_summary $reports/eco1_before.txt
+write_stage_summary $reports/${::eco_name}_before.txt
 set start     [start_cells]
 set start_pins [net_pins]
 
@@ -54,8 +56,8 @@ set start_pins [net_pins]
 # ----------------------------------------------------------------------------
 # The database's netlist is written without physical cells and compared by
 # name with the synthesis of the patched RTL.
-set old_netlist [file join $build_dir eco1_old.v]
-set edits       [file join $build_dir eco1_edits.tcl]
+set old_netlist [file join $build_dir ${::eco_name}_old.v]
+set edits       [file join $build_dir ${::eco_name}_edits.tcl]
 write_verilog -remove_cells $physical_cells $old_netlist
 exec python3 scripts/eco_cones.py --new $::env(NETLIST) --old $old_netlist \
     --liberty {*}$::env(FLOW_SLOW_LIBS) {*}$::env(FLOW_MACRO_LIBS) \
@@ -118,7 +120,7 @@ set clock_gates {}
 dict for {register source} $eco_clock_sources {
     lappend clock_gates [lindex $source 0]
 }
-set holds [open $reports/eco1_clock_sinks_before.txt w]
+set holds [open $reports/${::eco_name}_clock_sinks_before.txt w]
 puts $holds "# leaf net, register, pin, hold slack (ps) on sign-off's parasitics, worse scene"
 puts $holds [join [clock_sink_holds $clock_gates] "\n"]
 close $holds
@@ -222,7 +224,7 @@ while {[llength $queue]} {
     odb::dbNet_destroy $net
     lappend queue {*}$inputs
 }
-puts "eco1: [llength $removed] gates removed"
+puts "$::eco_name: [llength $removed] gates removed"
 
 proc net_driver_location {net} {
     foreach iterm [$net getITerms] {
@@ -292,7 +294,7 @@ for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
     set unplaced $left
 }
 if {[llength $unplaced]} {
-    error "eco1: [llength $unplaced] new cells have no placed neighbour"
+    error "$::eco_name: [llength $unplaced] new cells have no placed neighbour"
 }
 
 # ----------------------------------------------------------------------------
@@ -319,7 +321,7 @@ foreach register $eco_created_registers {
     }
     [$inst findITerm CLK] connect $best
     lappend clock_changes [list $register [$best getName]]
-    puts "eco1: $register clocked from [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    puts "$::eco_name: $register clocked from [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
 }
 
 # ----------------------------------------------------------------------------
@@ -374,7 +376,7 @@ foreach register $eco_created_registers {
         set flops [linsert $flops $index $register]
     }
     lappend scan_changes [list $register $chain $index [$next getName]]
-    puts "eco1: $register in chain $chain at $index, ahead of [$next getName]"
+    puts "$::eco_name: $register in chain $chain at $index, ahead of [$next getName]"
 }
 
 set chain_report [open [file join $reports scan_chains.txt] w]
@@ -437,7 +439,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $moved]} {
-    error "eco1: cells of the start database moved: [join [lrange $moved 0 9] {, }]"
+    error "$::eco_name: cells of the start database moved: [join [lrange $moved 0 9] {, }]"
 }
 
 # ----------------------------------------------------------------------------
@@ -457,11 +459,11 @@ foreach name $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco1: [llength $touched] nets routed again"
+puts "$::eco_name: [llength $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco1.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_${::eco_name}.rpt
 detailed_route \
-    -output_drc         $reports/eco1_drc.rpt \
+    -output_drc         $reports/${::eco_name}_drc.rpt \
     -droute_end_iter    $route_end_iteration \
     -droute_time_limit  $route_time_limit \
     -verbose 1
@@ -469,7 +471,7 @@ detailed_route \
 if {[check_antennas] > 0} {
     repair_antennas -jumper_only
     detailed_route \
-        -output_drc         $reports/eco1_drc.rpt \
+        -output_drc         $reports/${::eco_name}_drc.rpt \
         -droute_end_iter    $route_end_iteration \
         -droute_time_limit  $route_time_limit \
         -verbose 1
@@ -488,7 +490,7 @@ foreach inst [$block getInsts] {
         lappend resized $name
     }
 }
-set record [open $reports/eco1_patch.txt w]
+set record [open $reports/${::eco_name}_patch.txt w]
 puts $record "registers         [llength $eco_registers]"
 puts $record "cone_cells        [llength $eco_cone_cells]"
 puts $record "cells_added       [llength $added]"
@@ -510,8 +512,8 @@ foreach line $removed {
 close $record
 
 set violations 0
-if {[file exists $reports/eco1_drc.rpt]} {
-    set report [open $reports/eco1_drc.rpt]
+if {[file exists $reports/${::eco_name}_drc.rpt]} {
+    set report [open $reports/${::eco_name}_drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $report]]
     close $report
 }

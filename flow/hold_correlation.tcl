@@ -1,11 +1,14 @@
 # ============================================================================
-# correlation.tcl    Hold on the flow's and sign-off's extraction
+# hold_correlation.tcl    Hold on the flow's and sign-off's extraction
 # ============================================================================
 
 source flow/setup.tcl
 source flow/corners.tcl
 source flow/settings/eco.tcl
-source eco/eco1/settings.tcl
+# A functional ECO repairs hold with a guard of its own
+if {[info exists ::env(ECO_DIR)]} {
+    source [file join $::env(ECO_DIR) settings.tcl]
+}
 
 set ::clock_tree_built 1
 read_db [stage_db 6_final]
@@ -68,23 +71,25 @@ if {$worst_end ne ""} {
         [dict get $flow $worst_end] [dict get $signoff $worst_end]]
 }
 puts $report ""
-puts $report "# ends of the patched cones"
-set registers {}
-set handle [open $::env(ECO_REGISTERS)]
-foreach line [split [read $handle] "\n"] {
-    set line [string trim [regsub {#.*$} $line ""]]
-    if {$line ne ""} {
-        lappend registers $line
-    }
-}
-close $handle
-foreach register $registers {
-    foreach pin {D SI} {
-        set name [string map {[ \\[ ] \\]} $register]/$pin
-        if {![dict exists $flow $name]} {
-            error "no hold slack of $name"
+if {[info exists ::env(ECO_REGISTERS)]} {
+    puts $report "# ends of the patched cones"
+    set registers {}
+    set handle [open $::env(ECO_REGISTERS)]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim [regsub {#.*$} $line ""]]
+        if {$line ne ""} {
+            lappend registers $line
         }
-        puts $report [format "%-52s flow %7.1f  sign-off %7.1f" $name [dict get $flow $name] [dict get $signoff $name]]
+    }
+    close $handle
+    foreach register $registers {
+        foreach pin {D SI} {
+            set name [string map {[ \\[ ] \\]} $register]/$pin
+            if {![dict exists $flow $name]} {
+                error "no hold slack of $name"
+            }
+            puts $report [format "%-52s flow %7.1f  sign-off %7.1f" $name [dict get $flow $name] [dict get $signoff $name]]
+        }
     }
 }
 close $report

@@ -1,9 +1,15 @@
 # ============================================================================
-# eco.mk    Release 1.2 ECO on the routed release 1.1 database
+# eco.mk    A functional ECO (eco/NAME) on a released routed database
 # ============================================================================
 
-ECO_DIR        = build/$(ECO)
-ECO_SRC        = $(ECO_DIR)/src
+# An ECO folder eco/NAME holds rtl.patch, model.patch and tb.patch against
+# the released sources, registers.txt (the changed registers), settings.tcl
+# (prefix, kept cells, hold rounds and the ECO's hold guard) and design.json,
+# with signoff/l2s_NAME.toml beside the others. make ECO=NAME then builds the
+# ECO under build/NAME. The base layout is the released flow's.
+
+ECO_WORK       = build/$(ECO)
+ECO_SRC        = $(ECO_WORK)/src
 ECO_PATCHES    = eco/$(ECO)/rtl.patch eco/$(ECO)/model.patch eco/$(ECO)/tb.patch
 BASE_BUILD     = build/$(TOP)
 BASE_FINAL     = $(BASE_BUILD)/6_final.odb
@@ -26,7 +32,7 @@ $(ECO_SRC)/$(TOP).f: $(STAMPS)/eco_sources.sum
 	@cp -r rtl tb model $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .; then echo "a patch did not apply cleanly"; exit 1; fi
-	python3 $(ECO_SRC)/model/l2s_model.py --out $(ECO_SRC)/tests/cases > $(ECO_DIR)/cases.log
+	python3 $(ECO_SRC)/model/l2s_model.py --out $(ECO_SRC)/tests/cases > $(ECO_WORK)/cases.log
 	@sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/$(TOP).f > $@
 
 eco-sources: $(ECO_SRC)/$(TOP).f
@@ -40,15 +46,15 @@ function: eco-sources
 xcheck: eco-sources
 
 # ----------------------------------------------------------------------------
-# Release 1.1 database and its sign-off parasitics
+# Released database and its sign-off parasitics
 # ----------------------------------------------------------------------------
-# Both come from the frozen flow in its own build folder.
+# Both come from the released flow in its own build folder.
 $(STAMPS)/base_final.sum: FORCE
 	@$(MAKE) --no-print-directory ECO= BUILD=$(BASE_BUILD) finish
 	$(call content_stamp,$(BASE_BUILD)/6_final.def)
 
 # The patch is timed on the parasitics that sign-off extracts from the
-# release 1.1 layout.
+# released layout.
 BASE_RC     = build/signoff/$(ECO)_base_rc
 BASE_SPEF   = $(BASE_RC)/parasitics/SS.spef $(BASE_RC)/parasitics/FF.spef
 
@@ -61,20 +67,20 @@ $(BASE_SPEF) &: $(STAMPS)/base_final.sum
 # The patch takes the cones into the database and routes them; the hold
 # round repairs every end on the flow's extraction and writes the closing
 # database that the frozen finishing stage fills.
-ECO_ENV = ECO_BASE_DB=$(BASE_FINAL) ECO_BASE_SPEF_SS=$(word 1,$(BASE_SPEF)) ECO_BASE_SPEF_FF=$(word 2,$(BASE_SPEF)) \
+ECO_ENV = ECO_DIR=eco/$(ECO) ECO_BASE_DB=$(BASE_FINAL) ECO_BASE_SPEF_SS=$(word 1,$(BASE_SPEF)) ECO_BASE_SPEF_FF=$(word 2,$(BASE_SPEF)) \
           ECO_REGISTERS=eco/$(ECO)/registers.txt ECO_BASE_CHAINS=$(BASE_BUILD)/reports/scan_chains.txt
 
 # $(call eco_stage,NAME,SCRIPT,PREVIOUS,INPUTS)
 define eco_stage
 $(STAMPS)/$(1).sum: FORCE $(CELL_DONT_USE)
-	$$(call content_stamp,eco/$(ECO)/$(2).tcl eco/$(ECO)/settings.tcl $(4) flow/settings/eco.tcl flow/settings/route.tcl \
+	$$(call content_stamp,eco/$(2).tcl eco/$(ECO)/settings.tcl $(4) flow/settings/eco.tcl flow/settings/route.tcl \
 	    flow/settings/finish.tcl $(FLOW_COMMON) $(BACKEND_COMMON))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sum $(3)
 	@mkdir -p $(LOGS)
 	@echo "== $(1)"
 	@start=$$$$(date +%s); \
-	 $$(FLOW_ENV) $(ECO_ENV) $$(call pnr_stage,eco/$(ECO)/$(2).tcl,$(LOGS)/$(1).log) || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
+	 $$(FLOW_ENV) $(ECO_ENV) $$(call pnr_stage,eco/$(2).tcl,$(LOGS)/$(1).log) || { tail -20 $(LOGS)/$(1).log; exit 1; }; \
 	 echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(LOGS)/times.txt
 $(BUILD)/$(1).odb: private THREADS = $(BACKEND_THREADS)
 endef
@@ -87,30 +93,15 @@ eco-patch: $(BUILD)/7_1_patch.odb
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The ECO's timing models are committed beside release 1.1's; its abstract
-# is compared with release 1.1's own, which stays as committed.
+# The ECO's timing models are committed beside the released ones; its abstract
+# is compared with the released one, which stays as committed.
 views/$(ECO)/%: $(VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # ----------------------------------------------------------------------------
-# Hold correlation
+# Checks
 # ----------------------------------------------------------------------------
-# Hold of every register on the flow's extraction against sign-off's, from
-# the sign-off run's parasitics; fails when sign-off reads hold lower than the
-# flow by more than the closing repair's guard.
-.PHONY: hold-correlation hold-correlation-release
-
-hold-correlation hold-correlation-release: hold-correlation%:
-	@mkdir -p $(BUILD)/reports
-	@$(FLOW_ENV) ECO_REGISTERS=eco/$(ECO)/registers.txt \
-	    SIGNOFF_SPEF_SS=$(SIGNOFF_OUT)/$(or $(*:-%=%),full)/parasitics/SS.spef \
-	    SIGNOFF_SPEF_FF=$(SIGNOFF_OUT)/$(or $(*:-%=%),full)/parasitics/FF.spef \
-	    CORRELATION_REPORT=$(BUILD)/reports/hold_correlation$*.txt \
-	    $(call pnr_stage,eco/$(ECO)/correlation.tcl,$(LOGS)/hold_correlation$*.log); \
-	 status=$$?; cat $(BUILD)/reports/hold_correlation$*.txt; \
-	 if [ $$status -ne 0 ]; then grep -h "^Error\|ERROR" $(LOGS)/hold_correlation$*.log; fi; exit $$status
-
-ECO_CHECKS = hold-correlation
-RELEASE_CHECKS = release-tree release-run worst-paths-release hold-correlation-release \
-                 $(filter-out signoff-run worst-paths hold-correlation,$(SIGNOFF_CHECKS)) model-check
+# The hold correlation check of the base flow reads the ECO's guard and
+# lists the ends of the changed registers.
+HOLD_CORRELATION_ENV = ECO_DIR=eco/$(ECO) ECO_REGISTERS=eco/$(ECO)/registers.txt

@@ -6,7 +6,9 @@ source flow/setup.tcl
 source flow/corners.tcl
 source flow/settings/route.tcl
 source flow/settings/eco.tcl
-source eco/eco1/settings.tcl
+# The ECO folder (eco/NAME) holds the settings, registers and patches
+set ::eco_name [file tail $::env(ECO_DIR)]
+source [file join $::env(ECO_DIR) settings.tcl]
 
 set ::clock_tree_built 1
 read_db [stage_db 7_1_patch]
@@ -16,7 +18,7 @@ read_sdc $::env(FLOW_SDC)
 
 set block   [ord::get_db_block]
 set reports [file join $build_dir reports]
-file delete -force $reports/eco1_hold_drc.rpt
+file delete -force $reports/${::eco_name}_hold_drc.rpt
 
 proc pin_of {name} {
     return [get_pins [string map {[ \\[ ] \\]} $name]]
@@ -26,7 +28,7 @@ proc pin_of {name} {
 # extraction
 proc clock_sink_holds {path} {
     set rows {}
-    set before [open $::reports/eco1_clock_sinks_before.txt]
+    set before [open $::reports/${::eco_name}_clock_sinks_before.txt]
     foreach line [split [read $before] "\n"] {
         if {[regexp {^#} $line] || [llength $line] < 4} continue
         lassign $line leaf register pin base_slack
@@ -56,10 +58,10 @@ proc cone_end_holds {path} {
     close $handle
 }
 
-source [file join $build_dir eco1_edits.tcl]
-clock_sink_holds $reports/eco1_clock_sinks_patch.txt
-cone_end_holds $reports/eco1_cone_ends_patch.txt
-write_stage_summary $reports/eco1_hold_before.txt
+source [file join $build_dir ${::eco_name}_edits.tcl]
+clock_sink_holds $reports/${::eco_name}_clock_sinks_patch.txt
+cone_end_holds $reports/${::eco_name}_cone_ends_patch.txt
+write_stage_summary $reports/${::eco_name}_hold_before.txt
 
 proc extract {} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
@@ -108,7 +110,7 @@ proc net_pins {} {
 }
 
 set start_names {}
-foreach line [split [exec cat [file join $build_dir eco1_old.v]] "\n"] {
+foreach line [split [exec cat [file join $build_dir ${::eco_name}_old.v]] "\n"] {
     if {[regexp {^\s*\S+_ASAP7_75t_\S+\s+\\?(\S+)\s+\(} $line -> name]} {
         dict set start_names $name 1
     }
@@ -117,7 +119,7 @@ foreach line [split [exec cat [file join $build_dir eco1_old.v]] "\n"] {
 set added_total 0
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     set found [misses]
-    puts "eco1 hold round $round: [expr {[llength $found] ? [join $found {, }] : {nothing to repair}}]"
+    puts "$::eco_name hold round $round: [expr {[llength $found] ? [join $found {, }] : {nothing to repair}}]"
     if {![llength $found]} break
 
     # Cells of the start database keep their masters and places.
@@ -147,7 +149,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $start_names $name] && [lrange [dict get $before_cells $name] 1 2] ne [$inst getLocation]} {
-            error "eco1 hold round $round: $name of the start database moved"
+            error "$::eco_name hold round $round: $name of the start database moved"
         }
     }
 
@@ -178,18 +180,18 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     }
     set added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
     incr added_total $added
-    puts "eco1 hold round $round: $added cells added, [llength $touched] nets routed again"
+    puts "$::eco_name hold round $round: $added cells added, [llength $touched] nets routed again"
 
-    global_route -end_incremental -congestion_report_file $reports/congestion_eco1_hold.rpt
+    global_route -end_incremental -congestion_report_file $reports/congestion_${::eco_name}_hold.rpt
     detailed_route \
-        -output_drc         $reports/eco1_hold_drc.rpt \
+        -output_drc         $reports/${::eco_name}_hold_drc.rpt \
         -droute_end_iter    $route_end_iteration \
         -droute_time_limit  $route_time_limit \
         -verbose 1
     if {[check_antennas] > 0} {
         repair_antennas -jumper_only
         detailed_route \
-            -output_drc         $reports/eco1_hold_drc.rpt \
+            -output_drc         $reports/${::eco_name}_hold_drc.rpt \
             -droute_end_iter    $route_end_iteration \
             -droute_time_limit  $route_time_limit \
             -verbose 1
@@ -204,19 +206,19 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-clock_sink_holds $reports/eco1_clock_sinks_after.txt
-cone_end_holds $reports/eco1_cone_ends_after.txt
+clock_sink_holds $reports/${::eco_name}_clock_sinks_after.txt
+cone_end_holds $reports/${::eco_name}_cone_ends_after.txt
 
 set violations 0
-if {[file exists $reports/eco1_hold_drc.rpt]} {
-    set report [open $reports/eco1_hold_drc.rpt]
+if {[file exists $reports/${::eco_name}_hold_drc.rpt]} {
+    set report [open $reports/${::eco_name}_hold_drc.rpt]
     set violations [regexp -all -line {^\s*violation type} [read $report]]
     close $report
 }
 set routed   [design_is_routed]
 set antennas [check_antennas]
-write_stage_summary $reports/eco1_hold_summary.txt
-set summary [open $reports/eco1_hold_check.txt w]
+write_stage_summary $reports/${::eco_name}_hold_summary.txt
+set summary [open $reports/${::eco_name}_hold_check.txt w]
 puts $summary "misses_left       [llength [misses]]"
 puts $summary "hold_cells_added  $added_total"
 puts $summary "router_violations $violations"
