@@ -10,10 +10,13 @@
 set setup_margin      15.0
 set hold_margin        8.0
 
-# Sign-off extracts the routed layout with another engine, which read hold
-# at FF up to 2.1 ps below the flow's own extraction of the same layout,
-# most on port inputs. Hold is repaired this much past its margin (ps).
-set hold_correlation   2.5
+# Sign-off extracts the routed layout with another engine, which reads hold
+# lower than the flow's own extraction of the same layout. On the release 1.1
+# layout the gap was up to 3.02 ps within 18.5 ps of hold (release 1.2's
+# guard, 3.5 ps). Hold is repaired this much past its margin (ps), and the
+# hold correlation check compares the ends within the margin plus three
+# guards, so the guard must exceed the largest gap in that window.
+set hold_correlation   3.5
 
 # Most repair rounds, each a full incremental route
 set eco_rounds         2
