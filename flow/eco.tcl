@@ -48,6 +48,48 @@ proc misses {} {
     return $found
 }
 
+# The setup repair leaves clock gates and the kept port buffers as they are,
+# so those on a gate enable that misses the setup margin take the SLVT cell
+# of their size. Gates sit high in the tree and see their clock early, which
+# makes enables from ports the tightest paths (fab_out_ready into the
+# outbound request gates).
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc to_slvt {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem]} {
+        return 0
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [escaped [$inst getName]]] ${stem}SL
+    $inst setDoNotTouch $kept
+    return 1
+}
+
+proc speed_up_clock_gates {} {
+    set swapped {}
+    foreach inst [$::block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set enable [get_pins -quiet [escaped [$inst getName]]/ENA]
+        if {$enable eq "" || [get_property $enable slack_max] >= $::setup_margin} continue
+        set path [find_timing_paths -to $enable -path_delay max]
+        foreach point [get_property $path points] {
+            set cell [$::block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+            if {$cell eq "NULL" || $cell eq $inst} continue
+            if {[$cell isDoNotTouch] && [string match BUF* [[$cell getMaster] getName]] && [to_slvt $cell]} {
+                lappend swapped [$cell getName]
+            }
+        }
+        if {[to_slvt $inst]} {
+            lappend swapped [$inst getName]
+        }
+    }
+    return $swapped
+}
+
 proc placement_snapshot {} {
     set snapshot {}
     foreach inst [$::block getInsts] {
@@ -71,6 +113,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set before [placement_snapshot]
     global_route -start_incremental
     repair_design
+    set gates [speed_up_clock_gates]
+    puts "eco round $round: [llength $gates] clock gates and port buffers to SLVT [join $gates {, }]"
     repair_timing -setup -setup_margin $setup_margin
 
     # Only ends under the hold aim get buffers. Padded beyond it as well, 63
