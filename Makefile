@@ -134,7 +134,7 @@ endef
 
 $(eval $(call layout_stage,2_1_floorplan,floorplan,$(NETLIST),flow/settings/floorplan.tcl))
 $(eval $(call layout_stage,2_2_macros,macros,$(BUILD)/2_1_floorplan.odb,flow/settings/floorplan.tcl))
-$(eval $(call layout_stage,2_3_pins,pins,$(BUILD)/2_2_macros.odb,flow/settings/pins.tcl flow/settings/floorplan.tcl))
+$(eval $(call layout_stage,2_3_pins,pins,$(BUILD)/2_2_macros.odb,flow/settings/pins.tcl flow/settings/floorplan.tcl flow/pin_table.tsv))
 $(eval $(call layout_stage,2_4_grid,grid,$(BUILD)/2_3_pins.odb,flow/settings/grid.tcl flow/settings/floorplan.tcl))
 $(eval $(call layout_stage,2_5_scan_swap,scan_swap,$(BUILD)/2_4_grid.odb,flow/settings/scan.tcl))
 $(eval $(call layout_stage,3_1_global_place,global_place,$(BUILD)/2_5_scan_swap.odb,flow/settings/place.tcl))

@@ -437,8 +437,40 @@ section 6. The static IR drop that sign-off reports is measured from one
 source point under each bump of that map, and a different bump map needs a
 new IR analysis.
 
-7.9 Taking release 1.2
+7.9 Taking release 1.1
 ----------------------
+
+Release 1.1 (commit 1482f73) kept the outline, the keep-out, the port budgets
+and the edge of every port of release 1.0 (commit 378e3f6), but not its pin
+shapes. Its pins stage placed the pins again from the new netlist, by wire
+length inside the same regions, although no pin script or setting had
+changed. The committed abstracts of the two commits, compared pin by pin,
+differ as given below.
+
+=====  =====  =====  ==============  ================
+Edge   Pins   Moved  Changed layer   Largest move (um)
+=====  =====  =====  ==============  ================
+north  1,275  1,270  621             78.2
+south  1,155  1,142  548             81.6
+west   37     36     0               43.1
+east   39     23     0               115.1
+=====  =====  =====  ==============  ================
+
+In all, 2,471 of the 2,508 pins moved. Only 35 signal pins and the two supply
+pins, whose M9 lines are unchanged, kept their shapes. For example, clk_core
+moved from y = 129.792 um to 127.360 um, rst_core_n and scan_en swapped
+places, and fab_in_addr[13] went from M7 to M5 and from east to west of
+fab_in_addr[12]. Every pin stayed on its edge and over its half of the line.
+
+Release 1.1 could therefore not be taken in place of release 1.0 as it stood.
+The floorplan abstract changed, and the top had to re-place and re-route its
+connections to the pins of the block. Release 1.2 keeps the pins of release
+1.1 (section 7.10). From release 1.3 the pins stage fixes every pin from a
+table generated from the abstract of release 1.2, so a new netlist no longer
+moves them (*Icefield-L2S slice specification*, section on placement).
+
+7.10 Taking release 1.2
+-----------------------
 
 Release 1.2 is an ECO on the routed database of release 1.1. The outline,
 the pins and their order, the port budgets, the abstract and the place of

@@ -628,6 +628,16 @@ east   clocks, resets, scan        39     174, below keep-out      M6
 At a 48 nm M5 pitch the 278 um of the north edge hold about 5,790 tracks, so
 1,275 pins on two layers leave room for a pitch of several tracks.
 
+From release 1.3 the pin plan is an input of the flow and no longer follows
+the netlist. The pins stage fixes each of the 2,506 signal pins to its row of
+the pin table (``flow/pin_table.tsv``), which gives the edge, layer and
+rectangle of every port and was generated once from the abstract of release
+1.2 (commit b9c8ce7). The stage stops when a port of the netlist has no row or
+a row has no port, so a change of the ports must change the table too. The
+regions above, by edge and by half-line, placed the pins of releases 1.0 and
+1.1 by wire length. They are kept in ``flow/pin_regions.tcl`` as the origin of
+the table, and the flow does not run them.
+
 8 Power grid
 ============
 

@@ -1,9 +1,8 @@
 # ============================================================================
-# pins.tcl    Ports by edge and by half-line
+# pins.tcl    Ports fixed from the pin table
 # ============================================================================
 
 source flow/setup.tcl
-source flow/settings/floorplan.tcl
 source flow/settings/pins.tcl
 
 load_stage 2_2_macros
@@ -11,94 +10,122 @@ load_stage 2_2_macros
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc bits {bus low high} {
-    set names {}
-    for {set bit $low} {$bit <= $high} {incr bit} {
-        lappend names "$bus\[$bit\]"
-    }
-    return $names
-}
-
-proc ports_like {pattern} {
-    set names {}
-    foreach bterm [$::block getBTerms] {
-        if {[string match $pattern [$bterm getName]]} {
-            lappend names [$bterm getName]
+# ----------------------------------------------------------------------------
+# Pin table
+# ----------------------------------------------------------------------------
+set columns {pin direction use edge layer x_low y_low x_high y_high}
+set header  {}
+set rows    [dict create]
+set table   [open $pin_table]
+set number  0
+foreach line [split [read $table] "\n"] {
+    incr number
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    set fields [split $line "\t"]
+    if {$header eq ""} {
+        set header $fields
+        if {$header ne $columns} {
+            error "$pin_table:$number: header is '$header', not '$columns'"
         }
+        continue
     }
-    return $names
+    if {[llength $fields] != [llength $columns]} {
+        error "$pin_table:$number: [llength $fields] fields, not [llength $columns]"
+    }
+    set name [lindex $fields 0]
+    if {[dict exists $rows $name]} {
+        error "$pin_table:$number: pin $name is given twice"
+    }
+    dict set rows $name $fields
+}
+close $table
+if {$header eq ""} {
+    error "$pin_table has no header line"
 }
 
 # ----------------------------------------------------------------------------
-# Channel spans from the placed data macros
+# Ports against rows
 # ----------------------------------------------------------------------------
-# Channel A is bounded by the columns of low-half macros, channel B by those
-# of the high-half macros; the spine lies between.
-set low_west 1e12
-set low_east 0
-set high_west 1e12
-set high_east 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $data_macro_master} continue
-    set box [$inst getBBox]
-    if {[string match [format $data_channel_name 0] [string map {\\ ""} [$inst getName]]]} {
-        set low_west [expr {min($low_west, [$box xMin])}]
-        set low_east [expr {max($low_east, [$box xMax])}]
-    } else {
-        set high_west [expr {min($high_west, [$box xMin])}]
-        set high_east [expr {max($high_east, [$box xMax])}]
+# Supply ports come from the power grid. Every other port needs exactly one
+# row, and every row a port of the same direction.
+set problems {}
+set ports    [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    dict set ports $name 1
+    if {![dict exists $rows $name]} {
+        lappend problems "port $name has no row"
+        continue
+    }
+    set direction [string toupper [lindex [dict get $rows $name] 1]]
+    if {$direction ne [$bterm getIoType]} {
+        lappend problems "port $name is [$bterm getIoType], its row $direction"
     }
 }
-proc span {from to} {
-    format "%.3f-%.3f" [expr {$from / double($::dbu)}] [expr {$to / double($::dbu)}]
-}
-
-# ----------------------------------------------------------------------------
-# South and north: wide buses by half-line, control over the spine
-# ----------------------------------------------------------------------------
-set half_bits [expr {$line_bits / 2}]
-set half_mask [expr {$mask_bits / 2}]
-set low_pins  {}
-set high_pins {}
-foreach bus $half_line_buses {
-    lappend low_pins  {*}[bits $bus 0 [expr {$half_bits - 1}]]
-    lappend high_pins {*}[bits $bus $half_bits [expr {$line_bits - 1}]]
-}
-foreach bus $half_mask_buses {
-    lappend low_pins  {*}[bits $bus 0 [expr {$half_mask - 1}]]
-    lappend high_pins {*}[bits $bus $half_mask [expr {$mask_bits - 1}]]
-}
-
-foreach {edge prefix} {bottom xbar_* top fab_*} {
-    set edge_low  {}
-    set edge_high {}
-    set edge_rest {}
-    foreach name [ports_like $prefix] {
-        if {$name in $low_pins} {
-            lappend edge_low $name
-        } elseif {$name in $high_pins} {
-            lappend edge_high $name
-        } else {
-            lappend edge_rest $name
-        }
+foreach name [dict keys $rows] {
+    if {![dict exists $ports $name]} {
+        lappend problems "row $name has no port"
     }
-    set_io_pin_constraint -pin_names $edge_low  -region $edge:[span $low_west $low_east]
-    set_io_pin_constraint -pin_names $edge_high -region $edge:[span $high_west $high_east]
-    set_io_pin_constraint -pin_names $edge_rest -region $edge:[span $low_east $high_west]
+}
+if {[llength $problems]} {
+    error "pin table against the netlist, [llength $problems] problems:\n[join $problems \n]"
 }
 
 # ----------------------------------------------------------------------------
-# West: notice port; east: clocks, resets and scan
+# Fixed pins
 # ----------------------------------------------------------------------------
-set_io_pin_constraint -pin_names [ports_like notice_*] \
-    -region left:[lindex $notice_pin_span 0]-[lindex $notice_pin_span 1]
+dict for {name row} $rows {
+    lassign $row name direction use edge layer x_low y_low x_high y_high
+    place_pin -pin_name $name -layer $layer \
+        -location [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]] \
+        -pin_size [list [expr {$x_high - $x_low}] [expr {$y_high - $y_low}]]
+}
 
-set east_pins [concat {clk_core clk_notice rst_core_n rst_notice_n scan_en} \
-                   [ports_like scan_in*] [ports_like scan_out*]]
-set_io_pin_constraint -pin_names $east_pins \
-    -region right:[lindex $east_pin_span 0]-[lindex $east_pin_span 1]
-
-place_pins -hor_layers $pin_horizontal_layers -ver_layers $pin_vertical_layers \
-    -corner_avoidance $corner_avoidance
+# place_pin centres a shape on a whole database unit with a whole half-length,
+# so a pin of odd length (0.069 um on M6 and M7) comes out one unit longer and
+# reaches past the die edge. A shape within one unit of its row is cut back to
+# the row; any other difference stops the stage.
+set tech    [ord::get_db_tech]
+set trimmed 0
+dict for {name row} $rows {
+    lassign $row name direction use edge layer x_low y_low x_high y_high
+    set wanted {}
+    foreach value [list $x_low $y_low $x_high $y_high] {
+        lappend wanted [expr {round($value * $dbu)}]
+    }
+    set bpins [[$block findBTerm $name] getBPins]
+    set boxes {}
+    foreach bpin $bpins {
+        lappend boxes {*}[$bpin getBoxes]
+    }
+    if {[llength $bpins] != 1 || [llength $boxes] != 1} {
+        lappend problems "$name: [llength $bpins] pins, [llength $boxes] shapes"
+        continue
+    }
+    set box    [lindex $boxes 0]
+    set placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[[$box getTechLayer] getName] ne $layer} {
+        lappend problems "$name: placed on [[$box getTechLayer] getName], table $layer"
+        continue
+    }
+    if {$placed eq $wanted} continue
+    set offset 0
+    foreach got $placed want $wanted {
+        set offset [expr {max($offset, abs($got - $want))}]
+    }
+    if {$offset > 1} {
+        lappend problems "$name: placed at {$placed}, table {$wanted}"
+        continue
+    }
+    set bpin [lindex $bpins 0]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}$wanted
+    incr trimmed
+}
+if {[llength $problems]} {
+    error "[llength $problems] pins differ from the table:\n[join [lrange $problems 0 19] \n]"
+}
+puts "pins: [dict size $rows] pins fixed from $pin_table, $trimmed cut back to their rows"
 
 write_db [stage_db 2_3_pins]

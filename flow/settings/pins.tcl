@@ -1,7 +1,13 @@
 # ============================================================================
-# pins.tcl    Port edges and layers
+# pins.tcl    Pin table and the regions it came from
 # ============================================================================
 
+# Fixed pin shapes, one row a port
+set pin_table             flow/pin_table.tsv
+
+# ----------------------------------------------------------------------------
+# Regions of flow/pin_regions.tcl
+# ----------------------------------------------------------------------------
 # Layers for pins on the north and south edges, and on the east and west
 set pin_vertical_layers   {M5 M7}
 set pin_horizontal_layers {M6}

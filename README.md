@@ -100,8 +100,10 @@ What each holds and how integration uses it is in the integration notes, hand-of
 
 ## Release 1.1
 
-Release 1.1 is commit 1482f73. It recovers power and area at the outline, pins, keep-out, port budgets, function and
-speed of release 1.0, so integration can take it in place of 1.0.
+Release 1.1 is commit 1482f73. It recovers power and area at the outline, keep-out, port budgets, function and speed
+of release 1.0. Its pins are not those of 1.0: the pins stage placed them again from the new netlist, and 2,471 of the
+2,508 pins of the abstract moved, so integration had to re-place and re-route the top's connections to the block before
+taking 1.1 in place of 1.0 (integration notes, section on taking release 1.1).
 `make release` from a clean clone of it, with an empty build folder, rebuilt the layout and the views, and the
 sign-off command with `--release` ended with SIGNOFF PASS (29 passed, record check 24 of 24 against
 `runs/signoff.csv`); every own check and the model check passed (11 of 11 steps, run record 012, section 9).
@@ -116,7 +118,8 @@ sign-off command with `--release` ended with SIGNOFF PASS (29 passed, record che
 | Cells at synthesis | 58,285 | 56,660 |
 | Utilization, core less keep-out | 52.0% | 50.0% |
 | Static IR drop, VDD | 1.55% | 1.55% (10.8 mV) |
-| Die area, keep-out, pins, port budgets | as released | unchanged |
+| Die area, keep-out, port budgets | as released | unchanged |
+| Pins of the LEF abstract | as released | 2,471 of 2,508 moved, 1,169 of them between M5 and M7 |
 | Throughput, hit latency, walk | 64/64/32 bytes, 5 cycles, 523 cycles | unchanged |
 
 Closed for release 1.1: every check of the sign-off command and its release bars, the three release goals in the
