@@ -13,7 +13,7 @@ source [file join $::env(ECO_DIR) settings.tcl]
 set ::clock_tree_built 1
 read_db [stage_db 7_1_patch]
 define_slow_fast_scenes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::extraction_options
 read_sdc $::env(FLOW_SDC)
 
 set block   [ord::get_db_block]
@@ -64,7 +64,7 @@ cone_end_holds $reports/${::eco_name}_cone_ends_patch.txt
 write_stage_summary $reports/${::eco_name}_hold_before.txt
 
 proc extract {} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extraction_options
 }
 
 # ----------------------------------------------------------------------------

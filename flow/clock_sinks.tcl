@@ -25,7 +25,7 @@ if {$corner eq "ss"} {
 define_scene $corner -liberty $libraries
 setup_wires
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::extraction_options
 read_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------

@@ -12,7 +12,7 @@ source flow/settings/eco.tcl
 set ::clock_tree_built 1
 read_db [stage_db 5_2_route]
 define_slow_fast_scenes
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::extraction_options
 read_sdc $::env(FLOW_SDC)
 
 set block   [ord::get_db_block]
@@ -21,7 +21,7 @@ file mkdir $reports
 file delete -force $reports/eco_drc.rpt
 
 proc extract {} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -for_timing
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extraction_options
 }
 
 # Setup and hold under their aims at either scene, and limit violations

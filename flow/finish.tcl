@@ -34,7 +34,7 @@ write_verilog -remove_cells $physical_cells [file join $build_dir 6_final.v]
 # ----------------------------------------------------------------------------
 # Final timing on extracted wires
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::extraction_options
 read_sdc $::env(FLOW_SDC)
 
 report_checks -path_delay max -scenes ss -group_path_count 10 -format full_clock_expanded \

@@ -32,7 +32,7 @@ proc register_holds {} {
     return $holds
 }
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::extraction_options
 read_sdc $::env(FLOW_SDC)
 set flow [register_holds]
 

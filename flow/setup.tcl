@@ -10,6 +10,7 @@ set build_dir    $::env(BUILD_DIR)
 # Options that only the place-and-route tool knows come from its own file,
 # which the environment names. Without it the commands run with OpenROAD's.
 set hold_repair_options {}
+set extraction_options  {}
 if {[info exists ::env(PNR_OPTIONS_FILE)]} {
     source $::env(PNR_OPTIONS_FILE)
 }
