@@ -847,3 +847,322 @@ netlist counts them apart from the logic cells. The one-site filler
 (FILLERxp5) is one of them. Legalized rows leave gaps of one site (54 nm),
 which the two-site filler cannot close, and an unfilled gap breaks the
 continuity of the wells and implants along the row.
+
+10 Spare cells
+==============
+
+From release 1.3 the base layers carry groups of spare cells, so that a later
+functional change can be made on metal alone. A group is a small cluster of
+unconnected gates, one scan flop, buffers and its own two tie cells. Groups
+are placed after global placement on a grid over the standard-cell area,
+closer together around the control units than over the data paths, and are
+kept in place through the rest of the flow.
+
+10.1 Late changes as spare gates
+--------------------------------
+
+The group content follows from the four functional changes that the project
+made late: EPOCH held behind the closing clear, the two starvation fixes at
+the tag slot, and FILTER_OFF of release 1.2. Each is mapped below by hand onto
+the restricted list, as the gates and flops that a metal-only change would
+add to the layout before it. An unused input of a spare gate is tied to its
+group's TIEHI or TIELO, so an AO22 also serves as AO21 and a NAND2 as an
+inverter.
+
+=====================================  ==========================================  ===========================================  =====
+Change                                 New or changed logic                        Spare gates                                  Flops
+=====================================  ==========================================  ===========================================  =====
+EPOCH held behind the closing clear    class bit 5 of the south entries also set   NOR2 x3, NAND2 x2, OR2 (kind 1 decode at     0
+                                       for kind 1 (waits for walk and clear)       the port, OR into class bit 5)
+remote requests held for a waiting     config_ready, the hold term and remote_go   INV, OAI21, NAND2, OR2, AND2; remote_go      0
+configuration packet                   in place of remote_ok at the grant          takes the loads of remote_ok
+remote and south requests alternate    south_turn_q, south_first and both          AO22 x2, AND2 x3, NOR2 x2, NAND2, INV        1
+                                       grant terms
+FILTER_OFF                             kind 5 decode at the port and in the        NOR2 x7, AND2 x6, NAND2 x5, AO22 x5,         1
+                                       epoch control, filter-off register,         OR2 x3, INV x3
+                                       both trusted bits (section 10.2)
+=====================================  ==========================================  ===========================================  =====
+
+The two starvation fixes put one gate in series on the tag slot's one-cycle
+path (slot grant into the macro enables), so their gates must come from a
+group within about 10 um of the arbiter. FILTER_OFF is the largest change, 29
+gates and one flop, of which 10 gates sit beside the south entry registers
+and 19 gates and the flop in the epoch control. No change needs an XNOR2 or
+an AOI21, while AND2 and AO22 are needed far more often than one of each
+per group.
+
+A metal-only change can add, resize or swap no cell. Hold on its new paths is
+therefore repaired with spare buffers, and a far load on a net of the tag
+slot's one-cycle path is hung behind a spare buffer near that net's driver.
+The ECO of release 1.2, whose cones were copied from synthesis, needed 33
+such isolation buffers and 8 swaps to a faster threshold voltage: its direct
+connections slowed the tag RAM enables by 54 ps (a far load on epoch_q[0]),
+and its new cones missed setup by 79.6 ps after the first route (run record
+*FILTER_OFF as an ECO on the release 1.1 database, and release 1.2*). The
+spare logic is therefore LVT, and each group holds two isolation buffers. The
+content of one group is listed below.
+
+=========  ===================  =====  ============================================
+Kind       Master               Count  Use
+=========  ===================  =====  ============================================
+flop       SDFHx1_ASAP7_75t_R   1      new register, scan flop
+nand2      NAND2x1_ASAP7_75t_L  3      decode, inverter with one input tied
+nor2       NOR2x1_ASAP7_75t_L   3      decode
+inv        INVx1_ASAP7_75t_L    2      polarity, QN of a used flop
+and2       AND2x2_ASAP7_75t_L   2      gating of an existing term
+or2        OR2x2_ASAP7_75t_L    1      added term
+ao22       AO22x1_ASAP7_75t_L   2      multiplexer, AO21 with one input tied
+oai21      OAI21x1_ASAP7_75t_L  1      ready and enable terms
+isolation  BUFx4_ASAP7_75t_L    2      load of a one-cycle net, beside its driver
+hold       BUFx2_ASAP7_75t_R    2      hold repair on a new path
+tiehi      TIEHIx1_ASAP7_75t_R  1      high ties of the group's inputs
+tielo      TIELOx1_ASAP7_75t_R  1      low ties of the group's inputs
+=========  ===================  =====  ============================================
+
+A group thus has 19 spare cells, 14 of them logic gates, and 2 tie cells. Every
+change above fits in the groups within reach of its registers (section 10.4),
+FILTER_OFF's epoch part in three of them.
+
+10.2 Worked example: FILTER_OFF
+-------------------------------
+
+The mapping below adds configuration kind 5 to a layout without it. In the
+south entries, kind 5 becomes a configuration packet (class bit 2) that waits
+for the walker and the closing clear (class bit 5). In the epoch control, a
+new filter-off register loads bit 8 of the packet when FILTER_OFF is applied,
+FILTER_OFF clears both trusted bits, and the closing clear trusts its filter
+only with the filter-off bit at 0. The existing D net of each changed
+register (old D) stays driven by its old logic, and its D pin moves to the
+new gate. The gates, their inputs and outputs are listed below. Port bits are
+the outputs of the port buffers, and k0 to k3 are the kind field
+(xbar_req_wdata[3:0] at the port, the selected entry's kind in the epoch
+control).
+
+===================  =====  ===================================  ======================================
+Gate                 Kind   Inputs                               Output
+===================  =====  ===================================  ======================================
+port_op1_n           inv    xbar_req_op[1]                       op1_n
+port_config          nor2   xbar_req_op[0], op1_n                configuration packet at the port
+port_low_0           nor2   k3, k1                               k3 and k1 low
+port_high_n          nand2  k2, k0                               not (k2 and k0)
+port_kind5_n         nand2  port_low_0, port_config              -
+port_kind5           nor2   port_kind5_n, port_high_n            kind 5 packet at the port
+class_e_b (4)        ao22   capture of entry e, port_kind5,      D of entry_class_q[e][b], b = 2 and 5,
+                            old D, tie high                      e = 0 and 1
+apply_low            nor2   QN of u_tag_pipe.config_apply_q, k3  -
+apply_high           and2   k2, k0                               -
+apply_fo_n           nand2  apply_low, apply_high                -
+apply_fo             nor2   apply_fo_n, k1                       FILTER_OFF applied
+apply_keep           or2    apply_fo_n, k1                       not applied
+filter_off_q         inv    QN of the filter-off flop            filter-off bit
+filter_off_d         ao22   apply_fo, config_data[8],            -
+                            apply_keep, filter_off_q
+filter_off_r         and2   filter_off_d, core reset (low)       D of the filter-off flop
+select_1             inv    QN of clear_select_q                 clear_select_q
+trusted_set_0, _1    nor2   not clear_acked, clear select        closing clear of filter 0, 1
+trusted_off_i (2)    nand2  trusted_set_i, filter_off_q          not (clear and bit set)
+trusted_apply_i (2)  or2    trusted_set_i, apply_keep            not (FILTER_OFF without clear)
+trusted_both_i (2)   and2   trusted_off_i, trusted_apply_i       -
+trusted_d_i (2)      and2   trusted_both_i, old D                D of u_epoch_ctrl.trusted_q[i]
+===================  =====  ===================================  ======================================
+
+The filter-off flop is a spare flop clocked from the nearest leaf of the
+configuration gate (u_epoch_ctrl.u_config_gate), whose enable already covers
+reset and every applied packet (section 6.1). The mapping reads two nets of
+the tag slot's one-cycle path, the QN of u_tag_pipe.config_apply_q and of
+u_epoch_ctrl.epoch_q[0] where a change also reads the epoch parity, and each
+is read through an isolation buffer. In all it takes 29 gates, one flop and
+one or two isolation buffers.
+
+10.3 Timing of the worked example
+---------------------------------
+
+The mapping was timed on the routed layout without spares (6_final of the
+present RTL), in a scratch copy of the database that was not written back
+(``scripts/spare_trial.tcl``, run with ``make inspect``). That layout holds
+FILTER_OFF from synthesis, so the trial hangs the mapping beside it: spare
+gates at the group sites of the planned control grid (20 um pitch) read the
+port buffers and registers that the mapping reads and drive the D pins of the
+changed registers in place of their synthesized nets, and a spare flop stands
+for the filter-off register. clear_pending_q stands in for clear_acked, one
+gate shorter. The existing nets keep the flow's extraction and the new nets
+take placement estimates from the kit's wire values. The table below gives
+the worst path into each changed register at SS (setup) and FF (hold). The
+wire is the estimated length of the new nets on the path.
+
+====================  =====  ========================  ======  =========  ==========  ==========
+Endpoint              Check  Startpoint                Stages  Wire (um)  Delay (ps)  Slack (ps)
+====================  =====  ========================  ======  =========  ==========  ==========
+entry_class_q[0][2]   setup  xbar_req_valid            10      12.8       358.7       +129.5
+entry_class_q[0][5]   setup  xbar_req_wdata[3]         9       12.8       363.9       +113.4
+entry_class_q[1][2]   setup  xbar_req_wdata[3]         7       25.3       333.6       +137.2
+entry_class_q[1][5]   setup  xbar_req_wdata[3]         9       28.1       386.8       +84.0
+filter-off flop       setup  t1_remote_source_q        11      59.4       597.7       +146.3
+trusted_q[0]          setup  u_notice_sync.stage2_q    8       29.2       381.4       +283.4
+trusted_q[1]          setup  south_read_control_q      14      30.5       620.1       +180.9
+entry_class_q[0][2]   hold   xbar_req_op[0]            5       12.8       84.9        +54.4
+entry_class_q[1][5]   hold   xbar_req_wdata[1]         5       88.1       105.4       +70.2
+filter-off flop       hold   u_core_reset.stage2_q     2       19.5       21.0        +30.4
+trusted_q[0]          hold   trusted_q[0]              3       29.2       24.2        +58.1
+trusted_q[1]          hold   trusted_q[1]              3       30.5       24.6        +56.2
+====================  =====  ========================  ======  =========  ==========  ==========
+
+Every new path meets setup by at least 84 ps and hold by at least 30 ps, so
+the worked example needs no hold buffer and no faster cell. The longest new
+net is 60 um, the kind 5 net that reaches AO22 gates in four groups. The
+worst enable of the macros stayed at +75.1 ps (setup, SS) and +16.8 ps (hold,
+FF). The effect of the loads on the one-cycle nets is given below, as the
+worst path through each net into a macro enable at SS. For epoch_q[0] the
+trial adds a far load in the group nearest a point 40 um from the driver.
+
+=============================  ==========  =================  ==================
+One-cycle net                  No change   Direct connection  Isolation buffer
+=============================  ==========  =================  ==================
+config_apply_q (QN)            +328.8 ps   +320.7 ps          +324.3 ps
+epoch_q[0] (QN), far load      +123.0 ps   +109.5 ps          +114.9 ps
+=============================  ==========  =================  ==================
+
+The isolation buffer of the nearest group, at most 14 um from the driver on
+the control grid, halves the loss on config_apply_q and cuts it by 40% on
+epoch_q[0]. The remaining 4 to 8 ps come from the buffer's input and the wire
+to it. The isolation buffer must therefore stand within 15 um of the driver.
+A one-cycle net with less setup to an enable than these 8 ps and the flow's
+10 ps setup margin is read by no side cone, only by a gate on the path itself
+(the starvation fixes).
+
+10.4 Placement
+--------------
+
+Groups are made after global placement, when the registers of the control
+units have their places. Their spacing follows from the wire that a
+metal-only change can afford at SS, taken as 25 ps for each new connection:
+the worked example keeps at least 84 ps of setup with connections of up to
+60 um (section 10.3), and a change of four gates in series then spends at
+most 100 ps on wire. The table below gives, for the spare drivers and a
+NAND2x1 input as load, the delay of 10 um of wire and the length that costs
+25 ps, from the kit's wire resistance and capacitance of each layer and the
+SS Liberty tables at an input slew of 20 ps (``scripts/spare_estimate.py``,
+``--budget 25``).
+
+==========  =====  =============  ===========
+Driver      Layer  ps per 10 um   Reach (um)
+==========  =====  =============  ===========
+NAND2x1 L   M2     9.0            26
+NAND2x1 L   M3     7.5            31
+NAND2x1 L   M4     8.8            28
+NOR2x1 L    M2     9.3            25
+NOR2x1 L    M4     9.1            27
+AO22x1 L    M2     10.6           23
+AO22x1 L    M3     8.8            28
+AO22x1 L    M4     10.4           25
+AND2x2 L    M2     6.2            37
+AND2x2 L    M4     5.9            43
+BUFx4 L     M2     3.8            48
+BUFx4 L     M4     3.4            61
+==========  =====  =============  ===========
+
+Distances are measured along x plus y, as wires run. The groups are placed
+in three steps.
+
+1. Data sites form a checkerboard of 40 um over the core, starting 20 um
+   inside its south-west corner. No point of the core then lies more than 40
+   um from a group, within the reach of the x2 gates and buffers, with half
+   the groups of a square lattice of that pitch.
+2. Control sites are taken greedily from a 2 um lattice, each time the point
+   that brings the most uncovered control registers within 22 um, until
+   every register of u_epoch_ctrl, u_tag_pipe, u_walker, u_miss_table,
+   u_notice, u_fill_stage and the south entry registers of l2s (without the
+   write data and mask) lies within 22 um of a group. Data sites count as
+   cover.
+3. One-cycle sites are added in the same way until every driver of a
+   one-cycle net (epoch_q, epoch_prev_q, way_disable_q, clear_all_q and the
+   T1 registers that feed the version check) lies within 12 um of a group.
+
+No group is placed in the keep-out or within 1 um of a macro's halo. A
+register that global placement left over a macro counts at the nearest edge
+of that macro's zone, where legalization will move it. Each group's cells
+are placed within 6 um of its centre. The reach that the spares check
+demands in the final layout, listed below, leaves 3 um over the placement
+targets for the moves of detailed placement and repair. The isolation
+buffers' 15 um from a one-cycle driver come from the trial of section 10.3.
+
+==========================  ======================  ======================
+Kind                        From control registers  From one-cycle drivers
+==========================  ======================  ======================
+flop, nand2, nor2, inv,     25 um                   25 um
+ao22, oai21
+and2, or2, hold             35 um                   35 um
+isolation                   45 um                   15 um
+==========================  ======================  ======================
+
+10.5 Ties, names and unused spares
+----------------------------------
+
+Every input of a spare cell is tied through a tie cell of its own group, and
+every output is left unconnected. Instances, tie cells and tie nets start
+with ``spare_``.
+
+Each gate's first input (A or A1) is tied low, and its other inputs sit at
+the level at which the gate passes the first input (B high on NAND2, AND2
+and OAI21, A2 high on AO22). A change that moves that one pin then has a
+buffer or an inverter.
+
+The cells must survive every later step. The repair steps resize, remove
+and merge cells that are not dont_touch: in a trial layout whose spares were
+only LOCKED, the first electrical repair after placement gave each tied pin
+a tie cell of its own (1,951 tie cells added) and rewired 879 spare cells.
+Every spare cell, tie cell and tie net is therefore dont_touch, and every
+spare cell is LOCKED, which detailed placement honours (in a trial it moved
+none of 520 LOCKED spares and 361 of 520 PLACED ones). A dont_touch flop does
+not stop the clock tree builder here: with the flops' clock pins tied, the
+tree built as before. The tree builder's refusal (ODB-0370) comes from an
+attempt to disconnect a pin of a dont_touch instance, which happens only
+when a step rewires a connected spare flop. The scan stitching therefore
+clears dont_touch on a spare flop that a change has connected and moves its
+scan input off the protected tie net before it stitches the flop. A
+metal-only change must likewise clear dont_touch on a tie net before it
+moves a pin off it, because the database refuses connections on a
+dont_touch net.
+
+An unused spare is told from a functional cell by its connections and never
+by its name: its clock and data inputs are driven only by tie cells and its
+outputs have no load. A spare that a change has connected is then
+functional again, with everything that applies to a functional cell, and a
+used spare flop must be on a scan chain.
+
+10.6 Spare flops
+----------------
+
+An unused spare flop has D, CLK, SI and SE tied low through its group's
+TIELO. It is a scan flop (SDFHx1), so a used one can join a chain. A change
+clocks a used flop from the nearest leaf net of the clock tree of its clock
+domain, or of the clock gate whose enable covers its loads. The built tree of
+the present layout has 1,515 leaf nets with 1 to 38 sinks (median 14), under
+a slew aim of 45 ps at SS (cts settings). One more sink adds about 0.45 fF of
+clock pin and the wire to it, a few percent of a median leaf. In the trial
+the filter-off flop joined clknet_leaf_3__023168_ 7.1 um from its driver.
+In release 1.2 the same register joined a leaf of the configuration gate and
+the hold of that leaf's registers moved by at most 3.4 ps, within the
+difference between two extractions (run record *FILTER_OFF as an ECO on the
+release 1.1 database, and release 1.2*, section 4).
+
+A used flop joins the nearest chain of its clock on metal: the SI of the flop
+after it in the chain is moved to the new flop's output, the new flop's SI
+takes the net that fed it, and its SE joins the chain's scan_en net. The
+scan chain description is then written again from the netlist and the chain
+report (``scripts/scan_description.py``), which adds one flop to that chain.
+
+10.7 Count
+----------
+
+The count follows from the placement of section 10.4 and not from a set
+figure. The control registers number about 5,000 and spread over much of
+the standard-cell area (u_fab_out and u_rsp_queue aside, every unit of the
+control list holds several hundred), so covering them within 22 um takes
+about 38 groups, the data checkerboard adds 17 clear of the macros and the
+keep-out, and the one-cycle drivers a few more. About 58 groups of 19 spare
+cells give about 1,100 spare cells, 1.5% of the standard cells without fill
+and taps (about 72,000), and with the tie cells about 120 um2, 0.9% of the
+standard-cell area. A 20 ps budget for each connection (reach 21 um for the
+x1 gates) would have taken about 75 groups and 2.0%. The layout's group
+report and the spares check give the figure of each build.
