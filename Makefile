@@ -20,7 +20,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final power-table all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
+.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final spares power-table all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -115,7 +115,7 @@ FLOW_ENV = THREADS=$(THREADS) TOP=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=
            FLOW_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
            FLOW_SLOW_LIBS="$(SLOW_CELL_LIBS)" FLOW_FAST_LIBS="$(FAST_CELL_LIBS)" \
            FLOW_MACRO_LIBS="$(MACRO_LIBS)"
-FLOW_COMMON    = flow/setup.tcl $(SDC_FILES) $(CELL_DONT_USE) tools/tools.mk $(PNR_OPTIONS_FILE)
+FLOW_COMMON    = flow/setup.tcl flow/spare_rule.tcl $(SDC_FILES) $(CELL_DONT_USE) tools/tools.mk $(PNR_OPTIONS_FILE)
 LOGS           = $(BUILD)/logs
 
 # Stage NAME runs flow/SCRIPT.tcl from the database of stage PREVIOUS:
@@ -138,7 +138,8 @@ $(eval $(call layout_stage,2_3_pins,pins,$(BUILD)/2_2_macros.odb,flow/settings/p
 $(eval $(call layout_stage,2_4_grid,grid,$(BUILD)/2_3_pins.odb,flow/settings/grid.tcl flow/settings/floorplan.tcl))
 $(eval $(call layout_stage,2_5_scan_swap,scan_swap,$(BUILD)/2_4_grid.odb,flow/settings/scan.tcl))
 $(eval $(call layout_stage,3_1_global_place,global_place,$(BUILD)/2_5_scan_swap.odb,flow/settings/place.tcl))
-$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(BUILD)/3_1_global_place.odb,flow/settings/scan.tcl))
+$(eval $(call layout_stage,3_1_spares,spares,$(BUILD)/3_1_global_place.odb,flow/settings/spares.tcl flow/settings/floorplan.tcl))
+$(eval $(call layout_stage,3_2_scan_stitch,scan_stitch,$(BUILD)/3_1_spares.odb,flow/settings/scan.tcl))
 $(eval $(call layout_stage,3_3_place,place,$(BUILD)/3_2_scan_stitch.odb,flow/settings/place.tcl))
 
 # A script of one's own on a stage's database: make inspect SCRIPT=file.tcl
@@ -214,7 +215,7 @@ model:
 # The own checks cover what the sign-off command does not measure. Each runs,
 # also after a failure, and the target fails if any did.
 SIGNOFF_CHECKS = signoff-run worst-paths scan-final celllist-final floorplan-final sources-final gating-final \
-                 hold-final hold-correlation xcheck
+                 hold-final spares hold-correlation xcheck
 
 signoff: $(BUILD)/6_final.gds
 	@MAKE="$(MAKE)" scripts/ci.sh $(SIGNOFF_CHECKS)
@@ -243,7 +244,7 @@ sources-final:
 	python3 scripts/bump_sources.py --check $(BUILD)/6_final.def signoff/$(TOP)_common.toml
 
 # ----------------------------------------------------------------------------
-# Clock gating, hold buffers and power by group
+# Clock gating, hold buffers, spare cells and power by group
 # ----------------------------------------------------------------------------
 GATED_MIN_PERCENT = 65
 HOLD_BUFFER_MAX   = 6500
@@ -260,6 +261,16 @@ hold-final:
 	python3 scripts/check_hold_buffers.py $(BUILD)/6_final.v --liberty $(CHECK_LIBS) \
 	    --maximum $(HOLD_BUFFER_MAX) > $(BUILD)/reports/hold_buffers.txt; \
 	 status=$$?; cat $(BUILD)/reports/hold_buffers.txt; exit $$status
+
+# Unused spares of every group against the plan, their places, and their
+# reach from the control registers and the one-cycle drivers
+SPARE_GROUPS ?= $(BUILD)/reports/spare_groups.txt
+
+spares:
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/check_spares.py $(BUILD)/6_final.v $(BUILD)/6_final.def --groups $(SPARE_GROUPS) \
+	    --settings flow/settings --lef $(CELL_LEFS) $(MACRO_LEFS) > $(BUILD)/reports/spares.txt; \
+	 status=$$?; cat $(BUILD)/reports/spares.txt; exit $$status
 
 # Power of the sign-off run's instance report by register and buffer group
 POWER_RUN ?= full

@@ -108,6 +108,14 @@ $(VIEWS)/$(TOP)_scan.txt: $(VIEWS)/$(TOP).v $(BUILD)/reports/scan_chains.txt \
 	@echo "== views scan chains"
 	python3 scripts/scan_description.py $(VIEWS)/$(TOP).v $(BUILD)/reports/scan_chains.txt --out $@
 
+# Unused spare cells of the final layout, for metal-only changes
+$(VIEWS)/$(TOP)_spares.txt: $(BUILD)/6_final.odb scripts/spare_list.py scripts/spare_rule.py scripts/connectivity.py \
+                            flow/settings/spares.tcl
+	@mkdir -p $(@D)
+	@echo "== views spare cells"
+	python3 scripts/spare_list.py $(BUILD)/6_final.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	    --settings flow/settings/spares.tcl --out $@
+
 # Constraints of each mode, resolved to name no file outside the hand-off
 $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef flow/resolve_sdc.tcl $(SDC_FILES)
 	@echo "== views constraints $*"
@@ -118,8 +126,8 @@ $(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef flow/resolve_sdc.t
 	 echo "views_sdc_$* $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt
 
 VIEW_FILES = $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP).v \
-             $(VIEWS)/$(TOP)_scan.txt $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc \
-             $(BUILD)/6_final.gds
+             $(VIEWS)/$(TOP)_scan.txt $(VIEWS)/$(TOP)_spares.txt $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP)_func.sdc \
+             $(VIEWS)/$(TOP)_shift.sdc $(BUILD)/6_final.gds
 
 # Sizes and sums of the views, and the empty macro cells of the GDS
 $(VIEWS)/manifest.txt: $(VIEW_FILES)

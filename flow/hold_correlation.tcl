@@ -23,7 +23,7 @@ proc pin_of {name} {
 proc register_holds {} {
     set holds {}
     foreach inst [$::block getInsts] {
-        if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+        if {![regexp {^SDF} [[$inst getMaster] getName]] || [is_unused_spare $inst]} continue
         foreach pin {D SI} {
             set name [$inst getName]/$pin
             dict set holds $name [get_property [pin_of $name] slack_min]

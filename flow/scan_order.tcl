@@ -318,7 +318,7 @@ proc traced_chain {chain} {
 # ----------------------------------------------------------------------------
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && ![is_unused_spare $inst]} {
         lappend scan_flops $inst
     }
 }

@@ -7,7 +7,7 @@ source flow/settings/scan.tcl
 
 # These chains give placement its scan wires. The clock tree stage orders
 # them again along the tree (flow/scan_order.tcl), with the same ends.
-load_stage 3_1_global_place
+load_stage 3_1_spares
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -51,14 +51,37 @@ proc clock_port {net} {
 # ----------------------------------------------------------------------------
 # A synchroniser's first stage and its second stage form one unit, so that
 # the first stage drives only the second stage, also through SI, and no chain
-# ends on it.
+# ends on it. Unused spare flops stay off the chains.
+#
+# A spare flop that a change has connected is a functional flop. It loses its
+# dont_touch, and its SI leaves the group's protected tie net, so that the
+# stitching, the clock tree and repair can work on it.
 set scan_insts {}
+set spare_flops 0
+set released 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "NULL"} continue
-    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
-        lappend scan_insts $inst
+    if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+    if {[is_unused_spare $inst]} {
+        incr spare_flops
+        continue
     }
+    set scan_input [$inst findITerm SI]
+    set tie_net [$scan_input getNet]
+    if {[$inst isDoNotTouch] || ($tie_net ne "NULL" && [$tie_net isDoNotTouch])} {
+        $inst setDoNotTouch 0
+        if {$tie_net ne "NULL"} {
+            set protected [$tie_net isDoNotTouch]
+            $tie_net setDoNotTouch 0
+            $scan_input disconnect
+            $tie_net setDoNotTouch $protected
+        }
+        puts "[$inst getName]: connected spare flop released for the chains"
+        incr released
+    }
+    lappend scan_insts $inst
 }
+puts "scan flops: [llength $scan_insts] on chains ($released released), $spare_flops unused spares left off"
 
 set second_stages {}
 foreach inst $scan_insts {

@@ -7,6 +7,8 @@ set_thread_count $::env(THREADS)
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir    $::env(BUILD_DIR)
 
+source flow/spare_rule.tcl
+
 # Options that only the place-and-route tool knows come from its own file,
 # which the environment names. Without it the commands run with OpenROAD's.
 set hold_repair_options {}
@@ -90,17 +92,49 @@ proc load_stage {name} {
 # ----------------------------------------------------------------------------
 # Gates
 # ----------------------------------------------------------------------------
+# Warnings of check_setup, with the pins of unused spare flops left out,
+# because those have no clock by design. Each warning keeps its first pins.
+proc setup_warnings {block} {
+    with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+    set spares [unused_spares $block]
+
+    set warnings {}
+    set header ""
+    set pins {}
+    set dropped 0
+    foreach line [concat [split $report "\n"] [list ""]] {
+        if {[regexp {^\s+(\S+)/[^/]+$} $line -> inst_name] && $header ne ""} {
+            if {[dict exists $spares $inst_name]} {
+                incr dropped
+            } else {
+                lappend pins [string trim $line]
+            }
+            continue
+        }
+        if {$header ne "" && !($dropped > 0 && [llength $pins] == 0)} {
+            if {$dropped > 0} {
+                regsub {\d+} $header [llength $pins] header
+            }
+            lappend warnings [join [concat [list $header] [lrange $pins 0 4]] "\n  "]
+        }
+        set header [string trim $line]
+        set pins {}
+        set dropped 0
+    }
+    return [join $warnings "\n"]
+}
+
 # Every endpoint is constrained, every supply pin is on its net, and every
 # macro is fixed inside the core, clear of the others.
 proc check_flow_gates {} {
     set problems {}
+    set block [ord::get_db_block]
 
-    with_output_to_variable report {check_setup -unconstrained_endpoints -no_clock -loops}
-    if {[string trim $report] ne ""} {
-        lappend problems [string trim $report]
+    set report [setup_warnings $block]
+    if {$report ne ""} {
+        lappend problems $report
     }
 
-    set block [ord::get_db_block]
     set loose 0
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {

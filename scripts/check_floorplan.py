@@ -10,6 +10,9 @@ import os
 import re
 import sys
 
+from connectivity import ReadError
+from spare_rule import RULE_TEXT, LefPins, SpareRule, is_flop, read_lef
+
 UTILIZATION_TARGET = 52.0
 UTILIZATION_TOLERANCE = 3.0
 ASPECT_RATIO = 1.5
@@ -206,7 +209,7 @@ def cell_box(component, sizes):
     return (x, y, x + width, y + height)
 
 
-def check(design, sizes, settings):
+def check(design, sizes, settings, cell_pins=None):
     results = []
 
     def judge(name, passed, detail):
@@ -353,16 +356,36 @@ def check(design, sizes, settings):
           f"{slvt} of {len(cells)} cells, {share:.1f}%, limit {SLVT_SHARE:.0f}%")
 
     # Scan chains
-    judge_chains(design, judge, settings)
+    judge_chains(design, judge, settings, cell_pins)
     return results
 
 
-def judge_chains(design, judge, settings):
+def unused_spares(design, cell_pins):
+    """Flops that are unused spares by their connections."""
     components = design["components"]
-    scan_flops = {name for name, component in components.items() if component[0].startswith("SDFH")}
-    plain_flops = [name for name, component in components.items() if component[0].startswith("DFF")]
+    masters = {name: component[0] for name, component in components.items()}
+    connections = {name: {} for name in components}
+    ports = set()
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            if inst == "PIN":
+                ports.add(net)
+            elif inst in connections:
+                connections[inst][pin] = net
+    rule = SpareRule(masters, connections, cell_pins, ports)
+    return rule.unused_cells([name for name, master in masters.items() if is_flop(master)])
+
+
+def judge_chains(design, judge, settings, cell_pins=None):
+    components = design["components"]
+    spares = unused_spares(design, cell_pins) if cell_pins is not None else set()
+    scan_flops = {name for name, component in components.items()
+                  if component[0].startswith("SDFH") and name not in spares}
+    plain_flops = [name for name, component in components.items()
+                   if component[0].startswith("DFF") and name not in spares]
     judge("scan_flops", scan_flops and not plain_flops,
-          f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops")
+          f"{len(scan_flops)} scan flops, {len(plain_flops)} plain flops; "
+          f"{len(spares)} unused spare flops left out ({RULE_TEXT})")
 
     # Chains may pass buffers and inverters that repair put in
     output_net = {}
@@ -448,10 +471,11 @@ def main(argv=None):
         lefs = args.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", ""),
                                                          "platforms", "asap7", "lef", "*.lef")))
         sizes = read_lef_sizes(lefs)
+        cell_pins = LefPins(read_lef(lefs))
         settings = read_settings(args.settings)
         design = read_def(args.def_file)
-        results = check(design, sizes, settings)
-    except (CheckError, OSError, KeyError, ValueError) as error:
+        results = check(design, sizes, settings, cell_pins)
+    except (CheckError, ReadError, OSError, KeyError, ValueError) as error:
         print(f"check_floorplan: error: {error}", file=sys.stderr)
         return 2
 

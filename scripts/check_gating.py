@@ -7,6 +7,7 @@ import argparse
 import sys
 
 from connectivity import ClockTracer, ReadError, read_design, read_liberty, rst_table
+from spare_rule import RULE_TEXT, LibertyPins, rule_for_design
 
 
 def main(argv=None):
@@ -19,7 +20,11 @@ def main(argv=None):
     try:
         design = read_design(args.design, read_liberty(args.liberty))
         tracer = ClockTracer(design)
-        flops = design.instances_of("flop")
+
+        # Unused spare flops are not registers of the design
+        every_flop = design.instances_of("flop")
+        spares = rule_for_design(design, LibertyPins(design.cells)).unused_cells(every_flop)
+        flops = [flop for flop in every_flop if flop not in spares]
         if not flops:
             raise ReadError(f"{args.design}: no flop found")
         behind = {}
@@ -62,8 +67,12 @@ def main(argv=None):
     rows.append(["total", f"{gated:,}", f"{len(flops) - gated:,}", f"{len(flops):,}"])
     print(rst_table(["Clock", "Behind a gate", "Ungated", "Registers"], rows))
     print()
+    print(f"The {len(spares):,} unused spare flops are not registers of the design and are left out")
+    print(f"({RULE_TEXT}).")
+    print()
     print(f"clock_gates {len(domains)}")
     print(f"registers {len(flops)}")
+    print(f"unused_spare_flops {len(spares)}")
     print(f"gated_registers {gated}")
     print(f"gated_percent {share:.1f}")
     if share < args.minimum:

@@ -8,6 +8,7 @@ import re
 import sys
 
 from connectivity import ReadError, read_design, read_liberty, rst_table
+from spare_rule import RULE_TEXT, LibertyPins, rule_for_design
 
 SRAM_RE = re.compile(r"^(fakeram|fakeregfile)")
 
@@ -76,12 +77,18 @@ def main(argv=None):
         print("hold_buffers unknown")
         return 1
 
+    # Unused spare cells, the spare buffers of kind hold among them, are neither
+    # hold buffers nor cells of the design
+    spares = rule_for_design(design, LibertyPins(design.cells)).unused_cells()
+    spare_buffers = sum(1 for instance in spares if design.kind(instance) == "buffer")
+
     follower = ChainFollower(design)
     buffers = {key: 0 for key, _ in CLASSES}
     pins = {key: set() for key, _ in CLASSES}
     mixed = 0
     unloaded = 0
-    holds = sorted(instance for instance in design.masters if instance.startswith(args.prefix))
+    holds = sorted(instance for instance in design.masters
+                   if instance.startswith(args.prefix) and instance not in spares)
     for instance in holds:
         ends = follower.end_pins(instance)
         if not ends:
@@ -96,7 +103,8 @@ def main(argv=None):
             if key in classes or key == "other":
                 buffers[key] += 1
                 break
-    cells = sum(1 for instance in design.masters if design.kind(instance) not in ("physical", "macro"))
+    cells = sum(1 for instance in design.masters
+                if design.kind(instance) not in ("physical", "macro") and instance not in spares)
 
     print(f"The table below gives the hold buffers ({args.prefix}*) of {args.design} by the class of pin")
     print("that each feeds through its buffer chain, and the pins of each class that they reach.")
@@ -108,8 +116,11 @@ def main(argv=None):
     print(f"A buffer that feeds several classes is counted under the first of them ({mixed:,} buffers).")
     if unloaded:
         print(f"{unloaded:,} hold buffers drive no load and are counted as other.")
+    print(f"{len(spares):,} unused spare cells ({RULE_TEXT}), {spare_buffers:,} of them buffers,")
+    print("are left out of both the hold buffers and the standard cells.")
     print()
     print(f"standard_cells {cells}")
+    print(f"unused_spares {len(spares)}")
     print(f"hold_buffers {len(holds)}")
     print(f"hold_percent {100.0 * len(holds) / max(cells, 1):.1f}")
     if len(holds) > args.maximum:

@@ -159,6 +159,9 @@ class Design:
         self.drivers = {}
         self.loads = {}
         self.cells = {}
+        self.places = {}
+        self.units = None
+        self.die = None
 
     def cell(self, instance):
         return self.cells.get(self.masters[instance])
@@ -440,11 +443,12 @@ def unescape(name):
     return UNESCAPE_RE.sub(r"\1", name)
 
 
-def def_entries(handle, path):
+def def_entries(handle, path, header=None):
     """Yield (section, words) of each entry in COMPONENTS, PINS and NETS.
 
     Only the words before the first '+' of a NETS entry are kept, since the
-    routing that follows holds most of the file."""
+    routing that follows holds most of the file. UNITS and DIEAREA go into
+    header where one is given."""
     section = None
     words = []
     in_routing = False
@@ -458,6 +462,8 @@ def def_entries(handle, path):
                 section = match.group(1)
                 expected[section] = int(match.group(2))
                 found[section] = 0
+            elif header is not None and stripped.startswith(("UNITS", "DIEAREA")):
+                header[stripped.split()[0]] = stripped
             continue
         if stripped.startswith("END ") and not words:
             if stripped != f"END {section}":
@@ -495,18 +501,32 @@ def def_entries(handle, path):
             raise ReadError(f"{path}: no {section} section")
 
 
+PLACEMENT_STATES = ("PLACED", "FIXED", "FIRM", "COVER")
+
+
 def read_def(path):
+    """Design from a DEF, with each component's place in database units."""
     design = Design(path)
+    header = {}
     opener = gzip.open if str(path).endswith(".gz") else open
     try:
         with opener(path, "rt", encoding="utf-8") as handle:
-            for section, words, number in def_entries(handle, path):
+            for section, words, number in def_entries(handle, path, header):
                 if section == "COMPONENTS":
                     if len(words) < 3:
                         raise ReadError(f"{path} line {number}: bad component entry")
                     name = unescape(words[1])
                     design.masters[name] = words[2]
                     design.connections[name] = {}
+                    for index, word in enumerate(words):
+                        if word in PLACEMENT_STATES and words[index - 1] == "+":
+                            place = words[index + 1:index + 6]
+                            if len(place) < 5 or place[0] != "(" or place[3] != ")":
+                                raise ReadError(f"{path} line {number}: unreadable place of {name}")
+                            try:
+                                design.places[name] = (int(place[1]), int(place[2]), place[4])
+                            except ValueError:
+                                raise ReadError(f"{path} line {number}: unreadable place of {name}") from None
                 elif section == "PINS":
                     text = " ".join(words)
                     if "+ SPECIAL" in text or re.search(r"\+ USE (POWER|GROUND)", text):
@@ -536,6 +556,18 @@ def read_def(path):
                         design.connections[instance][unescape(pin)] = net
     except (OSError, UnicodeDecodeError, EOFError) as error:
         raise ReadError(f"{path}: {error}") from error
+    if "UNITS" in header:
+        match = re.match(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", header["UNITS"])
+        if match is None:
+            raise ReadError(f"{path}: unreadable '{header['UNITS']}'")
+        design.units = int(match.group(1))
+    if "DIEAREA" in header:
+        points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", header["DIEAREA"])
+        if len(points) < 2:
+            raise ReadError(f"{path}: unreadable '{header['DIEAREA']}'")
+        xs = [int(x) for x, _ in points]
+        ys = [int(y) for _, y in points]
+        design.die = (min(xs), min(ys), max(xs), max(ys))
     return design
 
 

@@ -9,6 +9,7 @@ import re
 import sys
 
 from connectivity import SCAN_PINS, ClockTracer, ReadError, read_design, read_liberty, rst_table
+from spare_rule import LibertyPins, rule_for_design
 
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 ENABLE_RE = re.compile(r"\$_(DFFE|SDFFE|SDFFCE)_")
@@ -205,7 +206,10 @@ def main(argv=None):
         clock_ports = sorted({root[1] for root in tracer.roots.values() if root[0] == "port"})
         ports = port_registers(design, set(TEST_PORTS) | set(clock_ports))
         macro_tree = macro_clock_buffers(design, tracer.tree_buffers)
-        roots = {flop: tracer.root(flop, tracer.clock_pin(flop)) for flop in design.instances_of("flop")}
+        # Unused spares have no clock, and their power counts as other logic
+        spares = rule_for_design(design, LibertyPins(design.cells)).unused_cells()
+        roots = {flop: tracer.root(flop, tracer.clock_pin(flop)) for flop in design.instances_of("flop")
+                 if flop not in spares}
     except ReadError as error:
         print(f"power_table: error: {error}", file=sys.stderr)
         return 1
@@ -231,7 +235,9 @@ def main(argv=None):
 
     for instance, (cell, power) in rows.items():
         kind = design.kind(instance) if instance in design.masters else "physical"
-        if kind == "flop":
+        if instance in spares:
+            logic.add(power)
+        elif kind == "flop":
             root = roots[instance]
             if root[0] == "gate":
                 gated.add(power)

@@ -7,6 +7,8 @@ import argparse
 import re
 import sys
 
+from spare_rule import RULE_TEXT, rule_for_netlist
+
 SCAN_PORT_IN = "scan_in"
 SCAN_PORT_OUT = "scan_out"
 CLOCK_PORTS = ("clk_core", "clk_notice")
@@ -44,6 +46,7 @@ class Netlist:
         self.cells = {}
         self.drivers = {}
         self.aliases = {}
+        self.ports = set()
         text = open(path).read()
         text = re.sub(r"//[^\n]*", "", text)
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -79,6 +82,9 @@ class Netlist:
             if words[0] == "assign":
                 left, right = statement[len("assign"):].split("=", 1)
                 self.aliases[normal(left)] = normal(right)
+            elif words[0] in ("input", "output", "inout"):
+                names = re.sub(r"\[[^\]]*\]", " ", statement[len(words[0]):]).replace(",", " ").split()
+                self.ports.update(normal(name) for name in names if name not in ("wire", "reg", "logic"))
             return
         if words[0] == "module" or len(words) < 2:
             return
@@ -223,8 +229,15 @@ def main():
     report = read_report(arguments.report)
     faults = []
 
-    scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(base_name(master))}
-    plain_flops = sorted(name for name, (master, _) in netlist.cells.items() if PLAIN_FLOP.match(base_name(master)))
+    # Unused spare flops are not registers of the design and stay off the chains
+    rule = rule_for_netlist(netlist)
+    registers = [name for name, (master, _) in netlist.cells.items()
+                 if SCAN_FLOP.match(base_name(master)) or PLAIN_FLOP.match(base_name(master))]
+    spares = rule.unused_cells(registers)
+    scan_flops = {name for name in registers
+                  if name not in spares and SCAN_FLOP.match(base_name(netlist.cells[name][0]))}
+    plain_flops = sorted(name for name in registers
+                         if name not in spares and PLAIN_FLOP.match(base_name(netlist.cells[name][0])))
     for name in plain_flops[:10]:
         faults.append(f"flop without scan: {netlist.cells[name][0]} {name}")
 
@@ -271,6 +284,7 @@ def main():
     if len(unchained) > 10:
         faults.append(f"{len(unchained) - 10} more scan flops on no chain")
     print(f"scan flops in the netlist: {len(scan_flops)}, on chains: {len(chained)}")
+    print(f"unused spare flops, on no chain: {len(spares)} ({RULE_TEXT})")
 
     with open(arguments.table, "w") as table:
         table.write("\n".join(rows) + "\n")

@@ -9,8 +9,9 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_chains import (BUFFER, INVERTER, SCAN_FLOP, SCAN_PORT_IN, SCAN_PORT_OUT,  # noqa: E402
+from scan_chains import (BUFFER, INVERTER, PLAIN_FLOP, SCAN_FLOP, SCAN_PORT_IN, SCAN_PORT_OUT,  # noqa: E402
                          Netlist, base_name, clock_of, read_report)
+from spare_rule import RULE_TEXT, rule_for_netlist  # noqa: E402
 
 SCAN_ENABLE = "scan_en"
 SHIFT_MHZ = 100
@@ -136,6 +137,15 @@ def main(argv=None):
 
     if len(polarities) > 1:
         faults.append(f"{SCAN_ENABLE} reaches some flops inverted and others not")
+
+    # Every flop but the unused spares is on a chain
+    registers = [name for name, (master, _) in netlist.cells.items()
+                 if SCAN_FLOP.match(base_name(master)) or PLAIN_FLOP.match(base_name(master))]
+    spares = rule_for_netlist(netlist).unused_cells(registers)
+    chained = {name for _, _, flops, _ in chains for name, _, _ in flops}
+    unchained = sorted(set(registers) - spares - chained)
+    if unchained:
+        faults.append(f"{len(unchained)} flops on no chain, such as {unchained[0]}")
     if faults:
         for fault in faults:
             print(f"scan description: {fault}", file=sys.stderr)
@@ -152,7 +162,8 @@ def main(argv=None):
         out.write(f"# Every flop shifts on the rising edge of its chain's clock, at {SHIFT_MHZ} MHz in both domains.\n")
         out.write("# Cells are listed from scan_in to scan_out. Each scan flop drives the chain from QN, so\n")
         out.write("# 'inverted' is 1 where the flop stores the complement of the bit that entered at scan_in,\n")
-        out.write("# and the chain's 'output' is inverted where scan_out gives the complement.\n\n")
+        out.write("# and the chain's 'output' is inverted where scan_out gives the complement.\n")
+        out.write(f"# The {len(spares)} unused spare flops are on no chain ({RULE_TEXT}).\n\n")
         out.write(f"scan_enable {SCAN_ENABLE} active_{active}\n")
         out.write(f"chains {len(chains)}\n\n")
         for index, clock, flops, inverted in chains:
@@ -172,6 +183,7 @@ def main(argv=None):
         print(f"{index:5d} {clock:<11} {len(flops):6d} {'inverted' if inverted else 'true':<8}")
     print(f"{SCAN_ENABLE} active {active}; {sum(len(flops) for _, _, flops, _ in chains)} flops on "
           f"{len(chains)} chains")
+    print(f"unused spare flops, on no chain: {len(spares)} ({RULE_TEXT})")
     return 0
 
 
