@@ -50,7 +50,8 @@ proc misses {} {
 
 # The setup repair leaves clock gates and the kept port buffers as they are,
 # so those on a gate enable that misses the setup margin take the SLVT cell
-# of their size. Gates sit high in the tree and see their clock early, which
+# of their size, and a gate that still misses in the next round takes its
+# clock through one more buffer. Gates sit high in the tree and see their clock early, which
 # makes enables from ports the tightest paths (fab_out_ready into the
 # outbound request gates).
 proc escaped {name} {
@@ -85,10 +86,22 @@ proc speed_up_clock_gates {} {
         }
         if {[to_slvt $inst]} {
             lappend swapped [$inst getName]
+            continue
         }
+
+        # A gate that is SLVT already takes its clock one buffer later, once.
+        set name [$inst getName]
+        if {[dict exists $::delayed_gates $name]} continue
+        set delay_name gate_delay_[dict size $::delayed_gates]
+        insert_buffer -load_pins [get_pins [escaped $name]/CLK] -buffer_cell $::gate_delay_cell \
+            -buffer_name $delay_name -net_name ${delay_name}_net
+        dict set ::delayed_gates $name $delay_name
+        lappend swapped "$name (clock through $delay_name)"
     }
     return $swapped
 }
+set delayed_gates {}
+set gate_delay_cell BUFx4_ASAP7_75t_L
 
 proc placement_snapshot {} {
     set snapshot {}

@@ -11,12 +11,13 @@ set setup_margin      15.0
 set hold_margin        8.0
 
 # Sign-off extracts the routed layout with another engine, which reads hold
-# lower than the flow's own extraction of the same layout. On the release 1.1
-# layout the gap was up to 3.02 ps within 18.5 ps of hold (release 1.2's
-# guard, 3.5 ps). Hold is repaired this much past its margin (ps), and the
+# lower than the flow's own extraction of the same layout: it puts a long
+# segment's coupling at its far node and reads less capacitance on short
+# low-layer nets. Hold is repaired this much past its margin (ps), and the
 # hold correlation check compares the ends within the margin plus three
-# guards, so the guard must exceed the largest gap in that window.
-set hold_correlation   3.5
+# guards, so the guard must exceed the largest gap in that window. On the
+# folded RTL's first layout the largest gap within 23.3 ps was 5.04 ps.
+set hold_correlation   5.1
 
 # Most repair rounds, each a full incremental route
 set eco_rounds         2
