@@ -921,7 +921,7 @@ tielo      TIELOx1_ASAP7_75t_R  1      low ties of the group's inputs
 
 A group thus has 19 spare cells, 14 of them logic gates, and 2 tie cells. Every
 change above fits in the groups within reach of its registers (section 10.4),
-FILTER_OFF's epoch part in three of them.
+FILTER_OFF's epoch part in four of them (section 10.3).
 
 10.2 Worked example: FILTER_OFF
 -------------------------------
@@ -977,58 +977,93 @@ one or two isolation buffers.
 10.3 Timing of the worked example
 ---------------------------------
 
-The mapping was timed on the routed layout without spares (6_final of the
-present RTL), in a scratch copy of the database that was not written back
-(``scripts/spare_trial.tcl``, run with ``make inspect``). That layout holds
-FILTER_OFF from synthesis, so the trial hangs the mapping beside it: spare
-gates at the group sites of the planned control grid (20 um pitch) read the
-port buffers and registers that the mapping reads and drive the D pins of the
-changed registers in place of their synthesized nets, and a spare flop stands
-for the filter-off register. clear_pending_q stands in for clear_acked, one
-gate shorter. The existing nets keep the flow's extraction and the new nets
-take placement estimates from the kit's wire values. The table below gives
-the worst path into each changed register at SS (setup) and FF (hold). The
-wire is the estimated length of the new nets on the path.
+The mapping was timed on the release 1.3 layout of commit a56f1e9, routed
+with its 58 spare groups, in a scratch copy of the database that was not
+written back (``scripts/spare_trial.tcl``, run with ``make inspect``). That
+layout holds FILTER_OFF from synthesis, so the trial hangs the mapping beside
+it on the placed spares. Each gate takes an unused spare cell of its kind from
+the group, among those with one left, whose centre is nearest along x plus y
+in sum to the drivers of the gate's inputs and to its sink (the D pin of the
+changed register, or for an inner gate the D pin of entry_class_q[0][2] or
+u_epoch_ctrl.trusted_q[0]). The filter-off register takes the spare flop of
+the group nearest trusted_q[0], and each isolation buffer comes from the
+group nearest the driver of its one-cycle net. No cell moves. The used pins
+leave their tie nets with dont_touch cleared (section 10.5), and an input
+that the mapping leaves over goes to the group's TIEHI. clear_pending_q
+stands in for clear_acked, one gate shorter. New nets, and existing nets that
+gain a load, take placement estimates from the kit's wire values, and all
+other nets keep the flow's extraction. The table below gives the worst path
+into each changed register at SS (setup) and FF (hold), with isolation
+buffers. The wire is the estimated length of the new nets on the path.
 
 ====================  =====  ========================  ======  =========  ==========  ==========
 Endpoint              Check  Startpoint                Stages  Wire (um)  Delay (ps)  Slack (ps)
 ====================  =====  ========================  ======  =========  ==========  ==========
-entry_class_q[0][2]   setup  xbar_req_valid            10      12.8       358.7       +129.5
-entry_class_q[0][5]   setup  xbar_req_wdata[3]         9       12.8       363.9       +113.4
-entry_class_q[1][2]   setup  xbar_req_wdata[3]         7       25.3       333.6       +137.2
-entry_class_q[1][5]   setup  xbar_req_wdata[3]         9       28.1       386.8       +84.0
-filter-off flop       setup  t1_remote_source_q        11      59.4       597.7       +146.3
-trusted_q[0]          setup  u_notice_sync.stage2_q    8       29.2       381.4       +283.4
-trusted_q[1]          setup  south_read_control_q      14      30.5       620.1       +180.9
-entry_class_q[0][2]   hold   xbar_req_op[0]            5       12.8       84.9        +54.4
-entry_class_q[1][5]   hold   xbar_req_wdata[1]         5       88.1       105.4       +70.2
-filter-off flop       hold   u_core_reset.stage2_q     2       19.5       21.0        +30.4
-trusted_q[0]          hold   trusted_q[0]              3       29.2       24.2        +58.1
-trusted_q[1]          hold   trusted_q[1]              3       30.5       24.6        +56.2
+entry_class_q[0][2]   setup  xbar_req_wdata[2]         8       16.2       371.1       +116.2
+entry_class_q[0][5]   setup  xbar_req_wdata[2]         9       16.1       401.2       +85.5
+entry_class_q[1][2]   setup  xbar_req_valid            10      10.3       391.8       +116.3
+entry_class_q[1][5]   setup  xbar_req_wdata[2]         9       9.7        390.1       +99.6
+filter-off flop       setup  south_read_control_q      11      37.4       437.7       +358.0
+trusted_q[0]          setup  south_read_control_q      11      11.7       527.8       +269.2
+trusted_q[1]          setup  south_read_control_q      15      15.1       672.6       +122.0
+entry_class_q[0][2]   hold   xbar_req_op[0]            5       16.2       99.9        +57.4
+entry_class_q[0][5]   hold   xbar_req_op[0]            6       16.1       119.8       +78.1
+entry_class_q[1][2]   hold   xbar_req_op[0]            6       10.3       89.6        +45.6
+entry_class_q[1][5]   hold   xbar_req_op[0]            6       9.7        111.3       +67.2
+filter-off flop       hold   u_core_reset.stage2_q     2       5.4        21.1        +32.7
+trusted_q[0]          hold   filter-off flop           5       24.4       42.8        +56.6
+trusted_q[1]          hold   trusted_q[1]              3       15.1       29.8        +59.3
 ====================  =====  ========================  ======  =========  ==========  ==========
 
-Every new path meets setup by at least 84 ps and hold by at least 30 ps, so
-the worked example needs no hold buffer and no faster cell. The longest new
-net is 60 um, the kind 5 net that reaches AO22 gates in four groups. The
-worst enable of the macros stayed at +75.1 ps (setup, SS) and +16.8 ps (hold,
-FF). The effect of the loads on the one-cycle nets is given below, as the
-worst path through each net into a macro enable at SS. For epoch_q[0] the
-trial adds a far load in the group nearest a point 40 um from the driver.
+Every new path meets setup by at least 85 ps and hold by at least 32 ps, so
+the worked example needs no hold buffer and no faster cell. Without
+isolation buffers the rows differ by at most 0.1 ps. The longest new net is
+92 um, from the two port gates in g001 to the rest of the decode in g020.
+The worst enable of the macros stayed at +74.2 ps (setup, SS) and
++26.6 ps (hold, FF) in both variants. The filter-off flop joined
+clknet_leaf_4__023168_, 11.0 um from that leaf's driver.
+
+The mapping took its 33 cells from the eight groups below. The distance is
+taken along x plus y from a used cell to the farthest point that chose its
+group (an input driver or the sink). The two port gates of g001 sit beside
+the port buffers, from which two of their three points come, and
+filter_off_d reads bit 8 of the selected entry's write data, whose
+multiplexer lies in the data region.
+
+=====  ================  =====  ===============  ==============================================
+Group  Centre (um)       Cells  Farthest (um)    Used kinds
+=====  ================  =====  ===============  ==============================================
+g001   101.1, 21.2       2      151.9            nand2, nor2
+g018   132.0, 77.9       1      54.4             inv
+g020   130.1, 84.0       4      92.1             inv, nand2, nor2 x2
+g031   130.1, 124.0      6      128.8            and2 x2, ao22, nor2 x2, or2
+g034   196.2, 126.0      1      23.4             nand2 (far load on epoch_q[0])
+g035   130.1, 128.0      12     49.2             and2 x2, ao22 x2, flop, inv, nand2 x3, nor2 x2,
+                                                 or2
+g037   141.1, 141.1      6      67.8             and2 x2, ao22 x2, isolation, or2
+g046   122.0, 168.0      1      6.0              isolation
+=====  ================  =====  ===============  ==============================================
+
+The effect of the loads on the one-cycle nets is given below, as the worst
+path through each net into a macro enable at SS. Each column has both nets
+on placement estimates (the extraction gives +310.3 ps and +192.3 ps with no
+change). For epoch_q[0] the trial adds a far load, a NAND2 from the group
+nearest a point 40 um east of the driver (g034).
 
 =============================  ==========  =================  ==================
 One-cycle net                  No change   Direct connection  Isolation buffer
 =============================  ==========  =================  ==================
-config_apply_q (QN)            +328.8 ps   +320.7 ps          +324.3 ps
-epoch_q[0] (QN), far load      +123.0 ps   +109.5 ps          +114.9 ps
+config_apply_q (QN)            +310.8 ps   +278.3 ps          +304.7 ps
+epoch_q[0] (QN), far load      +193.0 ps   +93.9 ps           +186.2 ps
 =============================  ==========  =================  ==================
 
-The isolation buffer of the nearest group, at most 14 um from the driver on
-the control grid, halves the loss on config_apply_q and cuts it by 40% on
-epoch_q[0]. The remaining 4 to 8 ps come from the buffer's input and the wire
-to it. The isolation buffer must therefore stand within 15 um of the driver.
-A one-cycle net with less setup to an enable than these 8 ps and the flow's
-10 ps setup margin is read by no side cone, only by a gate on the path itself
-(the starvation fixes).
+The isolation buffers came from g046, 6.0 um from the driver of
+config_apply_q, and g037, 10.5 um from that of epoch_q[0]. They hold the loss
+to 6 and 7 ps, where the direct connections lose 33 and 99 ps. The remaining
+loss comes from the buffer's input and the wire to it, so the isolation
+buffer must stand within 15 um of the driver. A one-cycle net with less setup
+to an enable than these 7 ps and the flow's 10 ps setup margin is read by no
+side cone, only by a gate on the path itself (the starvation fixes).
 
 10.4 Placement
 --------------
@@ -1036,8 +1071,8 @@ A one-cycle net with less setup to an enable than these 8 ps and the flow's
 Groups are made after global placement, when the registers of the control
 units have their places. Their spacing follows from the wire that a
 metal-only change can afford at SS, taken as 25 ps for each new connection:
-the worked example keeps at least 84 ps of setup with connections of up to
-60 um (section 10.3), and a change of four gates in series then spends at
+the worked example keeps at least 85 ps of setup with connections of up to
+92 um (section 10.3), and a change of four gates in series then spends at
 most 100 ps on wire. The table below gives, for the spare drivers and a
 NAND2x1 input as load, the delay of 10 um of wire and the length that costs
 25 ps, from the kit's wire resistance and capacitance of each layer and the
@@ -1137,10 +1172,11 @@ An unused spare flop has D, CLK, SI and SE tied low through its group's
 TIELO. It is a scan flop (SDFHx1), so a used one can join a chain. A change
 clocks a used flop from the nearest leaf net of the clock tree of its clock
 domain, or of the clock gate whose enable covers its loads. The built tree of
-the present layout has 1,515 leaf nets with 1 to 38 sinks (median 14), under
+the release 1.3 layout has 1,348 leaf nets with 1 to 40 sinks (median 14), under
 a slew aim of 45 ps at SS (cts settings). One more sink adds about 0.45 fF of
 clock pin and the wire to it, a few percent of a median leaf. In the trial
-the filter-off flop joined clknet_leaf_3__023168_ 7.1 um from its driver.
+the filter-off flop (spare_g035_flop_1) joined clknet_leaf_4__023168_ 11.0 um
+from that leaf's driver.
 In release 1.2 the same register joined a leaf of the configuration gate and
 the hold of that leaf's registers moved by at most 3.4 ps, within the
 difference between two extractions (run record *FILTER_OFF as an ECO on the

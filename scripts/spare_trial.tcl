@@ -1,16 +1,14 @@
 # ============================================================================
-# spare_trial.tcl    FILTER_OFF on spare cells, timed on a scratch layout
+# spare_trial.tcl    FILTER_OFF on placed spare cells, timed on a scratch copy
 # ============================================================================
 
 source flow/setup.tcl
 source flow/corners.tcl
-source flow/settings/spares.tcl
 
 # The database is a scratch copy, never written back
 set trial_db      $::env(TRIAL_DB)
 set trial_out     $::env(TRIAL_OUT)
 set isolate       [expr {[info exists ::env(TRIAL_ISOLATE)] ? $::env(TRIAL_ISOLATE) : 1}]
-set logic_vt      [expr {[info exists ::env(TRIAL_VT)] ? $::env(TRIAL_VT) : "L"}]
 file mkdir $trial_out
 
 set ::clock_tree_built 1
@@ -22,6 +20,59 @@ read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Extraction of the routed layout, but placement estimates for the nets
+# named. A net that gains a load has no route to it, so it is estimated in
+# whole: its extracted network would leave the new load unwired.
+proc load_parasitics {estimated} {
+    set skip {}
+    foreach name $estimated {
+        dict set skip $name 1
+    }
+    set source [open $::trial_out/extracted.spef r]
+    set target [open $::trial_out/partial.spef w]
+    set names {}
+    set section {}
+    set dropping 0
+    set dropped 0
+    while {[gets $source line] >= 0} {
+        if {$dropping} {
+            if {[string match {\*END*} $line]} {
+                set dropping 0
+            }
+            continue
+        }
+        if {[string match {\*NAME_MAP*} $line]} {
+            set section map
+        } elseif {[string match {\*PORTS*} $line] || [string match {\*D_NET *} $line]} {
+            set section {}
+        }
+        if {$section eq "map" && [regexp {^(\*[0-9]+)\s+(\S+)} $line -> index name]} {
+            dict set names $index [string map {\\ {}} $name]
+        }
+        if {[regexp {^\*D_NET\s+(\S+)} $line -> name]} {
+            if {[dict exists $names $name]} {
+                set name [dict get $names $name]
+            }
+            if {[dict exists $skip [string map {\\ {}} $name]]} {
+                set dropping 1
+                incr dropped
+                continue
+            }
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    if {$dropped != [dict size $skip]} {
+        error "estimated nets: $dropped of [dict size $skip] found in the extraction"
+    }
+    estimate_parasitics -placement
+    read_spef $::trial_out/partial.spef
+}
 
 # ----------------------------------------------------------------------------
 # Lookups
@@ -74,10 +125,18 @@ proc driver_of {net} {
     return NULL
 }
 
-proc location {iterm} {
-    set box [[$iterm getInst] getBBox]
+proc location_of {instance} {
+    set box [$instance getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc location {iterm} {
+    return [location_of [$iterm getInst]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 # Input buffer of a port, whose output the decode reads
@@ -166,7 +225,7 @@ proc enable_slack {scene side} {
 
 set report [open $trial_out/trial.txt w]
 puts $report "# scratch copy of the routed layout: $trial_db"
-puts $report "# logic Vt $logic_vt, isolation [expr {$isolate ? {on} : {off}}]"
+puts $report "# placed spare groups, isolation [expr {$isolate ? {on} : {off}}]"
 puts $report [format "%-34s %8.1f ps" "enable setup SS, before" [enable_slack ss max]]
 puts $report [format "%-34s %8.1f ps" "enable hold FF, before" [enable_slack ff min]]
 
@@ -185,6 +244,12 @@ set epoch_net [pin_net [register {u_epoch_ctrl.epoch_q[0]}] QN]
 set apply_net [pin_net [inst {u_tag_pipe.config_apply_q$_DFF_P_}] QN]
 set watched [list [$epoch_net getName] [$apply_net getName]]
 foreach name $watched {
+    dict set through_routed $name [list [through_slack $name ss max] [through_slack $name ff min]]
+}
+
+# The same on the basis of the trial, with the two nets estimated
+load_parasitics $watched
+foreach name $watched {
     dict set through_before $name [list [through_slack $name ss max] [through_slack $name ff min]]
 }
 
@@ -200,106 +265,139 @@ foreach name [lsort [dict keys $start_registers]] {
 }
 
 # ----------------------------------------------------------------------------
-# Group sites on the control grid
+# Spare groups of the layout
 # ----------------------------------------------------------------------------
-# Sites on a square grid of the trial's pitch (20 um unless TRIAL_PITCH
-# gives another), each with one group's content; a gate takes the nearest
-# site that still has a cell of its kind.
-set core [$block getCoreArea]
-set core_x [expr {[$core xMin] / double($dbu)}]
-set core_y [expr {[$core yMin] / double($dbu)}]
-set pitch  [expr {[info exists ::env(TRIAL_PITCH)] ? $::env(TRIAL_PITCH) : 20.0}]
-
-dict set kind_master flop   SDFHx1_ASAP7_75t_R
-foreach {kind master count} $spare_group_cells {
-    dict set group_count $kind $count
-}
-foreach {kind base} {nand2 NAND2x1 nor2 NOR2x1 inv INVx1 and2 AND2x2 or2 OR2x2 ao22 AO22x1
-                     isolation BUFx4} {
-    dict set kind_master $kind ${base}_ASAP7_75t_$logic_vt
-}
-set taken {}
-
-proc site_of {kind x y} {
-    set column [expr {round(($x - $::core_x) / $::pitch - 0.5)}]
-    set row    [expr {round(($y - $::core_y) / $::pitch - 0.5)}]
-    set best {}
-    for {set ring 0} {$ring < 6 && $best eq {}} {incr ring} {
-        set nearest 1e9
-        for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
-            for {set j [expr {$row - $ring}]} {$j <= $row + $ring} {incr j} {
-                set site_x [expr {$::core_x + ($i + 0.5) * $::pitch}]
-                set site_y [expr {$::core_y + ($j + 0.5) * $::pitch}]
-                set used [expr {[dict exists $::taken $i,$j,$kind] ? [dict get $::taken $i,$j,$kind] : 0}]
-                if {$used >= [dict get $::group_count $kind]} continue
-                set distance [expr {hypot($site_x - $x, $site_y - $y)}]
-                if {$distance < $nearest} {
-                    set nearest $distance
-                    set best [list $i $j $site_x $site_y $used]
-                }
+# Unused spares by their connections: every input on a tie net and no load.
+# The group and kind come from the name.
+proc unused_spare {instance} {
+    foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$net eq "NULL"} {
+                return 0
             }
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                return 0
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            return 0
         }
     }
-    lassign $best i j site_x site_y used
-    dict set ::taken $i,$j,$kind [expr {$used + 1}]
-    return [list $site_x $site_y]
+    return 1
+}
+
+set free {}
+set group_cells {}
+foreach instance [$block getInsts] {
+    if {![regexp {^spare_(g[0-9]+)_([a-z0-9]+)_([0-9]+)$} [$instance getName] -> group kind index]} continue
+    dict lappend group_cells $group [location_of $instance]
+    if {[unused_spare $instance]} {
+        dict lappend free $group,$kind [list $index $instance]
+    }
+}
+set group_centre {}
+dict for {group points} $group_cells {
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 0]
+        lappend ys [lindex $point 1]
+    }
+    dict set group_centre $group [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                       [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+dict for {key cells} $free {
+    dict set free $key [lsort -integer -index 0 $cells]
+}
+puts $report "spare groups: [dict size $group_centre], unused spare cells: [tcl::mathop::+ 0 {*}[lmap cells [dict values $free] {llength $cells}]]"
+
+# The group with a free cell of KIND that is nearest, along x plus y in sum,
+# to the POINTS; its first free cell is taken
+proc take_spare {kind points} {
+    set best {}
+    set nearest 1e9
+    dict for {group centre} $::group_centre {
+        if {![dict exists $::free $group,$kind] || [llength [dict get $::free $group,$kind]] == 0} continue
+        set distance 0.0
+        foreach point $points {
+            set distance [expr {$distance + abs([lindex $centre 0] - [lindex $point 0]) \
+                                              + abs([lindex $centre 1] - [lindex $point 1])}]
+        }
+        if {$distance < $nearest} {
+            set nearest $distance
+            set best $group
+        }
+    }
+    if {$best eq {}} {
+        error "no free spare $kind"
+    }
+    set cells [dict get $::free $best,$kind]
+    dict set ::free $best,$kind [lrange $cells 1 end]
+    return [list $best [lindex $cells 0 1]]
 }
 
 # ----------------------------------------------------------------------------
 # Spare cells and their nets
 # ----------------------------------------------------------------------------
 set new_nets {}
-set rows {}
-set tie_high [odb::dbNet_create $block spare_trial_hi]
-set tie      [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie_high] spare_trial_tiehi]
-[$tie findITerm H] connect $tie_high
-$tie setLocation [expr {round($core_x * $dbu)}] [expr {round($core_y * $dbu)}]
-$tie setPlacementStatus PLACED
+set touched_nets {}
+set used {}
 
-proc place_cell {instance x y} {
-    $instance setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $instance setPlacementStatus PLACED
+# Pin moves on a spare: the cell and its tie net are dont_touch, and odb
+# refuses both the disconnect and a connect on a dont_touch net
+proc move_pin {iterm net {estimate 1}} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set kept [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $kept
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $kept
+    if {$estimate && $net ni $::new_nets && ![string match spare_g*_hi [$net getName]]} {
+        dict set ::touched_nets [$net getName] 1
+    }
 }
 
-proc centre {nets} {
-    set xs {}
-    set ys {}
-    foreach net $nets {
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} continue
-        lassign [location $driver] x y
-        lappend xs $x
-        lappend ys $y
+# A spare gate of KIND from the group nearest its inputs' drivers and its
+# SINKS (points), inputs on NETS in pin order, output on a new net. An input
+# left over goes to the group's own high tie, where a NAND2 B already sits.
+# A far load is placed by its sink alone (NEAR_INPUTS 0).
+proc spare_gate {name kind nets sinks {near_inputs 1}} {
+    set points $sinks
+    if {$near_inputs} {
+        foreach net $nets {
+            set driver [driver_of $net]
+            if {$driver ne "NULL"} {
+                lappend points [location $driver]
+            }
+        }
     }
-    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-                 [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-# A spare gate of KIND in the group nearest ANCHOR (or its inputs), inputs
-# on NETS in pin order, output on a new net
-proc spare_gate {name kind nets {anchor {}}} {
-    set master [[ord::get_db] findMaster [dict get $::kind_master $kind]]
-    set instance [odb::dbInst_create $::block $master spare_trial_$name]
-    if {$anchor eq {}} {
-        set anchor [centre $nets]
-    }
-    lassign [site_of $kind {*}$anchor] x y
-    place_cell $instance $x $y
+    lassign [take_spare $kind $points] group instance
+    $instance setDoNotTouch 0
+    set high [$::block findNet spare_${group}_hi]
     set index 0
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} continue
-        set iterm [$instance getITerm $mterm]
-        if {[$mterm getIoType] eq "OUTPUT"} {
+    foreach iterm [$instance getITerms] {
+        if {[$iterm isOutputSignal]} {
             set out [odb::dbNet_create $::block spare_trial_${name}_net]
             $iterm connect $out
             lappend ::new_nets $out
-        } elseif {[$mterm getIoType] eq "INPUT" && $index < [llength $nets]} {
-            $iterm connect [lindex $nets $index]
+        } elseif {[$iterm isInputSignal] && $index < [llength $nets]} {
+            move_pin $iterm [lindex $nets $index]
             incr index
-        } elseif {[$mterm getIoType] eq "INPUT"} {
-            $iterm connect $::tie_high
+        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne $high} {
+            move_pin $iterm $high
         }
     }
+    set farthest 0.0
+    foreach point $points {
+        set farthest [expr {max($farthest, [distance [location_of $instance] $point])}]
+    }
+    lappend ::used [list $name $kind [$instance getName] $group $farthest]
     return $out
 }
 
@@ -313,7 +411,7 @@ proc read_net {net} {
         return [dict get $::isolated [$net getName]]
     }
     set name iso[dict size $::isolated]
-    set buffered [spare_gate $name isolation [list $net] [location [driver_of $net]]]
+    set buffered [spare_gate $name isolation [list $net] {}]
     dict set ::isolated [$net getName] $buffered
     return $buffered
 }
@@ -335,13 +433,14 @@ set k3  [read_net [port_net {xbar_req_wdata[3]}]]
 set op0 [read_net [port_net {xbar_req_op[0]}]]
 set op1 [read_net [port_net {xbar_req_op[1]}]]
 set entry_anchor [location [[register {entry_class_q[0][2]}] findITerm D]]
+set entry_sink [list $entry_anchor]
 
-set op1_n   [spare_gate port_op1_n   inv   [list $op1] $entry_anchor]
-set config  [spare_gate port_config  nor2  [list $op0 $op1_n] $entry_anchor]
-set low_0   [spare_gate port_low_0   nor2  [list $k3 $k1] $entry_anchor]
-set high_n  [spare_gate port_high_n  nand2 [list $k2 $k0] $entry_anchor]
-set kind5_n [spare_gate port_kind5_n nand2 [list $low_0 $config] $entry_anchor]
-set kind5   [spare_gate port_kind5   nor2  [list $kind5_n $high_n] $entry_anchor]
+set op1_n   [spare_gate port_op1_n   inv   [list $op1] $entry_sink]
+set config  [spare_gate port_config  nor2  [list $op0 $op1_n] $entry_sink]
+set low_0   [spare_gate port_low_0   nor2  [list $k3 $k1] $entry_sink]
+set high_n  [spare_gate port_high_n  nand2 [list $k2 $k0] $entry_sink]
+set kind5_n [spare_gate port_kind5_n nand2 [list $low_0 $config] $entry_sink]
+set kind5   [spare_gate port_kind5   nor2  [list $kind5_n $high_n] $entry_sink]
 
 # Each class bit takes kind 5 when its entry captures
 foreach entry {0 1} {
@@ -350,7 +449,7 @@ foreach entry {0 1} {
         set flop [register "entry_class_q\[$entry\]\[$bit\]"]
         set old  [pin_net $flop D]
         set new  [spare_gate class_${entry}_$bit ao22 [list $capture $kind5 $old] \
-                      [location [$flop findITerm D]]]
+                      [list [location [$flop findITerm D]]]]
         move_load $flop D $new
     }
 }
@@ -364,27 +463,29 @@ foreach bit {0 1 2 3} {
 lassign $kind_bits m0 m1 m2 m3
 set data8   [read_net [entry_mux_net entry_wdata_q 8]]
 set epoch_anchor [location [[register {u_epoch_ctrl.trusted_q[0]}] findITerm D]]
+set epoch_sink [list $epoch_anchor]
 
-set apply_low  [spare_gate apply_low  nor2  [list $apply_n $m3] $epoch_anchor]
-set apply_high [spare_gate apply_high and2  [list $m2 $m0] $epoch_anchor]
-set apply_fo_n [spare_gate apply_fo_n nand2 [list $apply_low $apply_high] $epoch_anchor]
-set apply_fo   [spare_gate apply_fo   nor2  [list $apply_fo_n $m1] $epoch_anchor]
-set keep       [spare_gate apply_keep or2   [list $apply_fo_n $m1] $epoch_anchor]
+set apply_low  [spare_gate apply_low  nor2  [list $apply_n $m3] $epoch_sink]
+set apply_high [spare_gate apply_high and2  [list $m2 $m0] $epoch_sink]
+set apply_fo_n [spare_gate apply_fo_n nand2 [list $apply_low $apply_high] $epoch_sink]
+set apply_fo   [spare_gate apply_fo   nor2  [list $apply_fo_n $m1] $epoch_sink]
+set keep       [spare_gate apply_keep or2   [list $apply_fo_n $m1] $epoch_sink]
 
 # Filter-off flop on the configuration gate's nearest leaf, held by reset
 set reset_n [pin_net [inst {u_core_reset.stage2_q$_DFF_P_}] QN]
-set flop_master [[ord::get_db] findMaster [dict get $kind_master flop]]
-set flop [odb::dbInst_create $block $flop_master spare_trial_filter_off]
-lassign [site_of flop {*}$epoch_anchor] flop_x flop_y
-place_cell $flop $flop_x $flop_y
+lassign [take_spare flop $epoch_sink] flop_group flop
+$flop setDoNotTouch 0
+lassign [location_of $flop] flop_x flop_y
+lappend used [list filter_off flop [$flop getName] $flop_group [distance [list $flop_x $flop_y] $epoch_anchor]]
 set flop_q_n [odb::dbNet_create $block spare_trial_filter_off_qn]
 lappend new_nets $flop_q_n
 [$flop findITerm QN] connect $flop_q_n
 
+set gated_clock [[pin_net [inst {u_epoch_ctrl.u_config_gate.u_icg}] GCLK] getName]
 set leaf NULL
 set leaf_distance 1e9
 foreach net [$block getNets] {
-    if {![string match clknet_leaf_*__023168_* [$net getName]]} continue
+    if {![string match clknet_leaf_*_$gated_clock [$net getName]]} continue
     lassign [location [driver_of $net]] x y
     set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
     if {$distance < $leaf_distance} {
@@ -392,41 +493,43 @@ foreach net [$block getNets] {
         set leaf_distance $distance
     }
 }
-[$flop findITerm CLK] connect $leaf
-[$flop findITerm SE] connect [pin_net [register {u_epoch_ctrl.trusted_q[0]}] SE]
-[$flop findITerm SI] connect [pin_net [register {u_epoch_ctrl.trusted_q[0]}] SI]
+move_pin [$flop findITerm CLK] $leaf 0
+move_pin [$flop findITerm SE] [pin_net [register {u_epoch_ctrl.trusted_q[0]}] SE]
+move_pin [$flop findITerm SI] [pin_net [register {u_epoch_ctrl.trusted_q[0]}] SI]
 
-set flop_q    [spare_gate filter_off_q inv  [list $flop_q_n] $epoch_anchor]
-set held      [spare_gate filter_off_d ao22 [list $apply_fo $data8 $keep $flop_q] $epoch_anchor]
-set flop_d    [spare_gate filter_off_r and2 [list $held $reset_n] $epoch_anchor]
-[$flop findITerm D] connect $flop_d
+set flop_sink [list [list $flop_x $flop_y]]
+set flop_q    [spare_gate filter_off_q inv  [list $flop_q_n] $epoch_sink]
+set held      [spare_gate filter_off_d ao22 [list $apply_fo $data8 $keep $flop_q] $flop_sink]
+set flop_d    [spare_gate filter_off_r and2 [list $held $reset_n] $flop_sink]
+move_pin [$flop findITerm D] $flop_d
 
 # Trusted bits: the closing clear trusts only with the bit at 0, and
 # FILTER_OFF distrusts both
 set acked_n  [pin_net [register {u_epoch_ctrl.clear_pending_q}] QN]
 set select_n [pin_net [register {u_epoch_ctrl.clear_select_q}] QN]
-set set_0    [spare_gate trusted_set_0 nor2 [list $acked_n [spare_gate select_1 inv [list $select_n] $epoch_anchor]] $epoch_anchor]
-set set_1    [spare_gate trusted_set_1 nor2 [list $acked_n $select_n] $epoch_anchor]
+set set_0    [spare_gate trusted_set_0 nor2 [list $acked_n [spare_gate select_1 inv [list $select_n] $epoch_sink]] $epoch_sink]
+set set_1    [spare_gate trusted_set_1 nor2 [list $acked_n $select_n] $epoch_sink]
 foreach bit {0 1} set_net [list $set_0 $set_1] {
     set trusted [register "u_epoch_ctrl.trusted_q\[$bit\]"]
     set old     [pin_net $trusted D]
-    set cleared [spare_gate trusted_off_$bit   nand2 [list $set_net $flop_q] [location [$trusted findITerm D]]]
-    set applied [spare_gate trusted_apply_$bit or2   [list $set_net $keep] [location [$trusted findITerm D]]]
-    set both    [spare_gate trusted_both_$bit  and2  [list $cleared $applied] [location [$trusted findITerm D]]]
-    set new     [spare_gate trusted_d_$bit     and2  [list $both $old] [location [$trusted findITerm D]]]
+    set sink    [list [location [$trusted findITerm D]]]
+    set cleared [spare_gate trusted_off_$bit   nand2 [list $set_net $flop_q] $sink]
+    set applied [spare_gate trusted_apply_$bit or2   [list $set_net $keep] $sink]
+    set both    [spare_gate trusted_both_$bit  and2  [list $cleared $applied] $sink]
+    set new     [spare_gate trusted_d_$bit     and2  [list $both $old] $sink]
     move_load $trusted D $new
 }
 
 # A far load on epoch_q[0], as the release 1.2 cone had: a spare gate in
 # the group nearest a point 40 um east of the driver
 lassign [location [driver_of $epoch_net]] epoch_x epoch_y
-spare_gate far_epoch nand2 [list [read_net $epoch_net]] [list [expr {$epoch_x + 40.0}] $epoch_y]
+spare_gate far_epoch nand2 [list [read_net $epoch_net]] [list [list [expr {$epoch_x + 40.0}] $epoch_y]] 0
 
 # ----------------------------------------------------------------------------
-# Timing: placement estimates on new nets, extraction on the rest
+# Timing: placement estimates on new nets and on nets that gained a load,
+# extraction on the rest
 # ----------------------------------------------------------------------------
-estimate_parasitics -placement
-read_spef $trial_out/extracted.spef
+load_parasitics [lsort -unique [concat $watched [dict keys $touched_nets]]]
 
 proc net_length {net} {
     set xs {}
@@ -476,15 +579,15 @@ proc path_row {label endpoint scene side} {
 
 puts $report ""
 puts $report [format "%-26s %-5s %-2s %-44s %6s %8s %8s %8s" path check sc startpoint stages "wire um" "delay ps" "slack ps"]
-foreach {label endpoint} {
-    {entry class 0, bit 2}  {entry_class_q[0][2]$_DFFE_PP_/D}
-    {entry class 0, bit 5}  {entry_class_q[0][5]$_DFFE_PP_/D}
-    {entry class 1, bit 2}  {entry_class_q[1][2]$_DFFE_PP_/D}
-    {entry class 1, bit 5}  {entry_class_q[1][5]$_DFFE_PP_/D}
-    {filter-off flop}       {spare_trial_filter_off/D}
-    {trusted bit 0}         {u_epoch_ctrl.trusted_q[0]$_DFFE_PP_/D}
-    {trusted bit 1}         {u_epoch_ctrl.trusted_q[1]$_DFFE_PP_/D}
-} {
+foreach {label endpoint} [list \
+    {entry class 0, bit 2}  {entry_class_q[0][2]$_DFFE_PP_/D} \
+    {entry class 0, bit 5}  {entry_class_q[0][5]$_DFFE_PP_/D} \
+    {entry class 1, bit 2}  {entry_class_q[1][2]$_DFFE_PP_/D} \
+    {entry class 1, bit 5}  {entry_class_q[1][5]$_DFFE_PP_/D} \
+    {filter-off flop}       [$flop getName]/D \
+    {trusted bit 0}         {u_epoch_ctrl.trusted_q[0]$_DFFE_PP_/D} \
+    {trusted bit 1}         {u_epoch_ctrl.trusted_q[1]$_DFFE_PP_/D} \
+] {
     puts $report [path_row $label $endpoint ss max]
     puts $report [path_row $label $endpoint ff min]
 }
@@ -493,15 +596,46 @@ puts $report ""
 puts $report [format "%-34s %8.1f ps" "enable setup SS, after" [enable_slack ss max]]
 puts $report [format "%-34s %8.1f ps" "enable hold FF, after" [enable_slack ff min]]
 foreach name $watched {
+    lassign [dict get $through_routed $name] setup_routed hold_routed
     lassign [dict get $through_before $name] setup_before hold_before
-    puts $report [format "through %-12s setup SS %7.1f -> %7.1f ps, hold FF %7.1f -> %7.1f ps" $name \
-                      $setup_before [through_slack $name ss max] $hold_before [through_slack $name ff min]]
+    puts $report [format "through %-12s setup SS %7.1f (routed) %7.1f -> %7.1f ps, hold FF %7.1f (routed) %7.1f -> %7.1f ps" \
+                      $name $setup_routed $setup_before [through_slack $name ss max] \
+                      $hold_routed $hold_before [through_slack $name ff min]]
 }
 puts $report "isolation buffers: [dict size $isolated] on [join [dict keys $isolated] {, }]"
 puts $report [format "spare cells: %d, new wire %.1f um, longest new net %.1f um" \
                   [llength $new_nets] [tcl::mathop::+ 0 {*}[dict values $new_names]] \
                   [tcl::mathfunc::max 0 {*}[dict values $new_names]]]
 puts $report [format "filter-off flop on %s, %.1f um from its driver" [$leaf getName] $leaf_distance]
+puts $report "nets that gained a load, estimated in whole: [dict size $touched_nets]"
+
+# Spare cells taken: group, and the distance along x plus y from the cell to
+# the farthest point it was placed by (input drivers and sink)
+puts $report ""
+puts $report [format "%-18s %-9s %-24s %-5s %14s %14s" gate kind instance group "centre um" "farthest um"]
+set group_use {}
+set group_farthest {}
+foreach row $used {
+    lassign $row name kind instance group farthest
+    lassign [dict get $group_centre $group] x y
+    puts $report [format "%-18s %-9s %-24s %-5s %6.1f %7.1f %14.1f" $name $kind $instance $group $x $y $farthest]
+    dict lappend group_use $group $kind
+    if {![dict exists $group_farthest $group] || [dict get $group_farthest $group] < $farthest} {
+        dict set group_farthest $group $farthest
+    }
+}
+
+puts $report ""
+puts $report [format "%-5s %14s %5s %14s  %s" group "centre um" cells "farthest um" kinds]
+foreach group [lsort [dict keys $group_use]] {
+    lassign [dict get $group_centre $group] x y
+    set kinds {}
+    foreach kind [lsort -unique [dict get $group_use $group]] {
+        lappend kinds "$kind x[llength [lsearch -all [dict get $group_use $group] $kind]]"
+    }
+    puts $report [format "%-5s %6.1f %7.1f %5d %14.1f  %s" $group $x $y [llength [dict get $group_use $group]] \
+                      [dict get $group_farthest $group] [join $kinds {, }]]
+}
 
 # Leaf nets of the core clock: sinks per leaf
 set sinks {}
