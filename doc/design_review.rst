@@ -629,3 +629,98 @@ The table below gives each finding with the test or run that covers it.
        set apart from the frozen flow's 2.5 ps.
      - own check hold-correlation, slack check of the ECO configuration
      - closed. The guard measured again on the ECO layout with 2.5 ps was 2.66 ps, at g_channel[0].u_data_path.t2_data_q[23]/D (flow +14.9 ps, sign-off +12.2 ps), so the check failed in the run of commit f5a6b0a (run record 013, section 6). On the release 1.1 layout the largest gap within 18.5 ps of hold was 3.02 ps, so the ECO's hold round now aims at 8 ps plus a 3.5 ps guard (commit 5bd3b84). In the whole run of commit 5bd3b84 the check passed (676 ends, largest gap 3.07 ps) and sign-off hold is +10.2 ps, and the new cones' ends read within 1.8 ps on both extractions (run record 013, sections 10 and 11)
+
+5 Review of the release 1.3 plan
+================================
+
+Findings S1 to S5 came from a reading of the release 1.3 plan, which folds
+FILTER_OFF into the RTL and adds spare cells to the base layers, against the
+released design. Finding T1 came from a reading of the release 1.2 hand-off,
+and K1 from the open limit of release 1.2's hold guard. Statuses come from
+the runs of run record 014.
+
+The table below gives each finding with the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 25 22 18
+
+   * - Finding and failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - S1. The pins stage placed pins with place_pins from the netlist, so
+       the folded RTL moves them and the rebuilt abstract cannot equal the
+       committed one.
+     - high
+     - The pin plan is an input of the flow: a pin table generated once
+       from the abstract of release 1.2 by scripts/pin_table.py, which the
+       pins stage places as fixed pins. The stage stops on a port without a
+       row or a row without a port.
+     - rebuilt check of the sign-off command (abstract against
+       views/l2s.lef), tests/test_pin_table.py
+     - closed. The pins stage fixes 2,506 pins from the table (commit 6e72fc1), and the rebuilt abstract equals views/l2s.lef byte for byte in every build of the folded RTL and in the whole run of commit 9190788 (rebuilt 3 of 3). The pin table tests pass, with failures on a truncated pin, a missing end, an unknown layer and a pin off the edge
+   * - S2. Spare scan flops with a tied clock stop the scan stitching and
+       chain ordering and fail the floorplan and scan checks, and the repair
+       steps can remove or merge spare cells and tie cells that are not
+       protected.
+     - high
+     - Stitching, chain ordering, the flow's setup gate and every scan and
+       gate check leave out unused spares by their connections. Spare cells,
+       tie cells and tie nets are dont_touch and LOCKED.
+     - make check (scan_flops, scan_chains), own checks scan-final and
+       spares (every group complete, every input on its own tie, no cell
+       moved), tests/test_spares.py
+     - closed. make check and floorplan-final pass with 58 unused spare flops left out by the rule (17 chains of 792 to 1,254 flops, 0 functional flops off a chain). With the spares only LOCKED, electrical repair added 1,951 tie cells and rewired 879 spare cells; with dont_touch, no spare cell, tie cell or tie net changed from 3_1_spares to 6_final, and the spares check passes (run record 014, section 3)
+   * - S3. Spares told apart by name stay exempt from the scan check after a
+       later change uses one, so a functional flop could sit off the chains
+       unseen.
+     - high
+     - One rule, by connections: an unused spare has every input on a tie
+       cell and every output unloaded. A connected spare is a functional
+       cell, and the stitching clears its dont_touch and puts it on a chain.
+     - tests/test_spares.py (a spare flop with its clock connected fails the
+       scan checks when off the chains), trial layout with one spare flop
+       connected (stitched into chain 1)
+     - closed. The tests show a spare flop with its clock connected failing the scan checks off the chains, and a trial layout with spare_g030_flop_1 connected stitched it into chain 1. On the release 1.3 layout the spares check failed on a removed tie and on a cell moved from its group (run record 014, section 3)
+   * - S4. A mapping chosen by function alone can fail with no legal repair,
+       because a metal-only change can add, resize or swap no cell (release
+       1.2 needed 33 isolation buffers and 8 faster-Vt swaps).
+     - high
+     - The FILTER_OFF mapping is timed by a trial connection on the routed
+       layout; LVT logic, isolation and hold buffers in every group, groups
+       within 15 um of each one-cycle driver, and a reach derived from a
+       25 ps wire budget per connection.
+     - trial of the specification's spare cell section (setup and hold of
+       each changed register, one-cycle nets with and without isolation),
+       own check spares (reach)
+     - closed. On the placed groups of the release 1.3 layout the mapping keeps at least 85 ps of setup and 32 ps of hold, and isolation buffers hold the loss of the one-cycle nets to 6 and 7 ps against 33 and 99 ps direct (specification, section on spare cells). The spares check finds every control register within 22.4 um and every one-cycle driver within 12.0 um of a group
+   * - S5. The Makefile included the ECO's make file and make ci ran the
+       ECO's function checks, so a fold that left the ECO folder in place
+       or removed it alone would not land green.
+     - medium
+     - The fold, the removal of eco1, its sign-off configuration and its
+       timing models, and the Makefile change land in one commit (660e01e).
+     - make ci on that commit
+     - closed. make ci passed on the fold's tree (7 of 7 steps, 499 s), and .ci/run passed from a clean clone of commit a56f1e9 with an empty home and build folder (517 s)
+   * - T1. Release 1.1 moved 2,471 of the 2,508 pin shapes of release 1.0,
+       which its README denies.
+     - high
+     - README and integration notes corrected (what moved and what
+       integration had to redo); pins fixed from release 1.3 on (S1).
+     - comparison of the committed abstracts of 378e3f6 and 1482f73, rebuilt
+       check
+     - closed. The README's release 1.1 section and the integration notes (section on taking release 1.1) give the moved pins, 2,471 of 2,508, and the redone top connections (commit 6e72fc1)
+   * - K1. The 3.5 ps hold guard rested on two measurements of one layout
+       family, and the gap between the flow's extraction and sign-off's was
+       not explained.
+     - medium
+     - The gap was traced net by net: the engines differ (coupling on a long
+       segment's far node, less capacitance on low layers in sign-off's), not
+       a flow setting. The guard follows from the measured gap with the
+       window rule, and the hold correlation check runs in make signoff.
+     - scripts/hold_gap_trace.tcl and hold_gap_table.py on the folded RTL's
+       layout, own check hold-correlation
+     - closed. The gap lies in the two extraction engines and no flow setting moves it (run record 014, section 5). On the release 1.3 layout the largest gap is 4.59 ps within 23.3 ps of hold, under the 5.1 ps guard, and the hold correlation check passed in make signoff of commit 9190788
+

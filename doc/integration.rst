@@ -238,6 +238,7 @@ View               File                          Content
 GDS                ``6_final.gds``               merged layout of the block, with empty macro cells
 netlist            ``views/l2s.v``               scan-inserted gate-level Verilog, without fill and tap cells
 scan chains        ``views/l2s_scan.txt``        ports, clock, length and cell order of each chain
+spare cells        ``views/l2s_spares.txt``      unused spare cells: instance, cell, place and group
 LEF                ``views/l2s.lef``             abstract with pins, supply pins and obstructions
 Liberty            ``views/l2s_ss.lib``          timing model of functional mode at SS (0.63 V, 100 C)
 Liberty            ``views/l2s_ff.lib``          timing model of functional mode at FF (0.77 V, 0 C)
@@ -488,8 +489,75 @@ takes the block in place of release 1.1. The committed LEF abstract
 * configuration kind 5 (FILTER_OFF) for software, with the system contract
   of section 2.5 for a faulty notice link.
 
-``make views ECO=`` still builds the views of release 1.1 from the frozen
-RTL and flow under ``build/l2s``.
+Release 1.1 and release 1.2 are built by ``make views`` from their own
+commits (section 7.11 gives them).
+
+7.11 Taking release 1.3
+-----------------------
+
+Release 1.3 is built anew from RTL that holds FILTER_OFF (the change of
+release 1.2, now in the RTL) at the outline, pins, pin order, keep-out,
+macro placement, power grid, scan chains and clock structure of release 1.2,
+with spare cells in the base layers. Its function at the ports equals that
+of release 1.2, and its abstract is the committed ``views/l2s.lef`` of
+release 1.2, byte for byte, so the chip keeps its floorplan. Integration
+takes these new views:
+
+* the Liberty models ``views/l2s_ss.lib`` and ``views/l2s_ff.lib``;
+* the scan-inserted netlist, the scan chain description, the SPEF, the SDC
+  and the GDS, which ``make views`` builds under ``build/l2s/views`` and
+  ``build/l2s``;
+* the spare cell list ``views/l2s_spares.txt``.
+
+The releases and their commits are listed below.
+
+=======  =======  ====================================================
+Release  Commit   Build
+=======  =======  ====================================================
+1.0      378e3f6  ``make views`` on that commit
+1.1      1482f73  ``make views`` on that commit
+1.2      b9c8ce7  ``make views`` on that commit (ECO of release 1.1)
+=======  =======  ====================================================
+
+7.12 Metal-only changes on the spares
+-------------------------------------
+
+Each group of spare cells holds one scan flop, logic gates, isolation and
+hold buffers and its own two tie cells (specification, section on spare
+cells). A metal-only change on the routed database of release 1.3 keeps
+every cell in its place and changes only wires and vias:
+
+1. Take the gates and flops of the change from the groups within reach of
+   its registers in ``views/l2s_spares.txt``, and the isolation buffer of
+   the group next to the driver of any net of the tag slot's one-cycle path
+   that the change loads.
+2. Clear dont_touch on the spare cells and the tie nets that the change
+   rewires, move each used input from its tie net to its new net, and
+   connect the outputs. Unused inputs of a used gate stay tied.
+3. Clock a used flop from the nearest leaf of the clock tree of its clock,
+   or of the clock gate whose enable covers its loads, and put it on the
+   nearest chain of that clock: the next flop's scan input takes the new
+   flop's output, and the new flop's scan input takes the net that fed it.
+   ``make views`` then writes the scan chain description again.
+4. Repair hold on new paths with the group's hold buffers, route the
+   changed nets in an incremental route, and sign off.
+
+The sign-off command's frozen check proves that the change is metal-only,
+with the layout of release 1.3 as its start:
+
+.. code-block:: toml
+
+   [frozen]
+   start  = "build/l2s/6_final.def"
+   keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
+
+base_layers fails on any added, removed, moved or resized cell, fill
+included, and pins and pin_order on any moved pin. These keys have not yet
+been run on a metal-only change of this layout. A used spare flop joins
+the clock tree, so the clock_tree key would need the flop under except. The
+own check ``make spares`` counts the unused spares that remain, by their
+connections, so a used spare is a functional cell again and must be on a
+scan chain.
 
 8 Restricted cells
 ==================

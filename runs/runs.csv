@@ -40,3 +40,6 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch) 347.4x231.6,signoff,18.2,0.0,9.1,,0,37659,70858,f5a6b0a
 013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch; hold guard 3.5 ps) 347.4x231.6,eco hold,17.0,0.0,11.7,,0,37660,78760,5bd3b84
 013_filter_off_eco_release_1_2,ECO on 1.1 (eco1 patch; hold guard 3.5 ps) 347.4x231.6,signoff,17.4,0.0,10.2,,0,37660,70866,5bd3b84
+014_spares_release_1_3,folded RTL (no spares; hold guard 3.5 ps) 347.4x231.6,eco,8.9,0.0,11.6,,0,37684,78764,43e47be
+014_spares_release_1_3,folded RTL with 58 spare groups (hold guard 5.1 ps) 347.4x231.6,eco,19.6,0.0,13.2,,0,37846,80831,a56f1e9
+014_spares_release_1_3,folded RTL with 58 spare groups (hold guard 5.1 ps) 347.4x231.6,signoff,17.8,0.0,10.5,,0,37846,72937,9190788
