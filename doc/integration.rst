@@ -473,11 +473,12 @@ moves them (*Icefield-L2S slice specification*, section on placement).
 7.10 Taking release 1.2
 -----------------------
 
-Release 1.2 is an ECO on the routed database of release 1.1. The outline,
+Release 1.2 (commit b9c8ce7) is an ECO on the routed database of release 1.1. The outline,
 the pins and their order, the port budgets, the abstract and the place of
 every cell of release 1.1 are unchanged, so the chip keeps its floorplan and
 takes the block in place of release 1.1. The committed LEF abstract
-(``views/l2s.lef``) is the same file. Integration takes these new views:
+(``views/l2s.lef``) is the same file. At that commit integration takes these
+new views:
 
 * the Liberty models of the ECO layout, committed as ``views/eco1/l2s_ss.lib``
   and ``views/eco1/l2s_ff.lib``, in place of ``views/l2s_ss.lib`` and

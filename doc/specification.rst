@@ -823,11 +823,16 @@ buffer only the ends that miss their aim. The 8 ps margin already holds the
 allowance for coupling and variation, and padding the ends that meet it as
 well cost 2,815 buffers for 63 ends in the closing repair of release 1.0.
 Sign-off extracts the routed layout with another engine and reads hold at
-FF a few ps lower than the flow does, so the closing repair aims 2.5 ps past
-the margin on its own extraction. The hold round of the release 1.2 ECO aims
-3.5 ps past it, because sign-off read hold up to 3.07 ps below the flow at
-the ends within 18.5 ps of hold on the ECO layout (run record *FILTER_OFF as
-an ECO on the release 1.1 database, and release 1.2*, section 10). Most hold buffers that remain serve the
+FF a few ps lower than the flow does: with the same rules it reads less
+capacitance on short low-layer nets, so launch and data paths are faster,
+and it puts a long segment's coupling on its far node, so capture clocks are
+later. The closing repair therefore aims a guard past the margin on its own
+extraction, and the guard must exceed the largest gap at the ends within the
+margin plus three guards of hold. Release 1.1 used 2.5 ps and the release
+1.2 ECO 3.5 ps. From release 1.3 the guard is 5.1 ps, since the largest gap
+was 5.04 ps within 23.3 ps of hold on the folded RTL's first layout and is
+4.59 ps on the release 1.3 layout (run record *Spare cells in the base
+layers, and release 1.3*, section 5). Most hold buffers that remain serve the
 port input registers, whose inputs may change at the mean clock arrival.
 
 9.6 Cells
