@@ -290,7 +290,23 @@ centre, more than 6 um).
 9 Release run
 -------------
 
-RELEASE_RUN
+``make release`` from a clean clone of commit 7efc769 (the commit that
+records the run of section 6 in ``runs/signoff.csv``), with its build folder
+linked to the one that the run of section 6 had built from empty, rebuilt
+only the views that depend on file dates (abstract, constraints, spare list;
+the layout stages' content sums were unchanged), ran the sign-off command
+with ``--release`` in 84 minutes, then every own check and the model check,
+in 90 minutes in all::
+
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS l2s: 30 passed; not applicable: frozen, antenna, levels, faults
+    hold-correlation-release: largest_gap_ps 4.59
+    model-check: MODEL CHECK PASS (func SS and FF: every judged group within 0.7 ps)
+    13 passed, 0 failed
+
+The release run did not start from an empty build folder; the run of
+section 6 did.
 
 10 Not run and known limits
 ---------------------------

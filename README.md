@@ -3,56 +3,56 @@
 One replica-versioned L2 slice of a multi-chiplet GPU: 64 KB in 256 sets of four ways, replicas tagged with an epoch
 version and invalidated at each kernel boundary by a walker that probes a frozen Bloom filter of the epoch's remote
 write notices. ASAP7, 937.5 ps core clock, 14 SRAM macros, restricted cell list.
-Release 1.2 (configuration kind 5, FILTER_OFF) is an ECO on the routed database of release 1.1: the whole sign-off
-run of its configuration `signoff/l2s_eco1.toml` with `--record` (commit 5bd3b84, run record 013, section 11) ends
-with SIGNOFF PASS, 30 passed, and every own check of `make signoff` passes, the hold correlation check included; the
-pending list is empty. `make release` of commit 5f6ad69 from a clean clone with an empty build folder gives SIGNOFF
-PASS under `--release` (31 passed, record 24 of 24), and every own check and the model check pass. Release 1.1
-(commit 1482f73) and release 1.0 (commit 378e3f6) stay signed off and buildable from their commits.
+Release 1.3 is the base of the next tape-out: FILTER_OFF of release 1.2 is in the RTL, the layout is built anew at
+the released outline, pins and macro placement, and 58 groups of spare cells sit in the base layers for later
+metal-only changes. The whole sign-off run of `signoff/l2s.toml` with `--record` from a clean clone of commit 9190788
+with an empty build folder ends with SIGNOFF PASS (29 passed), and every own check of `make signoff` passes, the
+spares and hold correlation checks included (run record 014; `runs/signoff.csv` in commit 7efc769). `make release` of commit 7efc769 gives SIGNOFF PASS under `--release` (30 passed, record 24 of 24), and every own check
+and the model check pass (13 of 13).
+Releases 1.2 (commit b9c8ce7), 1.1 (commit 1482f73) and 1.0 (commit 378e3f6) stay signed off and buildable from
+their commits.
 
 ![Routed layout](doc/images/l2s_layout.png)
 
-Routed layout of release 1.2 (ECO layout of commit 5bd3b84 on the release 1.1 layout), 347.4 x 231.6 um (the flow's
-picture script on `build/eco1/l2s/6_final.def`, reduced to 1,000 pixels wide).
+Routed layout of release 1.3 (commit a56f1e9, the layout of the whole run of 9190788), 347.4 x 231.6 um (the flow's
+picture script on `build/l2s/6_final.def`, reduced to 1,000 pixels wide).
 
 ## Targets and measured results
 
 Unless noted, figures come from the whole sign-off run `make signoff` (with `--record`) from a clean checkout of
-commit 5bd3b84, the release 1.2 ECO configuration with the 3.5 ps hold guard, recorded in run record 013 (sections
-10 and 11) and `runs/signoff.csv` (commit 5f6ad69). The SRAM macros
-have typical-only timing views, so every figure that involves them is an estimate: the timing rows (the worst paths
-through a macro are given in run record 013, section 7), power and the IR drop, which rests on that power.
+commit 9190788 with an empty build folder (release 1.3), recorded in run record 014 (section 6) and
+`runs/signoff.csv` (commit 7efc769). The SRAM macros have typical-only timing views, so every figure that involves
+them is an estimate: the timing rows (the worst paths through a macro are given in run record 014, section 7), power
+and the IR drop, which rests on that power.
 
-| Target | Specification or release 1.1 | Measured | Source |
+| Target | Specification or release goal | Measured | Source |
 |---|---|---|---|
 | Read, write, partial-write bytes per cycle | >= 64, 64, 32 | 64, 64, 32 | goals check |
 | Hit latency (acceptance to response) | <= 7 cycles | 5 | goals check |
 | Unloaded walk, also with the filter-off bit set | <= 530 cycles | 524 | goals check |
 | Die area | <= 80,460 um2 | 80,458 um2 (347.4 x 231.6 um) | goals check |
-| Bench runs | all pass | 12 of 12 (RTL, synthesized and final netlists) | bench, gatesim checks |
+| Bench runs (locked release 1.2 bench) | all pass | 12 of 12 (RTL, synthesized and final netlists) | bench, gatesim checks |
 | Line and branch coverage | >= 90% | 100%, 99.2% | coverage check |
-| Mutants caught (patched RTL) | >= 85% | 93.3% (28 of 30), control logic 100% | mutants check |
-| Setup at 937.5 ps, func and shift, all corners | >= 15 ps (release 1.2 goal) | +17.4 ps (estimate: macro paths +26.3 ps) | slack check (36 of 36), goals check |
-| Hold, func and shift, all corners | >= 8 ps (release 1.2 goal) | +10.2 ps (estimate: macro paths +11.7 ps) | slack check, goals check |
-| Power (workload, typical) | <= 130 mW (release 1.2 goal) | 124.5 mW, estimate | power check, goals check |
-| Cells added by the ECO | <= 300 (release 1.2 goal) | 123 (13 removed, none resized or moved) | frozen check, goals check |
-| Frozen: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | pass (13 removed gates, 1 new register) | frozen check |
-| Hold correlation guard of the ECO's hold round | sign-off within 3.5 ps of the flow within 18.5 ps of hold | 3.07 ps (676 ends) | own check `hold-correlation` |
-| Registers behind a clock gate | >= 65% | 73.3% (15,288 of 20,854) | own check `gating-final` |
-| Hold buffers in the routed netlist | <= 6,500 | 1,923 | own check `hold-final` |
-| Cells at synthesis (patched RTL) | about 50,000, at most 100,000 | 56,676 (FILL_ENTRIES = 1) | size check |
-| Utilization, core less keep-out | 52% at release 1.0, falls with recovered area | 50.0% | own check, `make signoff` |
-| SLVT share of cells | <= 32% | 3.2% | own check |
-| Cells outside the restricted list | 0 | 0 (fill and tap cells counted apart) | own check |
+| Mutants caught (folded RTL) | >= 85%, control logic >= 70% | 93.3% (28 of 30), control logic 100% (20 of 20) | mutants check |
+| Setup at 937.5 ps, func and shift, all corners | >= 15 ps (release goal) | +17.8 ps (estimate: macro paths +79.6 ps) | slack check (36 of 36), goals check |
+| Hold, func and shift, all corners | >= 8 ps (release goal) | +10.5 ps (estimate: macro paths +15.3 ps) | slack check, goals check |
+| Power (workload, typical) | <= 130 mW (release goal) | 124.5 mW, estimate | power check, goals check |
+| Hold correlation guard of the closing repair | sign-off within 5.1 ps of the flow within 23.3 ps of hold | 4.59 ps (5,914 ends) | own check `hold-correlation` |
+| Spare cells | every group complete and tied, none moved, reach of the specification | 58 groups, 1,102 unused spares (1.5% of the cells), 0 faults; control registers within 22.4 um, one-cycle drivers within 12.0 um | own check `spares` |
+| Registers behind a clock gate | >= 65% | 73.3% (15,288 of 20,854; 58 unused spare flops apart) | own check `gating-final` |
+| Hold buffers in the routed netlist | <= 6,500 | 2,246 | own check `hold-final` |
+| Cells at synthesis | about 50,000, at most 100,000 | 56,676 | size check |
+| Utilization, core less keep-out | 52% at release 1.0, falls with recovered area | 50.2% with spares, 50.1% without | own checks `floorplan-final`, `spares` |
+| SLVT share of cells | <= 32% | 9.4% | own check |
+| Cells outside the restricted list (spares included) | 0 | 0 (fill and tap cells counted apart) | own check |
 | Keep-out: cells, M1 to M5 metal | none | 0, 0 | own check |
 | Static IR drop per rail | <= 2% | 1.55% (10.8 mV), estimate | ir check, bumps of the integration notes |
 | DRC, LVS, routing, crossings, clocks, SDC, exceptions, electrical | pass | pass | sign-off checks |
-| Hand-off views equal the committed copies | pass | pass (the release 1.1 LEF, the ECO's Liberty SS and FF) | rebuilt check |
-| Timing models against flat timing | within 2 ps at each group's worst port | release 1.1: pass, +1.6 ps at most (run record 012); release 1.2: pass in the release run of 5f6ad69 (func 1.7 ps at most) | `make model-check` |
-| Scan shift through 17 chains | pass | pass, 20,854 flops | own check |
-| Equivalence, netlist and RTL | pass | pass | equiv check |
-| Clock insertion and skew, registers | reported | release 1.2 (layout of 5bd3b84): clk_core registers 357.3 to 395.5 ps, skew 38.2 ps at SS (release 1.1: 38.3 ps) | `make clock-report`, run record 012 |
-| Protocol models | expected results | all configurations as expected, FILTER_OFF included (42 minutes, models as committed in 0791a29, walks 234 s of its 300 s budget) | `make model`, Protocol model checking |
+| Hand-off views equal the committed copies | pass | pass (the release 1.2 LEF, unchanged; the new Liberty SS and FF) | rebuilt check |
+| Timing models against flat timing | within 2 ps at each group's worst port | release 1.3: pass, every judged group within 0.7 ps (release run of 7efc769) | `make model-check` |
+| Scan shift through 17 chains | pass | pass, 20,854 flops | own check `scan-final` |
+| Equivalence, netlist and RTL | pass | pass, spares in the netlist | equiv and rtl checks |
+| Protocol models | expected results | release 1.2: all configurations as expected (models unchanged since 0791a29) | `make model`, Protocol model checking |
 
 ## RTL freeze
 
@@ -62,7 +62,8 @@ walk is done, because the bench case for review finding L4 failed. Commits 1380b
 at the tag slot, a configuration packet behind remote READs and a south request behind remote WRITEs, because the
 bench cases for review findings A3 and A4 failed (design review, section 2). Release 1.1 puts every enable register
 that neither drives nor captures a port behind a clock gate (commits 43a1bb9 to ea3f3da), with the per-instance power
-report of release 1.0 as the reason, and changes no function.
+report of release 1.0 as the reason, and changes no function. Release 1.3 folds the release 1.2 change (FILTER_OFF) into
+the RTL exactly as its patch gave it (commit 660e01e), with release 1.2 as the reason.
 
 The outline follows from 52% utilization (cells, taps and macros over the core less the keep-out, 1.5:1) of the
 routed design of the frozen RTL: 347.4 x 231.6 um, 80,458 um2, with a keep-out of 69.5 x 57.9 um in the north-east
@@ -90,6 +91,7 @@ The hand-off views are built under `build/l2s` by `make views` (and by `make rel
 | GDS (SRAM cells empty, filled by integration) | `6_final.gds` | layout stages and the GDS merge |
 | Scan-inserted netlist | `views/l2s.v` | `flow/views.tcl` |
 | Scan chain description | `views/l2s_scan.txt` | `scripts/scan_description.py` |
+| Spare cell list (from release 1.3) | `views/l2s_spares.txt` | `scripts/spare_list.py` |
 | LEF abstract (committed as `views/l2s.lef`) | `views/l2s.lef` | `flow/views.tcl`, `scripts/abstract_keepout.py` |
 | Liberty, SS and FF (committed under `views/`) | `views/l2s_ss.lib`, `views/l2s_ff.lib` | `flow/views.tcl`, one session a corner |
 | SPEF | `views/l2s.spef` | `flow/views.tcl` |
@@ -132,8 +134,8 @@ are rebuilt by `make views`, and the LEF and Liberty copies under `views/` are c
 
 Release 1.2 adds configuration kind 5 (FILTER_OFF), which forces clear-all walks on a slice whose notice link loses
 notices, as an ECO on the routed database of release 1.1 (interface document, section on configuration packets;
-integration notes, sections on notice link faults and taking release 1.2). The frozen RTL, bench and flow stay as
-they are, so `make ECO=` still builds and signs off release 1.1 from them. The change is a set of patches in
+integration notes, sections on notice link faults and taking release 1.2). The frozen RTL, bench and flow stayed as
+they were, so at its commit `make ECO=` builds and signs off release 1.1 from them. The change is a set of patches in
 `eco/eco1/` (RTL, reference model, bench) that make applies to a copy under `build/eco1/src`, and the ECO is a
 script stage on the release 1.1 database: the changed registers' fan-in cones come from the synthesis of the patched
 copy by register name, the new register joins the nearest leaf of its configuration gate and the nearest scan chain,
@@ -171,22 +173,65 @@ section 11). An earlier release run of commit a94733b (2.5 ps guard) had failed 
 Integration takes the ECO's Liberty models (`views/eco1/`), netlist, SPEF, SDC, scan chain description and GDS, keeps
 the LEF of release 1.1, and gets the new configuration kind (integration notes, section on taking release 1.2).
 
+## Release 1.3
+
+Release 1.3 is the base of the next tape-out. The RTL takes in FILTER_OFF of release 1.2 (commit 660e01e: the
+release 1.1 RTL with the release 1.2 patch applied exactly, the reference model and the locked release 1.2 bench), and
+the flow builds the layout anew at the outline, pins, pin order, keep-out, macro placement, power grid, 17 scan chains
+and clock structure of release 1.2, with spare cells in the base layers so that later functional changes can be made
+on metal alone. The ECO folder of release 1.2 left the head with the fold; release 1.2 stays buildable from its
+commit. Changes of the flow:
+
+- Pins are fixed from `flow/pin_table.tsv`, generated once from the release 1.2 abstract (`scripts/pin_table.py`),
+  so the rebuilt abstract equals `views/l2s.lef` byte for byte.
+- Stage `3_1_spares` places 58 groups of 19 spare cells (1,102 cells, 1.5% of the standard cells) with their own tie
+  cells after global placement, denser around the control units and beside the one-cycle drivers (specification,
+  section on spare cells). The flow and every scan and gate check tell an unused spare from a functional cell by its
+  connections. Own check `make spares` and the spare cell list view `views/l2s_spares.txt` are new.
+- The closing repair swaps a clock gate that misses setup on its enable, and the kept port buffer on that enable, to
+  the SLVT cell of its size, and delays the gate's clock by one buffer if it still misses.
+- The hold guard is 5.1 ps, from a net-by-net trace of the gap between the flow's extraction and sign-off's (run
+  record 014, section 5), and the hold correlation check runs in `make signoff`.
+
+The whole sign-off run with `--record` from a clean clone of commit 9190788 with an empty build folder gave SIGNOFF
+PASS (29 passed) in 96 minutes, and every own check passed (11 of 11, spares 0 faults, hold correlation 4.59 ps
+against the 5.1 ps guard); commit 7efc769 records it (run record 014, section 6). `make release` of commit 7efc769, in a clean clone on the record run's build folder (built from empty by that run; nothing was rebuilt but the views' own files), gave SIGNOFF PASS under `--release` (30 passed, record 24 of 24) and every own check and the model check passed (13 of 13, 90 minutes; run record 014, section 9). The figures
+against release 1.2's whole run are listed below.
+
+| Figure | Release 1.2 (5bd3b84) | Release 1.3 (9190788) |
+|---|---|---|
+| Setup, hold (all modes and corners) | +17.4 ps, +10.2 ps | +17.8 ps, +10.5 ps |
+| Power at the workload, typical | 124.5 mW | 124.5 mW |
+| Standard cells without fill and taps | 70,866 | 72,937 (1,102 unused spares) |
+| Utilization, core less keep-out | 50.0% | 50.2% (50.1% without spares) |
+| Hold buffers | 1,923 | 2,246 (hold guard 5.1 ps against 3.5 ps) |
+| SLVT share | 3.2% | 9.4% |
+| Registers behind a clock gate | 15,288 of 20,854 | 15,288 of 20,854 |
+| Mutants caught | 28 of 30, 20 of 20 (patched RTL) | 28 of 30, 20 of 20 (folded RTL) |
+| Outline, pins, pin order, keep-out, LEF | as released in 1.1 | unchanged (the same LEF file, rebuilt check) |
+| Scan chains | 17, chain 7 of 1,255 flops | 17 chains, 20,854 flops, spares off the chains |
+| Function at the ports | FILTER_OFF by ECO | the same, from the RTL |
+
+Integration keeps the LEF, takes the new Liberty models, netlist, SPEF, SDC, scan chain description and GDS, and the
+spare cell list; the function at the ports is that of release 1.2 (integration notes, sections on taking release 1.3
+and on metal-only changes).
+
 ## Use
 
-- Test command (CI): `make ci` (the flow and function checks of the release 1.1 design, and the design, bench and
-  mutants checks of the ECO configuration)
-- Every target builds the release 1.2 ECO by default (`ECO=eco1`, under `build/eco1/l2s`); `ECO=` builds release 1.1
-  alone under `build/l2s`.
+- Test command (CI): `make ci` (unit tests of the scripts, the function checks of the sign-off command, placement,
+  equivalence of the placed netlist, the early sign-off run, the floorplan and scan check and the reset check)
 - Flow: `make place`, `make finish` (GDS), `make views` (hand-off views), `make model-check`, `make clock-report`,
-  `make picture`; `make eco-sources` makes the patched copy; `make model` runs the protocol models (about 40 minutes).
-- `make signoff` builds the release 1.1 layout, sign-off's parasitics of it, the ECO and the views, runs the ECO
-  configuration's whole sign-off with `--record` and the project's own checks (worst paths of each mode and corner,
-  scan shift through every chain, cells outside the restricted list, utilization, SLVT share, keep-out cells and
-  metal, bump feed points, registers behind a clock gate, hold buffers by the pin class they feed, reset four-state
-  check, hold correlation of the flow's and sign-off's extraction) and fails if any failed. `make power-table` groups
-  the power check's per-instance report by register and buffer kind. `make release` refuses a checkout with changes,
-  then builds the same from it, runs the sign-off command with `--release` (which compares the figures with
-  `runs/signoff.csv`), the own checks and the model check.
+  `make picture`; `make model` runs the protocol models (about 40 minutes). `make ECO=NAME` builds a functional ECO
+  of folder `eco/NAME` on the released database (`eco/eco.mk`); none is in work.
+- `make signoff` builds the layout and the views, runs the whole sign-off with `--record` and the project's own
+  checks (worst paths of each mode and corner, scan shift through every chain, cells outside the restricted list,
+  utilization, SLVT share, keep-out cells and metal, bump feed points, registers behind a clock gate, hold buffers by
+  the pin class they feed, spare cells, hold correlation of the flow's and sign-off's extraction, reset four-state
+  check) and fails if any failed. `make power-table` groups the power check's per-instance report by register and
+  buffer kind. `make release` refuses a checkout with changes, then builds the same from it, runs the sign-off command
+  with `--release` (which compares the figures with `runs/signoff.csv`), the own checks and the model check.
+- Releases: 1.0 is commit 378e3f6, 1.1 commit 1482f73, 1.2 commit b9c8ce7 (ECO configuration `signoff/l2s_eco1.toml`
+  at that commit), 1.3 commit 7efc769; each builds with `make release` on its own commit.
 - Required tools: the installed `signoff` command (sign-off), and the synthesis, place-and-route, simulation and
   equivalence tools listed with their versions in `tools/README.rst`, with OpenROAD and OpenSTA, KLayout, rumur and
   Python 3 with pytest.
@@ -195,16 +240,17 @@ the LEF of release 1.1, and gets the new configuration kind (integration notes, 
 
 ## Status
 
-Closed: every check of the sign-off command on the release 1.2 ECO layout (whole run of commit 5bd3b84), with its
-goals (setup, hold, power, cells added) and the [frozen] table; every own check of `make signoff`, the hold
-correlation check included; `make model` with the FILTER_OFF configurations; review findings E1 to E5 and J1 (design
-review, section 4), and those of the earlier releases. The pending list is empty.
+Closed: every check of the sign-off command on the release 1.3 layout (whole run of commit 9190788 from an empty
+build folder), with its goals (setup, hold, power); every own check of `make signoff`, the spares and hold
+correlation checks included; review findings S1 to S5, T1 and K1 (design review, section 5), and those of the
+earlier releases. `make model` was not run for release 1.3, because the protocol models have not changed since they
+passed in release 1.2. The pending list is empty.
 
-Open and known limits: the ECO's 3.5 ps hold guard rests on two measurements of one layout family, and the cause of
-the largest gaps (all at data registers of channel 0's data path) in the two extractions was not traced (run record
-013, section 12). Setup fell by 0.8 ps with the hold buffers, at the same endpoint, for a cause not traced. The
-bench judges the freeze-acknowledge window of a walk at the ports only, the random runs judge hit or miss only where
-the port history decides it, and mutants 13 and 29 survive for the reasons given in the verification document. A
-single input pin of the timing models can read up to 6.9 ps better in hold than flat timing on release 1.1 (integration
-notes, hand-off section). The SRAM views are typical only. The bump map is an assumption until chip integration
-confirms it.
+Open and known limits: the 5.1 ps hold guard covers the largest measured gap by 0.51 ps, and the gap lies in the two
+extraction engines, which no flow setting moved (run record 014, section 5). The spare trial timed FILTER_OFF only;
+the other three late changes are mapped but not timed, and the [frozen] keys that prove a metal-only change have not
+yet been run on one. The bench judges the freeze-acknowledge window of a walk at the ports only, the random runs judge
+hit or miss only where the port history decides it, and mutants 13 and 29 survive for the reasons given in the
+verification document. A single input pin of the timing models can read up to 6.9 ps better in hold than flat timing
+on release 1.1 (integration notes, hand-off section). The SRAM views are typical only. The bump map is an assumption
+until chip integration confirms it.
