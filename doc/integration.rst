@@ -56,14 +56,15 @@ a core reset the first request it sends is the OWN_CHIPLET packet. A READ or
 WRITE sent before that packet is answered with ERROR and has no effect, and
 fab_in_ready[0] stays low until then, so the fabric holds remote requests for
 the slice. A core reset also cancels every request that the slice had accepted,
-and the crossbar retires their ids without a response.
+and the crossbar retires without a response the ids whose responses it has
+not taken by the third rising edge after rst_core_n falls.
 
 After a core reset the epoch is 0. When the package is in another epoch, the
 crossbar sends an EPOCH packet with the current epoch before the first READ,
 and a SEEDS packet before the first WALK_START, because the filter opened at
-the end of the first walk takes the seeds configured last. While the slice's
-notice link is faulty, a FILTER_OFF packet that sets the bit joins this
-sequence (section 2.5).
+the end of the first walk takes the masks of the last SEEDS applied before that
+walk ends. While the slice's notice link is faulty, a FILTER_OFF packet that
+sets the bit joins this sequence (section 2.5).
 
 2.3 Epoch boundary
 ------------------
@@ -105,8 +106,8 @@ the slice sent before rst_core_n was released, including replies produced
 after the reset, and the system keeps rst_core_n asserted until no such reply
 remains outstanding. Replies addressed to other slices are delivered as
 usual, among them memory's FILL for a READ that the slice forwarded for
-another chiplet. The slice can still send requests in the two cycles that its
-reset synchronizer takes, so the rule covers the whole reset and not only the
+another chiplet. The slice can still send requests up to the third rising edge
+after rst_core_n falls, so the rule covers the whole reset and not only the
 requests sent before the assertion.
 
 While the notice domain of a slice is in reset, the notice source may drop the

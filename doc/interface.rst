@@ -38,14 +38,14 @@ data bits [8i+7:8i].
 
 The ports of the slice are listed below.
 
-==================  ====  =====  ==========  =====  ==========================================================
+==================  ====  =====  ==========  =====  ===============================================================================================
 Name                Dir   Width  Clock       Edge   Meaning
-==================  ====  =====  ==========  =====  ==========================================================
+==================  ====  =====  ==========  =====  ===============================================================================================
 xbar_req_valid      in    1      clk_core    south  Request valid
 xbar_req_ready      out   1      clk_core    south  Slice accepts a request
 xbar_req_op         in    2      clk_core    south  Operation (section 5.1)
 xbar_req_id         in    8      clk_core    south  Request id, returned with the response
-xbar_req_addr       in    40     clk_core    south  Byte address of the line. Bits [10:0] are ignored
+xbar_req_addr       in    40     clk_core    south  Byte address of the line. Bits [5:0] are ignored, and bits [10:6] are used in no lookup and are passed on in outbound messages
 xbar_req_home       in    3      clk_core    south  Home chiplet of the line, from address translation
 xbar_req_wdata      in    512    clk_core    south  Write data, or the payload of a configuration packet
 xbar_req_wmask      in    64     clk_core    south  Byte mask of a write, bit i for byte i
@@ -87,7 +87,7 @@ rst_notice_n        in    1      async       east   Notice domain reset, active 
 scan_en             in    1                  east   Scan shift enable for both domains
 scan_in             in    17     see note    east   Scan chain inputs
 scan_out            out   17     see note    east   Scan chain outputs
-==================  ====  =====  ==========  =====  ==========================================================
+==================  ====  =====  ==========  =====  ===============================================================================================
 
 Scan chains 0 to 15 are clocked by clk_core and chain 16 by clk_notice. In the
 RTL the scan outputs are tied low, and the chains exist only in the
@@ -239,8 +239,9 @@ status queue  12       ACK, in the order in which the forwards were transferred,
                        DONE of WAY_DISABLE and WALK_START when their walk ends
 ============  =======  ==================================================================
 
-When both queues hold a response, the port takes one from each in turn, so
-data and status responses are interleaved. A queue that is full holds back
+When both queues hold a response, the port takes the next one from the queue
+that did not give the last response transferred, the data queue first after a
+reset. A queue that is full holds back
 the requests that would enter it at the tag slot (section 7.1).
 
 5.3 Configuration packets
@@ -251,7 +252,8 @@ xbar_req_wdata[3:0], its fields are in the bits listed below, and all other
 payload bits and xbar_req_wmask are ignored. A packet passes the tag slot in
 order with the other south requests. It is granted only when the two pipeline
 stages after the slot are empty, and it takes effect in the next cycle, in
-which the slot grants nothing. A packet that waits holds every later south
+which the slot grants nothing. A packet behind a running walk can wait for the
+walk to end, because the walker keeps one of the two stages busy. A packet that waits holds every later south
 request behind it, while fabric traffic and fills go on. Once the packet waits
 only for the two stages to empty, remote requests are held back until it is
 granted, which takes at most two cycles when no fill or walker operation takes
@@ -289,8 +291,9 @@ initialization.
 
 SEEDS holds the twelve 29-bit hash masks. The mask of hash h (0 or 1), bit b
 (0 to 5) is wdata[16 + 29 x (6h + b) +: 29], and its bit i selects line
-address bit 5+i (byte address bit 11+i). The masks take effect when the next
-filter is opened (section 8.2). A filter keeps the masks it was opened with.
+address bit 5+i (byte address bit 11+i). They are copied for a filter when the
+walk that froze it ends, and the filter is opened with them (section 8.3). A
+filter keeps the masks it was opened with.
 
 WAY_DISABLE holds one bit per way, and bit w = 1 disables way w. The new mask
 applies at once to hits and to victim choice. A walk then clears every valid
@@ -408,7 +411,7 @@ south READ                        an entry in the outbound request queue of its 
                                   two stages after the slot, and room to join an open entry
 south WRITE                       an entry in the outbound request queue of its line, and an
                                   ACK place: the status queue entries in use and the ACKs still
-                                  to come number at most 10
+                                  to come number at most 10 before this WRITE
 remote READ                       an entry on outbound channels 1 and 2
 remote WRITE                      an entry on outbound channel 2
 FILL                              a data queue place for each of its slots
@@ -425,9 +428,13 @@ overflow while xbar_rsp_ready is held low.
 
 Two of these needs hold a request back when its own outcome would not use
 them. A READ waits while no miss entry is sure to be free, even when it would
-hit. The room to join is judged on 16 bits of the line address, so a READ can
-also wait behind an entry of another line that has four waiting ids and
-matches in those bits. It never joins that entry.
+hit. The room to join counts the ids waiting in an open entry of the READ's
+line, compared on the whole line address, and the READs in the three stages
+after the slot that match it in line address bits [20:5]. In its first cycle
+at the slot a READ is counted against the open entry with the most waiting
+ids, whatever its line. A READ can therefore wait behind READs in flight of
+another line that matches in those bits, and for one cycle behind any entry
+with four waiting ids, but never behind a table entry of another line.
 
 Operations on one set keep further distance, as below.
 
@@ -502,8 +509,10 @@ The victim way is chosen at the lookup, as follows:
 
 1. The way of the stale entry of the line, if the set holds one. When that way
    is disabled, the miss is delivered only.
-2. Otherwise the first enabled way that is invalid.
-3. Otherwise the way named by a round-robin pointer over the enabled ways.
+2. Otherwise the lowest-numbered enabled way that is invalid.
+3. Otherwise the first enabled way at or after a round-robin pointer. The
+   slice has one pointer for all sets, which moves to the way after the chosen
+   one whenever a READ miss that opens an entry takes its way from it.
 4. With no way enabled, the miss is delivered only.
 
 An entry becomes deliver-only in these cases:
@@ -512,7 +521,7 @@ An entry becomes deliver-only in these cases:
 * a WALK_START or EPOCH takes effect,
 * its victim choice gave no way.
 
-A later READ of the line opens a new entry with its own fill request.
+A READ of the line in the next slot still joins that entry. A later READ of the line opens a new entry with its own fill request.
 
 A FILL names its entry in fab_in_id[3:0] and takes one slot for each waiting
 id. Its first slot installs the line, and each slot enters one DATA response.
@@ -596,8 +605,8 @@ last epoch walk is done or was skipped. It then takes effect:
 
 DONE is sent when the walk ends. If the walk froze its filter and the core
 domain has not seen the notice domain in reset since, the filter of parity E-1
-is then cleared and opened for epoch E+1 with the masks last configured, and
-it becomes trusted unless the filter-off bit is 1. Otherwise the clear is
+is then cleared and opened for epoch E+1 with the masks of the last SEEDS
+applied before the walk ended, and it becomes trusted unless the filter-off bit is 1. Otherwise the clear is
 skipped, and the filter stays open and untrusted.
 
 A frozen filter takes no notice until its clear has opened it again. Notices
@@ -759,7 +768,8 @@ channel leave in slot order too.
        Requests behind a WALK_START see the new epoch.
    * - OWN_CHIPLET and SEEDS against traffic
      - Applied in the cycle after the slot, for operations in later slots.
-       SEEDS affect only the next filter opened.
+       SEEDS affect the filters opened by walks that end after it is
+       applied.
    * - FILTER_OFF after a WALK_START, while the walk runs or its closing
        clear is pending
      - FILTER_OFF waits at the slot, and the south requests behind it wait
@@ -794,6 +804,10 @@ channel leave in slot order too.
        before the reset was applied, and that packet gets no response. The
        system sends FILTER_OFF again after the reset while the notice link
        is faulty (integration notes, section on notice link faults).
+   * - READs of a line that another chiplet writes in the current epoch
+     - READs of a line that another chiplet writes in the current epoch may
+       return the data from before or after that write, in any order, until
+       the walk of the next boundary.
    * - READ or WRITE before the first OWN_CHIPLET
      - Answered with ERROR, no effect. fab_in_ready[0] is low until
        OWN_CHIPLET has been applied.
@@ -819,7 +833,10 @@ channel leave in slot order too.
 
 Each reset pin is asserted asynchronously and is sampled by two flops of its own
 clock, so assertion and release reach the logic two edges later. Every flop has
-a synchronous reset. A reset must be held for at least four cycles of its own
+a synchronous reset. Readies and valid outputs fall at the third rising edge
+after the pin falls, at which the flops take the reset. A request or notice
+transferred up to that edge is cancelled by the reset, and a response or
+message transferred up to it is sent. A reset must be held for at least four cycles of its own
 clock with that clock running. The effect of each reset alone is given below.
 
 =============  ===============================================================================
@@ -828,15 +845,17 @@ Reset          Effect
 rst_core_n     Queues, miss table and fill staging empty. E, way disables, seeds and the
                filter-off bit zero, own chiplet unknown, both filters untrusted, no walk.
                After release a sweep of the 256 sets invalidates every tag. The notice
-               domain sees the reset, restarts its handshakes, clears both filters and
-               then raises notice_ready. A walk that starts before then freezes its
-               filter later (section 8.3). Responses to requests accepted before the
-               reset are never sent.
+               domain sees the reset until the sweep ends, restarts its handshakes,
+               clears both filters and then raises notice_ready. A walk that starts
+               before then freezes its filter later (section 8.3). Responses to
+               requests accepted before the reset are never sent after that edge.
 rst_notice_n   Both filters are lost and cleared, and both handshakes restart from zero.
                The core domain drops any pending freeze or clear, marks both filters
                untrusted and keeps the filter-off bit. A walk during which the core
                domain sees the notice domain in reset is clear-all from then on and skips
                its closing clear, and a walk that starts in that time freezes nothing.
+               Until the core domain first sees the notice domain up after a core
+               reset, a notice reset counts as part of that restart (section 8.3).
                South and fabric traffic go on.
 =============  ===============================================================================
 
@@ -846,11 +865,12 @@ while its domain is in reset.
 ==============  =============================================================================
 Ready           Low while
 ==============  =============================================================================
-xbar_req_ready  core reset and the tag sweep, so it rises about 260 clk_core cycles
-                after rst_core_n is released
+xbar_req_ready  core reset and the tag sweep, so it rises 262 clk_core cycles after
+                rst_core_n is released
 fab_in_ready    as xbar_req_ready, and bit 0 also until OWN_CHIPLET is applied
-notice_ready    notice reset, or core reset as seen by the notice domain, and then 4 cycles
-                and the clear of both filters in 64 cycles, all on clk_notice
+notice_ready    notice reset, or core reset and the tag sweep as seen by the notice domain,
+                and then 4 cycles and the clear of both filters in 64 cycles, all on
+                clk_notice
 ==============  =============================================================================
 
 A request accepted in the first cycle after a ready rises is served normally.
@@ -873,8 +893,9 @@ State            Width   Reset value  Written by
 ===============  ======  ===========  ========================================================
 own chiplet      3 + 1   unknown      OWN_CHIPLET (a valid bit is set)
 epoch E          6       0            EPOCH, WALK_START
-seed masks       348     0            SEEDS, for the next filter opened
-filter masks     2x348   0            copied from the seed masks when a filter is opened
+seed masks       348     0            SEEDS
+filter masks     2x348   0            copied from the seed masks when the walk that froze
+                                      the filter ends
 way disables     4       0            WAY_DISABLE
 filter trusted   2       0            set when a filter is cleared and opened at a walk end
                                       while filter off is 0, cleared by EPOCH, by FILTER_OFF
@@ -905,3 +926,10 @@ walk                   at most 530 cycles           WALK_START accepted to DONE 
 
 An unloaded walk starts with the previous walk and its clear complete and
 runs with no other traffic.
+
+Under any load the walker takes at least every other slot (section 7.1), so
+its 256 set reads and up to 256 set writes take at most 1,024 cycles. A walk
+therefore takes at most 1,070 cycles from its WALK_START taking effect to DONE
+valid, with every ready of the receivers high. This includes the freeze
+handshake and up to 11 ACKs ahead of DONE in the status queue, which the port
+serves in turn with the data queue.

@@ -135,8 +135,12 @@ pipeline correct.
 
 * The compare against open misses at T0 covers the miss table and the
   operations in T1 and T2, so two lookups of one missing line cannot both
-  allocate. The room for a further waiting id is judged on 16 address bits,
-  which can only hold a read back.
+  allocate. The room for a further waiting id counts the ids waiting in an
+  open entry of the read's line, compared on the whole line address, and the
+  reads in the three stages after the slot that match in line address bits
+  [20:5]. A read in its first cycle at the slot is counted against the open
+  entry with the most waiting ids. Both approximations can only hold a read
+  back, by reads in flight of another line or for one cycle.
 * A partial write in slot n writes its merged line with the data access of
   slot n+2, and the slot reserves that access whether the write hits or
   misses. Slot n+1 takes no lookup or fill install on the same set, and slot
@@ -420,8 +424,10 @@ whose walk is then a clear-all walk. The notice side then stops taking notices
 for that filter and flips its acknowledge once every notice that it has
 accepted for the filter is written. Until the acknowledge is seen, inline
 probes report every line and the walker holds its first set read. For a
-clear, the notice side writes zero into the 64 rows, copies the masks, opens
-the filter for the epoch after next and flips its acknowledge, and the core
+clear, the core domain copies the seed masks for the filter when the walk
+ends and holds them with the request. The notice side writes zero into the 64
+rows, takes the masks, opens the filter for the epoch after next and flips its
+acknowledge, and the core
 domain marks the filter trusted unless the filter-off bit is set. The clear is
 requested only at the end of a walk that still holds its freeze.
 
@@ -458,8 +464,10 @@ A core reset alone empties every queue, the miss table and fill staging, sets
 the epoch, way disables, seed masks and the filter-off bit to zero, and
 forgets the own chiplet.
 After release the tag pipeline sweeps all 256 sets to invalidate every tag
-before xbar_req_ready and fab_in_ready rise. The notice domain sees the core
-reset through its synchronizer and restarts. A walk that starts before the
+before xbar_req_ready and fab_in_ready rise. The notice domain restarts from
+the core domain's up signal, which rises at the end of the sweep, so it sees
+the core reset until the sweep ends and raises notice_ready about 313
+clk_notice cycles after rst_core_n is released. A walk that starts before the
 restart has finished requests its freeze once the core domain sees the notice
 domain up, provided that at least two sets remain to be read, and the walker
 holds those reads until the acknowledge. The walk then ends with its clear, so
@@ -761,8 +769,9 @@ The data queue follows the same rule over T0 to T4 and one cycle at the port,
 six cycles in all, so six of its 8 entries sustain one response a cycle while
 the port serves only the data queue. A fill takes one slot and one data queue
 place for each waiting id. The status
-queue has 12 entries. South writes may hold up to 10 ACK places, counting the
-ACKs still to come, and the rest is left for the DONE of a walk. A WRITE
+queue has 12 entries. A WRITE is granted while the entries in use and the
+ACKs still to come number at most 10 before it, so south writes may hold up
+to 11 ACK places, and the twelfth entry is left for the DONE of a walk. A WRITE
 answered with ERROR takes a data queue place instead of an ACK place.
 
 9.4 Walk time

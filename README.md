@@ -28,7 +28,7 @@ and the IR drop, which rests on that power.
 | Target | Specification or release goal | Measured | Source |
 |---|---|---|---|
 | Read, write, partial-write bytes per cycle | >= 64, 64, 32 | 64, 64, 32 | goals check |
-| Hit latency (acceptance to response) | <= 7 cycles | 5 | goals check |
+| Hit latency (READ taken at edge n, xbar_rsp_valid high by edge n+k) | k <= 7 | 6 (the bench figure of 5 counts edges from acceptance to the first cycle with xbar_rsp_valid high) | goals check |
 | Unloaded walk, also with the filter-off bit set | <= 530 cycles | 524 | goals check |
 | Die area | <= 80,460 um2 | 80,458 um2 (347.4 x 231.6 um) | goals check |
 | Bench runs (locked release 1.2 bench) | all pass | 12 of 12 (RTL, synthesized and final netlists) | bench, gatesim checks |
@@ -122,7 +122,7 @@ sign-off command with `--release` ended with SIGNOFF PASS (29 passed, record che
 | Static IR drop, VDD | 1.55% | 1.55% (10.8 mV) |
 | Die area, keep-out, port budgets | as released | unchanged |
 | Pins of the LEF abstract | as released | 2,471 of 2,508 moved, 1,169 of them between M5 and M7 |
-| Throughput, hit latency, walk | 64/64/32 bytes, 5 cycles, 523 cycles | unchanged |
+| Throughput, hit latency, walk | 64/64/32 bytes, 6 cycles, 523 cycles | unchanged |
 
 Closed for release 1.1: every check of the sign-off command and its release bars, the three release goals in the
 sign-off configuration (power, setup, hold), the own checks for gated registers and hold buffers, the model check at
