@@ -20,7 +20,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final spares power-table all synth floorplan place place-picture celllist check early function equiv xcheck test ci inspect clean FORCE
+.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final spares power-table all synth floorplan place place-picture celllist check early function equiv xcheck formal test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -196,6 +196,10 @@ equiv: $(BUILD)/3_3_place.odb
 xcheck:
 	$(call reset_xcheck,$(RTL_FILELIST),$(BUILD)/xcheck)
 
+# Progress bounds of the outbound channel choice
+formal:
+	bash formal/run.sh
+
 test:
 	python3 -m pytest -q tests
 
@@ -204,7 +208,7 @@ test:
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the run fails if any step did.
 ci:
-	@MAKE="$(MAKE)" scripts/ci.sh test function place equiv early check xcheck
+	@MAKE="$(MAKE)" scripts/ci.sh test function formal place equiv early check xcheck
 
 # ----------------------------------------------------------------------------
 # Outside CI: protocol models and the whole sign-off from a clean checkout

@@ -134,12 +134,20 @@ channel or the message after any cycle that ended without a transfer. A
 testbench counts transfers only.
 
 The slice holds the head message of each outbound channel in its own register
-and presents one of them at a time. It serves the channels with messages in
-round-robin order and prefers channels whose ready was high in the previous
-cycle. When the presented channel was not ready, the slice may withdraw the
-message in the next cycle and present another channel, and it offers the
-withdrawn message again later. The messages of one channel are transferred in
-the order in which they entered it.
+and presents one of them at a time. A channel is active in a cycle when its
+ready is high in that cycle or in one of the three cycles before. The slice
+keeps presenting a message until it is transferred or its channel is no
+longer active. It then presents the next channel with a message in
+round-robin order after the one presented, active channels first, and it
+offers a withdrawn message again later. The messages of one channel are
+transferred in the order in which they entered it.
+
+A channel that holds a message and whose ready is high at least once in every
+four consecutive cycles therefore transfers it at the latest in the 14th cycle
+in which the message is the channel's head, whatever the other two readies do. A channel whose ready stays low is presented only while
+no active channel holds a message, so it never holds back the other two. With
+every ready high, a message is transferred in every cycle that follows a cycle
+in which a channel held one without a transfer.
 
 Readies on the three outbound channels are independent. The slice needs
 outbound channels 1 and 2 to make progress on inbound channel 0, and never

@@ -165,9 +165,17 @@ therefore never overtakes an earlier forward of its line on the same channel.
 A south write reserves an ACK place at the slot, and its ACK enters the status
 queue one cycle after its forward has been transferred.
 
-The outbound port presents the head of one channel at a time, by round robin
-with a preference for channels that were ready in the previous cycle, and it
-may change channel after a cycle without a transfer.
+The outbound port presents the head of one channel at a time. Three registers
+keep each ready of the last three cycles, and with the ready of the current
+cycle they mark a channel active. The presented channel is kept while it is
+active and not transferred. After a transfer, or when it is no longer active,
+the next channel is taken by round robin after it, active channels first. A
+presentation without a transfer therefore lasts at most four cycles, and a
+channel whose ready is high once in every four cycles is held from its
+presentation until its transfer. The property check of the module (``make
+formal``) proves the bound of 14 cycles of the interface, section 3.2, and
+reaches it: after a reset the ready history is clear, so a channel can be
+passed over as inactive before its first ready.
 
 3.5 Response queues
 -------------------

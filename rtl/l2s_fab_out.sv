@@ -412,9 +412,16 @@ module l2s_fab_out
   // Channel choice for the next cycle
   // ==========================================================================
 
-  // The choice is made for both outcomes of this cycle from registered
-  // readies; the live ready only selects between the two
-  logic [2:0] ready_seen_q;
+  // A channel is active while its ready has been high in one of the last four
+  // cycles, this one included. The presented channel is held until it is
+  // transferred or is no longer active; then, and after a transfer, the next
+  // channel with a message is taken by round robin after the one presented,
+  // active channels first. A channel with a message whose ready is high at
+  // least once in every four cycles is therefore never passed over by more
+  // than two presentations of at most four cycles each, and is held until it
+  // is transferred.
+  logic [2:0] ready_q [3];
+  logic [2:0] active;
   logic [2:0] eligible_hold;
   logic [2:0] eligible_pop;
   logic       keep_current;
@@ -422,15 +429,16 @@ module l2s_fab_out
   logic [2:0] pop_choice;
   logic [2:0] next_select;
 
+  assign active        = fab_out_ready | ready_q[0] | ready_q[1] | ready_q[2];
   assign eligible_hold = valid_hold;
   assign eligible_pop  = (out_select_q & valid_pop) | (~out_select_q & eligible_hold);
 
-  // Round robin after the channel last presented, ready channels first
-  function automatic logic [2:0] pick(input logic [2:0] eligible, input logic [2:0] ready, input logic [2:0] current);
+  // Round robin after the channel last presented, active channels first
+  function automatic logic [2:0] pick(input logic [2:0] eligible, input logic [2:0] preferred, input logic [2:0] current);
     logic [2:0] candidates;
     logic [2:0] first;
     logic [2:0] second;
-    candidates = ((eligible & ready) != 3'b000) ? (eligible & ready) : eligible;
+    candidates = ((eligible & preferred) != 3'b000) ? (eligible & preferred) : eligible;
     first      = {current[1:0], current[2]};
     second     = {first[1:0], first[2]};
     if ((candidates & first) != 3'b000) begin
@@ -442,10 +450,9 @@ module l2s_fab_out
     end
   endfunction
 
-  assign keep_current = out_valid_q & ((eligible_hold & out_select_q) != 3'b000)
-                      & (((ready_seen_q & out_select_q) != 3'b000) | ((eligible_hold & ready_seen_q) == 3'b000));
-  assign hold_choice  = keep_current ? out_select_q : pick(eligible_hold, ready_seen_q, out_select_q);
-  assign pop_choice   = pick(eligible_pop, ready_seen_q, out_select_q);
+  assign keep_current = out_valid_q & ((eligible_hold & out_select_q) != 3'b000) & ((active & out_select_q) != 3'b000);
+  assign hold_choice  = keep_current ? out_select_q : pick(eligible_hold, active, out_select_q);
+  assign pop_choice   = pick(eligible_pop, active, out_select_q);
   assign next_select  = fire ? pop_choice : hold_choice;
 
   // The one-hot select also drives the wide port multiplexer
@@ -454,10 +461,14 @@ module l2s_fab_out
       out_valid_q  <= 1'b0;
       out_vc_q     <= 2'd0;
       out_select_q <= 3'b001;
-      ready_seen_q <= 3'b000;
+      ready_q[0]   <= 3'b000;
+      ready_q[1]   <= 3'b000;
+      ready_q[2]   <= 3'b000;
     end else begin
       out_valid_q  <= next_select != 3'b000;
-      ready_seen_q <= fab_out_ready;
+      ready_q[0]   <= fab_out_ready;
+      ready_q[1]   <= ready_q[0];
+      ready_q[2]   <= ready_q[1];
       if (next_select != 3'b000) begin
         out_select_q <= next_select;
         out_vc_q     <= {next_select[2], next_select[1]};
