@@ -519,15 +519,28 @@ Release  Commit   Build
 1.0      378e3f6  ``make views`` on that commit
 1.1      1482f73  ``make views`` on that commit
 1.2      b9c8ce7  ``make views`` on that commit (ECO of release 1.1)
+1.3      7efc769  ``make views`` on that commit
 =======  =======  ====================================================
 
-7.12 Metal-only changes on the spares
+7.12 Taking release 1.4
+-----------------------
+
+Release 1.4 changes the outbound channel choice (interface, section 3.2) and
+nothing else at the ports. Its layout is built anew from that RTL at the
+outline, pins, pin order, keep-out, macro placement, power grid, scan chains,
+clock structure and spare groups of release 1.3, so its base layers differ
+from those of release 1.3. Its abstract is the committed ``views/l2s.lef``,
+byte for byte, so the chip keeps its floorplan. Integration takes the new
+Liberty models, netlist, scan chain description, SPEF, SDC, GDS and spare
+cell list, as for release 1.3.
+
+7.13 Metal-only changes on the spares
 -------------------------------------
 
 Each group of spare cells holds one scan flop, logic gates, isolation and
 hold buffers and its own two tie cells (specification, section on spare
-cells). A metal-only change on the routed database of release 1.3 keeps
-every cell in its place and changes only wires and vias:
+cells). A metal-only change on the routed database of a release keeps every
+cell in its place and changes only wires and vias:
 
 1. Take the gates and flops of the change from the groups within reach of
    its registers in ``views/l2s_spares.txt``, and the isolation buffer of
@@ -545,7 +558,7 @@ every cell in its place and changes only wires and vias:
    changed nets in an incremental route, and sign off.
 
 The sign-off command's frozen check proves that the change is metal-only,
-with the layout of release 1.3 as its start:
+with the layout of the release as its start:
 
 .. code-block:: toml
 
