@@ -416,10 +416,10 @@ module l2s_fab_out
   // cycles, this one included. The presented channel is held until it is
   // transferred or is no longer active; then, and after a transfer, the next
   // channel with a message is taken by round robin after the one presented,
-  // active channels first. A channel with a message whose ready is high at
-  // least once in every four cycles is therefore never passed over by more
-  // than two presentations of at most four cycles each, and is held until it
-  // is transferred.
+  // active channels first. A channel whose ready comes at least once in every
+  // four cycles therefore stays active, and once presented it is held until
+  // it is transferred, while a channel whose ready stays low is presented
+  // only when no active channel has a message.
   logic [2:0] ready_q [3];
   logic [2:0] active;
   logic [2:0] eligible_hold;
