@@ -1223,4 +1223,7 @@ cells give about 1,100 spare cells, 1.5% of the standard cells without fill
 and taps (about 72,000), and with the tie cells about 120 um2, 0.9% of the
 standard-cell area. A 20 ps budget for each connection (reach 21 um for the
 x1 gates) would have taken about 75 groups and 2.0%. The layout's group
-report and the spares check give the figure of each build.
+report and the spares check give the figure of each build. The greedy
+control cover follows the placement: the release 1.3 layout has 58 groups
+(1,102 unused spares), and the release 1.4 layout 66 (45 control, 17 data
+and 4 one-cycle, 1,254 unused spares, 1.7% of 74,550 standard cells).
