@@ -528,8 +528,9 @@ Release  Commit   Build
 Release 1.4 changes the outbound channel choice (interface, section 3.2) and
 nothing else at the ports. Its layout is built anew from that RTL at the
 outline, pins, pin order, keep-out, macro placement, power grid, scan chains,
-clock structure and spare groups of release 1.3, so its base layers differ
-from those of release 1.3. Its abstract is the committed ``views/l2s.lef``,
+clock structure and spare plan of release 1.3. The placement and the spare
+groups (66 in place of 58) are new, so its base layers differ from those of
+release 1.3. Its abstract is the committed ``views/l2s.lef``,
 byte for byte, so the chip keeps its floorplan. Integration takes the new
 Liberty models, netlist, scan chain description, SPEF, SDC, GDS and spare
 cell list, as for release 1.3.

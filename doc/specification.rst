@@ -849,7 +849,8 @@ margin plus three guards of hold. Release 1.1 used 2.5 ps and the release
 1.2 ECO 3.5 ps. From release 1.3 the guard is 5.1 ps, since the largest gap
 was 5.04 ps within 23.3 ps of hold on the folded RTL's first layout and is
 4.59 ps on the release 1.3 layout (run record *Spare cells in the base
-layers, and release 1.3*, section 5). Most hold buffers that remain serve the
+layers, and release 1.3*, section 5), and 3.98 ps on the release 1.4
+layout. Most hold buffers that remain serve the
 port input registers, whose inputs may change at the mean clock arrival.
 
 9.6 Cells
