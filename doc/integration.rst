@@ -520,6 +520,7 @@ Release  Commit   Build
 1.1      1482f73  ``make views`` on that commit
 1.2      b9c8ce7  ``make views`` on that commit (ECO of release 1.1)
 1.3      7efc769  ``make views`` on that commit
+1.4      d07f4ae  ``make views`` on that commit
 =======  =======  ====================================================
 
 7.12 Taking release 1.4

@@ -214,3 +214,36 @@ place, equiv, early, check, xcheck). Its mutants check left mutant 29 alive,
 which led to the closed windows of section 3 (commit 5f5ef08); a mutants run
 on that commit caught it and left 13 and 30. ``make model`` was not run,
 because ``protocol/`` has not changed since release 1.2.
+
+8 Release run
+-------------
+
+``make release`` from a clean clone of commit d07f4ae (the commit that
+records the run of section 5 in ``runs/signoff.csv``), with an empty build
+folder, rebuilt synthesis, the layout (its DEF equal to the record run's
+byte for byte) and the views, ran the sign-off command with ``--release`` in
+81 minutes, then every own check and the model check, 86 minutes in all::
+
+    PASS  routing      6 of 6 items passed, 4824 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS l2s: 30 passed; not applicable: frozen, antenna, levels, faults
+    hold-correlation-release: largest_gap_ps 3.98
+    model-check: MODEL CHECK PASS (every judged group within 1.2 ps)
+    13 passed, 0 failed
+
+9 Not run and known limits
+--------------------------
+
+- The property check covers ``l2s_fab_out`` alone, with pushes limited to
+  the module's own contract.
+- The sign-off bench runs FILL_ENTRIES = 1 only. By hand at 3, the outbound
+  case passes, and same_line fails on the RTL of release 1.3 and on the
+  mended one at a case of the reference model, whose cause is not found.
+- Under the simulator the reset_core run fails on a race of the bench at the
+  falling edge, on both RTLs; the sign-off command's Verilator run passes.
+- The bound of a walk under load in the interface (1,070 cycles) is derived
+  from the walker's share of the slot; the bench's loaded walk writing every
+  set took 932 cycles.
+- ``make model`` was not run, because ``protocol/`` has not changed. The SRAM
+  views are typical only, and the bump map is an assumption.
