@@ -212,7 +212,9 @@ paths are estimates, because the macros have typical-only views.
 empty build folder passed 8 of 8 steps in 330 s (test, function, formal,
 place, equiv, early, check, xcheck). Its mutants check left mutant 29 alive,
 which led to the closed windows of section 3 (commit 5f5ef08); a mutants run
-on that commit caught it and left 13 and 30. ``make model`` was not run,
+on that commit caught it and left 13 and 30. ``.ci/run`` from a clean clone
+of commit e67635e, the README of this release, passed 8 of 8 steps in 473 s
+in the same way. ``make model`` was not run,
 because ``protocol/`` has not changed since release 1.2.
 
 8 Release run
