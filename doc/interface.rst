@@ -529,7 +529,7 @@ An entry becomes deliver-only in these cases:
 * a WALK_START or EPOCH takes effect,
 * its victim choice gave no way.
 
-A READ of the line in the next slot still joins that entry. A later READ of the line opens a new entry with its own fill request.
+A READ of the line in the slot right after the READ that opened the entry still joins it, also when its victim choice gave no way. A later READ of the line opens a new entry with its own fill request.
 
 A FILL names its entry in fab_in_id[3:0] and takes one slot for each waiting
 id. Its first slot installs the line, and each slot enters one DATA response.
