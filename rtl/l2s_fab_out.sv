@@ -412,15 +412,19 @@ module l2s_fab_out
   // Channel choice for the next cycle
   // ==========================================================================
 
-  // A channel is active while its ready has been high in one of the last four
-  // cycles, this one included. The presented channel is held until it is
-  // transferred or is no longer active; then, and after a transfer, the next
-  // channel with a message is taken by round robin after the one presented,
-  // active channels first. A channel whose ready comes at least once in every
-  // four cycles therefore stays active, and once presented it is held until
-  // it is transferred, while a channel whose ready stays low is presented
+  // A channel is active while its ready has been high in one of the last
+  // READY_WINDOW cycles, this one included. The presented channel is held
+  // until it is transferred or is no longer active. Then, and after a
+  // transfer, the next channel with a message is taken by round robin after
+  // the one presented, active channels first. A channel whose ready comes at
+  // least once in every READY_WINDOW cycles therefore stays active and is
+  // held from its presentation until its transfer, while a channel whose
+  // ready stays low is withdrawn at the end of its window and presented again
   // only when no active channel has a message.
-  logic [2:0] ready_q [3];
+  localparam int READY_WINDOW = 64;
+
+  logic [5:0] credit_q [3];
+  logic [2:0] recent_q;
   logic [2:0] active;
   logic [2:0] eligible_hold;
   logic [2:0] eligible_pop;
@@ -429,7 +433,7 @@ module l2s_fab_out
   logic [2:0] pop_choice;
   logic [2:0] next_select;
 
-  assign active        = fab_out_ready | ready_q[0] | ready_q[1] | ready_q[2];
+  assign active        = fab_out_ready | recent_q;
   assign eligible_hold = valid_hold;
   assign eligible_pop  = (out_select_q & valid_pop) | (~out_select_q & eligible_hold);
 
@@ -455,20 +459,31 @@ module l2s_fab_out
   assign pop_choice   = pick(eligible_pop, active, out_select_q);
   assign next_select  = fire ? pop_choice : hold_choice;
 
+  // Each credit counts the window down from the channel's last ready
+  for (genvar vc = 0; vc < 3; vc++) begin : g_window
+    always_ff @(posedge clk) begin
+      if (~rst_n) begin
+        credit_q[vc] <= '0;
+        recent_q[vc] <= 1'b0;
+      end else begin
+        if (fab_out_ready[vc]) begin
+          credit_q[vc] <= 6'(READY_WINDOW - 1);
+        end else if (credit_q[vc] != '0) begin
+          credit_q[vc] <= credit_q[vc] - 6'd1;
+        end
+        recent_q[vc] <= fab_out_ready[vc] | (credit_q[vc] > 6'd1);
+      end
+    end
+  end
+
   // The one-hot select also drives the wide port multiplexer
   always_ff @(posedge clk) begin
     if (~rst_n) begin
       out_valid_q  <= 1'b0;
       out_vc_q     <= 2'd0;
       out_select_q <= 3'b001;
-      ready_q[0]   <= 3'b000;
-      ready_q[1]   <= 3'b000;
-      ready_q[2]   <= 3'b000;
     end else begin
       out_valid_q  <= next_select != 3'b000;
-      ready_q[0]   <= fab_out_ready;
-      ready_q[1]   <= ready_q[0];
-      ready_q[2]   <= ready_q[1];
       if (next_select != 3'b000) begin
         out_select_q <= next_select;
         out_vc_q     <= {next_select[2], next_select[1]};
