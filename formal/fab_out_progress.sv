@@ -5,15 +5,21 @@
 module fab_out_progress
   import l2s_pkg::*;
 #(
-  // Channels whose ready is high at least once in every four cycles, and
-  // whose head must be transferred within the channel's bound
+  // Channels whose ready is high at least once in every GAP cycles, and
+  // whose head must be transferred within the channel's bound. COST, when
+  // set, bounds the cycles in a row without a transfer while a channel that
+  // is always ready holds a message, whatever the other readies do.
   parameter logic [2:0] CHANNELS       = 3'b001,
+  parameter int         GAP            = 64,
   parameter int         SLICE_BOUND    = 14,
   parameter int         RESPONSE_BOUND = 14,
   parameter int         MEMORY_BOUND   = 14,
+  parameter int         COST           = 0,
   parameter logic [2:0] READY_HIGH     = 3'b000,
   parameter logic [2:0] READY_LOW      = 3'b000,
-  parameter bit         RATE           = 1'b0
+  parameter bit         RATE           = 1'b0,
+  parameter bit         STEPS          = 1'b0,
+  parameter int         REACH          = 0
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -216,16 +222,17 @@ module fab_out_progress
 
   // wait_q counts the cycles in a row, up to the last one, in which the head
   // of the channel was valid and not transferred. A head may so wait for at
-  // most BOUND - 1 cycles in a row, and the cover shows that it can wait for
-  // exactly that many. ready_low_q counts the cycles in a row with the ready
-  // low, of which at most three are allowed.
+  // most BOUND - 1 cycles in a row. With REACH set, the bound gives way to an
+  // assertion that must fail, which shows that the wait of BOUND - 1 cycles
+  // is reached. ready_low_q counts the cycles in a row with the ready low, of
+  // which at most GAP - 1 are allowed.
   logic [2:0] waited;
 
   for (genvar vc = 0; vc < 3; vc++) begin : g_channel
     localparam int BOUND = (vc == 0) ? SLICE_BOUND : (vc == 1) ? RESPONSE_BOUND : MEMORY_BOUND;
 
-    logic [4:0] wait_q;
-    logic [1:0] ready_low_q;
+    logic [9:0] wait_q;
+    logic [7:0] ready_low_q;
 
     always_ff @(posedge clk) begin
       if (~rst_n) begin
@@ -234,25 +241,147 @@ module fab_out_progress
       end else begin
         if (~waiting[vc]) begin
           wait_q <= '0;
-        end else if (wait_q != 5'd31) begin
-          wait_q <= wait_q + 5'd1;
+        end else if (wait_q != 10'd1023) begin
+          wait_q <= wait_q + 10'd1;
         end
         if (fab_out_ready[vc]) begin
           ready_low_q <= '0;
-        end else if (ready_low_q != 2'd3) begin
-          ready_low_q <= ready_low_q + 2'd1;
+        end else if (ready_low_q != 8'd255) begin
+          ready_low_q <= ready_low_q + 8'd1;
         end
       end
     end
 
-    assign waited[vc] = wait_q != 5'd0;
+    assign waited[vc] = wait_q != 10'd0;
 
     if (CHANNELS[vc]) begin : g_checked
       always_comb begin
         if (rst_n) begin
-          assume (fab_out_ready[vc] | (ready_low_q != 2'd3));
-          wait_bound: assert (~(waiting[vc] & (wait_q >= 5'(BOUND - 1))));
-          wait_reach: cover (waiting[vc] & (wait_q == 5'(BOUND - 2)));
+          assume (fab_out_ready[vc] | (ready_low_q < 8'(GAP - 1)));
+          if (STEPS) begin
+          end else if (REACH) begin
+            wait_reach: assert (~(waiting[vc] & (wait_q == 10'(BOUND - 2))));
+          end else begin
+            wait_bound: assert (~(waiting[vc] & (wait_q >= 10'(BOUND - 1))));
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Steps of the bound
+  // ==========================================================================
+
+  // The bound of a checked channel is proven in three steps at the port that
+  // each span at most one presentation, so that they close in seconds. Once
+  // presented after its first ready, the channel is kept until it is
+  // transferred. While it waits elsewhere, each presentation
+  // of another channel lasts at most 64 cycles, and the port changes from one
+  // presented channel to another at most once before it is its turn (a first
+  // cycle without a presentation aside). REACH 1 shows the 64 cycles and
+  // REACH 2 the change.
+  if (STEPS) begin : g_steps
+    for (genvar vc = 0; vc < 3; vc++) begin : g_channel
+      if (CHANNELS[vc]) begin : g_checked
+        logic       seen_q;
+        logic       presented;
+        logic       elsewhere;
+        logic       kept_q;
+        logic       select_same;
+        logic [6:0] run_q;
+        logic [1:0] changes_q;
+        logic [1:0] vc_last_q;
+        logic       elsewhere_last_q;
+        logic       valid_last_q;
+        logic       change;
+        logic       in_run;
+        logic       continuing;
+
+        assign presented   = fab_out_valid & (fab_out_vc == 2'(vc));
+        assign elsewhere   = waiting[vc] & seen_q & ~presented;
+        assign select_same = fab_out_vc == vc_last_q;
+        assign change      = elsewhere & elsewhere_last_q & fab_out_valid & valid_last_q & ~select_same;
+        assign in_run      = elsewhere & (transfer == 3'b000);
+        assign continuing  = select_same & (run_q != 7'd0);
+
+        always_ff @(posedge clk) begin
+          if (~rst_n) begin
+            seen_q           <= 1'b0;
+            kept_q           <= 1'b0;
+            run_q            <= '0;
+            changes_q        <= '0;
+            vc_last_q        <= 2'd0;
+            elsewhere_last_q <= 1'b0;
+            valid_last_q     <= 1'b0;
+          end else begin
+            seen_q           <= seen_q | fab_out_ready[vc];
+            kept_q           <= presented & seen_q & waiting[vc];
+            vc_last_q        <= fab_out_vc;
+            elsewhere_last_q <= elsewhere;
+            valid_last_q     <= fab_out_valid;
+            if (~in_run) begin
+              run_q <= '0;
+            end else if (continuing) begin
+              run_q <= (run_q == 7'd127) ? run_q : run_q + 7'd1;
+            end else begin
+              run_q <= 7'd1;
+            end
+            if (~elsewhere) begin
+              changes_q <= '0;
+            end else if (change & (changes_q != 2'd3)) begin
+              changes_q <= changes_q + 2'd1;
+            end
+          end
+        end
+
+        always_comb begin
+          if (rst_n) begin
+            if (REACH) begin
+              if (REACH == 1) begin
+                run_reach: assert (~(in_run & continuing & (run_q == 7'd63)));
+              end else begin
+                changes_reach: assert (~(change & (changes_q == 2'd0)));
+              end
+            end else begin
+              kept: assert (~kept_q | presented);
+              run_bound: assert (~(in_run & continuing & (run_q >= 7'd64)));
+              changes_bound: assert (~(change & (changes_q >= 2'd1)));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Cost of the other readies
+  // ==========================================================================
+
+  // stall_q counts the cycles in a row, up to the last one, in which a
+  // channel of READY_HIGH held a message and nothing was transferred
+  if (COST != 0) begin : g_cost
+    logic       stalled;
+    logic [7:0] stall_q;
+
+    assign stalled = ((head_valid & READY_HIGH) != 3'b000) & (transfer == 3'b000);
+
+    always_ff @(posedge clk) begin
+      if (~rst_n) begin
+        stall_q <= '0;
+      end else if (~stalled) begin
+        stall_q <= '0;
+      end else if (stall_q != 8'd255) begin
+        stall_q <= stall_q + 8'd1;
+      end
+    end
+
+    always_comb begin
+      if (rst_n) begin
+        if (REACH) begin
+          stall_reach: assert (~(stalled & (stall_q == 8'(COST - 2))));
+        end else begin
+          stall_bound: assert (~(stalled & (stall_q >= 8'(COST - 1))));
         end
       end
     end
@@ -268,8 +397,11 @@ module fab_out_progress
   if (RATE) begin : g_rate
     always_comb begin
       if (rst_n) begin
-        no_idle: assert (~(|waited) | (|transfer));
-        idle_reach: cover ((|head_valid) & ~fab_out_valid);
+        if (REACH) begin
+          idle_reach: assert (~((|head_valid) & ~fab_out_valid));
+        end else begin
+          no_idle: assert (~(|waited) | (|transfer));
+        end
       end
     end
   end

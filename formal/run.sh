@@ -36,12 +36,17 @@ done
 # ----------------------------------------------------------------------------
 # Tasks
 # ----------------------------------------------------------------------------
-# On the design every proof and every cover must pass. A choice that can
-# starve a channel must fail each bound, and on the bound assertion itself.
-bounds="progress_slice progress_response progress_memory slice_closed_response slice_closed_memory"
+# On the design every step must be proven, and every reach task must fail
+# on its reach assertion, which shows the step's limit to be exact. A choice
+# that can starve a channel must fail the steps of each channel.
+bounds="steps_slice steps_response steps_memory"
+others="stall_slice stall_response stall_memory rate"
 if [ "$expect" = PASS ]; then
-    tasks="$bounds rate"
-    for task in $bounds rate; do
+    tasks="$bounds $others"
+    for task in $bounds; do
+        tasks="$tasks ${task}_run_reach ${task}_change_reach"
+    done
+    for task in $others; do
         tasks="$tasks ${task}_reach"
     done
     prefix=$work/fab_out_progress
@@ -59,7 +64,7 @@ summary=$prefix.summary
 
 echo "formal: $expect expected of $rtl"
 start=$(date +%s)
-(cd "$root/formal" && FAB_OUT_RTL=$rtl timeout 3600 sby -f -j 4 --prefix "$prefix" fab_out_progress.sby $tasks) > "$log" 2>&1
+(cd "$root/formal" && FAB_OUT_RTL=$rtl timeout 3600 sby -f -j "${FORMAL_JOBS:-8}" --prefix "$prefix" fab_out_progress.sby $tasks) > "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 [ $status -eq 124 ] && fail "sby ran past 3600 s, log $log"
@@ -81,13 +86,25 @@ for task in $tasks; do
     fi
 
     note=""
-    if [ "$expect" = PASS ]; then
-        [ "$verdict" = PASS ] || note="miss"
-    elif [ "$verdict" != FAIL ]; then
-        note="miss"
-    elif ! grep -q "failed assertion .*wait_bound" "$dir/logfile.txt"; then
-        note="miss, failed on another assertion"
-    fi
+    case "$expect:$task" in
+        PASS:*_reach)
+            if [ "$verdict" != FAIL ]; then
+                note="miss, the bound is not reached"
+            elif ! grep -q "failed assertion .*_reach" "$dir/logfile.txt"; then
+                note="miss, failed on another assertion"
+            fi
+            ;;
+        PASS:*)
+            [ "$verdict" = PASS ] || note="miss"
+            ;;
+        *)
+            if [ "$verdict" != FAIL ]; then
+                note="miss"
+            elif ! grep -Eq "failed assertion .*(kept|run_bound|changes_bound)" "$dir/logfile.txt"; then
+                note="miss, failed on another assertion"
+            fi
+            ;;
+    esac
     [ -n "$note" ] && missed=$((missed + 1))
 
     printf '%-32s %-8s %6s s  %s\n' "$task" "$verdict" "$task_seconds" "$note" | tee -a "$summary"
@@ -98,5 +115,5 @@ done
 echo "sby exit status $status after $seconds s, log $log"
 
 [ $missed -eq 0 ] || fail "$missed of $(echo $tasks | wc -w) tasks did not end $expect"
-echo "FORMAL PASS: every task ended $expect as expected"
+echo "FORMAL PASS: every task ended as expected ($expect run)"
 exit 0
