@@ -135,7 +135,7 @@ testbench counts transfers only.
 
 The slice holds the head message of each outbound channel in its own register
 and presents one of them at a time. A channel is active in a cycle when its
-ready is high in that cycle or in one of the three cycles before. The slice
+ready is high in that cycle or in one of the 63 cycles before. The slice
 keeps presenting a message until it is transferred or its channel is no
 longer active. It then presents the next channel with a message in
 round-robin order after the one presented, active channels first, and it
@@ -143,11 +143,23 @@ offers a withdrawn message again later. The messages of one channel are
 transferred in the order in which they entered it.
 
 A channel that holds a message and whose ready is high at least once in every
-four consecutive cycles therefore transfers it at the latest in the 14th cycle
-in which the message is the channel's head, whatever the other two readies do. A channel whose ready stays low is presented only while
-no active channel holds a message, so it never holds back the other two. With
-every ready high, a message is transferred in every cycle that follows a cycle
-in which a channel held one without a transfer.
+64 consecutive cycles therefore transfers it at the latest in the 193rd cycle
+in which the message is the channel's head, whatever the other two readies
+do, provided that its ready has been high since the last reset. Otherwise
+the first ready after the reset comes within 64 cycles, and the bound is 257
+cycles.
+
+A presentation without a transfer lasts at most 64 cycles, and a channel whose
+ready is high once in every N cycles (N up to 64) can keep each of its
+messages presented for up to N cycles, in which the other two channels
+transfer nothing. While such a channel holds messages, each of the others
+therefore moves about one message in every N cycles. The port is never more
+than 65 cycles in a row without a transfer while a channel whose ready stays
+high holds a message, whatever the third ready does. A channel whose ready
+stays low is withdrawn at the latest 64 cycles after its last ready, and is
+then presented only while no active channel holds a message. With every
+ready high, a message is transferred in every cycle that follows a cycle in
+which a channel held one without a transfer.
 
 Readies on the three outbound channels are independent. The slice needs
 outbound channels 1 and 2 to make progress on inbound channel 0, and never

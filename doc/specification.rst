@@ -165,17 +165,29 @@ therefore never overtakes an earlier forward of its line on the same channel.
 A south write reserves an ACK place at the slot, and its ACK enters the status
 queue one cycle after its forward has been transferred.
 
-The outbound port presents the head of one channel at a time. Three registers
-keep each ready of the last three cycles, and with the ready of the current
-cycle they mark a channel active. The presented channel is kept while it is
-active and not transferred. After a transfer, or when it is no longer active,
-the next channel is taken by round robin after it, active channels first. A
-presentation without a transfer therefore lasts at most four cycles, and a
-channel whose ready is high once in every four cycles is held from its
-presentation until its transfer. The property check of the module (``make
-formal``) proves the bound of 14 cycles of the interface, section 3.2, and
-reaches it: after a reset the ready history is clear, so a channel can be
-passed over as inactive before its first ready.
+The outbound port presents the head of one channel at a time. Each channel
+has a six-bit credit, loaded with 63 at each of its readies and counted down
+to zero, and a registered flag of a credit above one, which with the ready of
+the current cycle marks the channel active in the cycle of a ready and the 63
+after it. The presented channel is kept while it is active and not
+transferred. After a transfer, or when it is no longer active, the next
+channel is taken by round robin after it, active channels first. A
+presentation without a transfer therefore lasts at most 64 cycles, and a
+channel whose ready is high once in every 64 cycles is held from its
+presentation until its transfer. After a reset every credit is zero, so a
+channel can be passed over as inactive before its first ready.
+
+The bounds of the interface, section 3.2, follow from three steps that the
+property check of the module (``make formal``) proves for a channel whose
+ready is high once in every 64 cycles, whatever the other readies do. Once
+presented after its first ready, the channel is kept until it is
+transferred, which takes at most 64 cycles. While it waits with another
+channel presented, each presentation lasts at most 64 cycles, and the port
+changes from one presented channel to another at most once before its turn,
+besides one cycle without a presentation when its message has just arrived.
+This gives at most 1 + 64 + 64 + 64 = 193 cycles, and 64 more before the
+first ready after a reset. The check reaches the presentation of 64 cycles
+and the change, and it proves and reaches the stall of 65 cycles.
 
 3.5 Response queues
 -------------------
