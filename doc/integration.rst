@@ -536,7 +536,22 @@ byte for byte, so the chip keeps its floorplan. Integration takes the new
 Liberty models, netlist, scan chain description, SPEF, SDC, GDS and spare
 cell list, as for release 1.3.
 
-7.13 Metal-only changes on the spares
+7.13 Taking release 1.5
+-----------------------
+
+Release 1.5 widens the window of the outbound channel choice from four
+cycles to 64 (interface, section 3.2) and changes nothing else at the ports.
+A fabric that raises a channel's ready once in N cycles, with N up to 64,
+now moves every channel, and while one channel is that slow the other two
+move about one message each in every N cycles. Its layout is built anew from
+that RTL at the outline, pins, pin order, keep-out, macro placement, power
+grid, scan chains, clock structure and spare plan of release 1.4, so its
+base layers differ from those of release 1.4. Its abstract is the committed
+``views/l2s.lef``, byte for byte. Integration takes the new Liberty models,
+netlist, scan chain description, SPEF, SDC, GDS and spare cell list, as for
+release 1.4.
+
+7.14 Metal-only changes on the spares
 -------------------------------------
 
 Each group of spare cells holds one scan flop, logic gates, isolation and
