@@ -861,8 +861,8 @@ margin plus three guards of hold. Release 1.1 used 2.5 ps and the release
 1.2 ECO 3.5 ps. From release 1.3 the guard is 5.1 ps, since the largest gap
 was 5.04 ps within 23.3 ps of hold on the folded RTL's first layout and is
 4.59 ps on the release 1.3 layout (run record *Spare cells in the base
-layers, and release 1.3*, section 5), and 3.98 ps on the release 1.4
-layout. Most hold buffers that remain serve the
+layers, and release 1.3*, section 5), 3.98 ps on the release 1.4 layout
+and 4.19 ps on the release 1.5 layout. Most hold buffers that remain serve the
 port input registers, whose inputs may change at the mean clock arrival.
 
 9.6 Cells
@@ -1238,5 +1238,7 @@ standard-cell area. A 20 ps budget for each connection (reach 21 um for the
 x1 gates) would have taken about 75 groups and 2.0%. The layout's group
 report and the spares check give the figure of each build. The greedy
 control cover follows the placement: the release 1.3 layout has 58 groups
-(1,102 unused spares), and the release 1.4 layout 66 (45 control, 17 data
-and 4 one-cycle, 1,254 unused spares, 1.7% of 74,550 standard cells).
+(1,102 unused spares), the release 1.4 layout 66 (45 control, 17 data and
+4 one-cycle, 1,254 unused spares, 1.7% of 74,550 standard cells), and the
+release 1.5 layout 61 (38 control, 17 data and 6 one-cycle, 1,159 unused
+spares, 1.5% of 75,451 standard cells).
