@@ -57,9 +57,10 @@ with the checked ready low for up to 63 cycles in a row and the others free.
 Channel 0 closed at 256 cycles in 6.5 minutes and failed at 200 (the trace:
 channel 0 passed over as inactive until its first ready, channels 1 and 2
 each held up to 64 cycles, then channel 0 held until its ready); channel 1
-gave no answer in 20 to 25 minutes at bounds of 256 and 400. The check was therefore split
-into steps at the port (commit 03717b1), which the specification, section
-3.4, sums to the interface's bounds of 193 and 257 cycles::
+gave no answer in 20 to 25 minutes at bounds of 256 and 400. The check was
+therefore split into steps at the port (commit 03717b1), which the
+specification, section 3.4, sums to the interface's bounds of 193 and 257
+cycles::
 
     steps_slice                      PASS          7 s
     steps_response                   PASS         11 s
@@ -216,3 +217,45 @@ are estimates, because the macros have typical-only views.
 of 8 steps in 340 s (test, function, formal 14 s, place, equiv, early,
 check, xcheck). ``make model`` was not run, because ``protocol/`` has not
 changed since release 1.2.
+
+8 Release run
+-------------
+
+``make release`` from a clean clone of commit 7c81b52 (the commit that
+records the run of section 5 in ``runs/signoff.csv``), beside the locked
+limits, with an empty build folder, rebuilt synthesis, the layout (its DEF
+equal to the record run's byte for byte) and the views, ran the sign-off
+command with ``--release`` in 70 minutes, then every own check and the model
+check, 83 minutes in all::
+
+    PASS  routing      6 of 6 items passed, 4151 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS l2s: 30 passed; not applicable: frozen, antenna, levels, faults
+    hold-correlation-release: largest_gap_ps 4.19
+    model-check: MODEL CHECK PASS
+    13 passed, 0 failed
+
+The model check's largest difference at a judged group's worst port is
+3.7 ps (fab_in, setup at FF, the model 3.7 ps worse than flat timing),
+against 1.2 ps in release 1.4's run and the check's limits of 2 ps better
+and 15 ps worse.
+
+9 Not run and known limits
+--------------------------
+
+- While one channel's ready comes once in N cycles, the other two move about
+  one message each in every N cycles (interface, section 3.2). The choice
+  does not learn the period of a ready.
+- The bound of 193 cycles (257 after a reset) is summed from the proven
+  steps, not proven as one property; the engine closed the direct bound of
+  channel 0 at 256 cycles but gave no answer for channel 1.
+- The property check covers ``l2s_fab_out`` alone, with pushes limited to
+  the module's own contract.
+- The sign-off bench runs FILL_ENTRIES = 1 only. By hand at 3 in the
+  simulator, every run gives the verdict of FILL_ENTRIES = 1, and same_line
+  still fails at a case of the reference model, whose cause is not found.
+- Under the simulator the reset_core run fails on a race of the bench at the
+  falling edge; the sign-off command's Verilator run passes.
+- ``make model`` was not run, because ``protocol/`` has not changed. The SRAM
+  views are typical only, and the bump map is an assumption.
