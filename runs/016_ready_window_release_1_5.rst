@@ -215,8 +215,9 @@ are estimates, because the macros have typical-only views.
 
 ``.ci/run`` from a clean clone of commit fce70a1 with an empty home passed 8
 of 8 steps in 340 s (test, function, formal 14 s, place, equiv, early,
-check, xcheck). ``make model`` was not run, because ``protocol/`` has not
-changed since release 1.2.
+check, xcheck), and from a clean clone of commit 3e8484d, the README of this
+release, 8 of 8 in 356 s. ``make model`` was not run, because ``protocol/``
+has not changed since release 1.2.
 
 8 Release run
 -------------
