@@ -412,19 +412,24 @@ module l2s_fab_out
   // Channel choice for the next cycle
   // ==========================================================================
 
-  // A channel is active while its ready has been high in one of the last
-  // READY_WINDOW cycles, this one included. The presented channel is held
-  // until it is transferred or is no longer active. Then, and after a
-  // transfer, the next channel with a message is taken by round robin after
-  // the one presented, active channels first. A channel whose ready comes at
-  // least once in every READY_WINDOW cycles therefore stays active and is
-  // held from its presentation until its transfer, while a channel whose
-  // ready stays low is withdrawn at the end of its window and presented again
-  // only when no active channel has a message.
+  // Channels 1 and 2 are always active: the fabric drains them without
+  // depending on any request, so a message presented on them is held until
+  // it is transferred, however long their ready stays low. Channel 0 is
+  // active while its ready has been high in one of the last READY_WINDOW
+  // cycles, this one included, and a presentation on it is held until it is
+  // transferred or channel 0 is no longer active, so that a channel 0 whose
+  // ready stays low cannot stop channels 1 and 2. After a transfer, and when
+  // the presented channel is let go, the next channel with a message is
+  // taken by round robin after the one presented, active channels first. A
+  // channel 0 whose ready comes at least once in every READY_WINDOW cycles
+  // therefore stays active and is held from its presentation until its
+  // transfer, while a channel 0 whose ready stays low is withdrawn at the end
+  // of its window and presented again only when channels 1 and 2 hold no
+  // message.
   localparam int READY_WINDOW = 64;
 
-  logic [5:0] credit_q [3];
-  logic [2:0] recent_q;
+  logic [5:0] credit_q;
+  logic       recent_q;
   logic [2:0] active;
   logic [2:0] eligible_hold;
   logic [2:0] eligible_pop;
@@ -433,7 +438,7 @@ module l2s_fab_out
   logic [2:0] pop_choice;
   logic [2:0] next_select;
 
-  assign active        = fab_out_ready | recent_q;
+  assign active        = {2'b11, fab_out_ready[0] | recent_q};
   assign eligible_hold = valid_hold;
   assign eligible_pop  = (out_select_q & valid_pop) | (~out_select_q & eligible_hold);
 
@@ -459,20 +464,18 @@ module l2s_fab_out
   assign pop_choice   = pick(eligible_pop, active, out_select_q);
   assign next_select  = fire ? pop_choice : hold_choice;
 
-  // Each credit counts the window down from the channel's last ready
-  for (genvar vc = 0; vc < 3; vc++) begin : g_window
-    always_ff @(posedge clk) begin
-      if (~rst_n) begin
-        credit_q[vc] <= '0;
-        recent_q[vc] <= 1'b0;
-      end else begin
-        if (fab_out_ready[vc]) begin
-          credit_q[vc] <= 6'(READY_WINDOW - 1);
-        end else if (credit_q[vc] != '0) begin
-          credit_q[vc] <= credit_q[vc] - 6'd1;
-        end
-        recent_q[vc] <= fab_out_ready[vc] | (credit_q[vc] > 6'd1);
+  // Channel 0's credit counts the window down from its last ready
+  always_ff @(posedge clk) begin
+    if (~rst_n) begin
+      credit_q <= '0;
+      recent_q <= 1'b0;
+    end else begin
+      if (fab_out_ready[0]) begin
+        credit_q <= 6'(READY_WINDOW - 1);
+      end else if (credit_q != '0) begin
+        credit_q <= credit_q - 6'd1;
       end
+      recent_q <= fab_out_ready[0] | (credit_q > 6'd1);
     end
   end
 
