@@ -134,32 +134,41 @@ channel or the message after any cycle that ended without a transfer. A
 testbench counts transfers only.
 
 The slice holds the head message of each outbound channel in its own register
-and presents one of them at a time. A channel is active in a cycle when its
-ready is high in that cycle or in one of the 63 cycles before. The slice
-keeps presenting a message until it is transferred or its channel is no
-longer active. It then presents the next channel with a message in
-round-robin order after the one presented, active channels first, and it
-offers a withdrawn message again later. The messages of one channel are
-transferred in the order in which they entered it.
+and presents one of them at a time. Channels 1 and 2 are always active, and
+channel 0 is active in a cycle when its ready is high in that cycle or in one
+of the 63 cycles before. The slice keeps presenting a message until it is
+transferred or, on channel 0, until channel 0 is no longer active. It then
+presents the next channel with a message in round-robin order after the one
+presented, active channels first, and it offers a withdrawn message again
+later. A message presented on channel 1 or 2 is therefore never withdrawn.
+The messages of one channel are transferred in the order in which they
+entered it.
 
-A channel that holds a message and whose ready is high at least once in every
-64 consecutive cycles therefore transfers it at the latest in the 193rd cycle
-in which the message is the channel's head, whatever the other two readies
-do, provided that its ready has been high since the last reset. Otherwise
-the first ready after the reset comes within 64 cycles, and the bound is 257
-cycles.
+In the bounds below, N0, N1 and N2 are numbers of cycles such that the ready
+of channel 0, 1 or 2 is high at least once in every N0, N1 or N2 consecutive
+cycles, and M0 is the smaller of N0 and 64 (64 when the ready of channel 0
+may stay low). A message that is the head of channel 1 or 2 is transferred
+at the latest in the (1 + M0 + N1 + N2)th cycle in which it is the head,
+whatever the spacing of the readies. A message that is the head of channel 0,
+whose ready is high at least once in every 64 cycles, is transferred at the
+latest in the (1 + N0 + N1 + N2)th cycle in which it is the head, provided
+that this ready has been high since the last reset, and 64 cycles later
+otherwise. With N1 and N2 of 64 or less, every bound is at most 193 cycles,
+and 257 before channel 0's first ready after a reset.
 
-A presentation without a transfer lasts at most 64 cycles, and a channel whose
-ready is high once in every N cycles (N up to 64) can keep each of its
-messages presented for up to N cycles, in which the other two channels
-transfer nothing. While such a channel holds messages, each of the others
-therefore moves about one message in every N cycles. The port is never more
-than 65 cycles in a row without a transfer while a channel whose ready stays
-high holds a message, whatever the third ready does. A channel whose ready
-stays low is withdrawn at the latest 64 cycles after its last ready, and is
-then presented only while no active channel holds a message. With every
-ready high, a message is transferred in every cycle that follows a cycle in
-which a channel held one without a transfer.
+A presentation on channel 0 without a transfer lasts at most 64 cycles, and a
+presentation on channel 1 or 2 lasts until the next ready of its channel.
+While a channel whose ready is high once in every N cycles holds messages
+(N up to 64 for channel 0), each of its messages can stay presented for up
+to N cycles, in which the other two channels transfer nothing, so each of
+the others moves about one message in every N cycles. While the readies of
+channels 1 and 2 stay high and one of them holds a message, the port is
+never more than 65 cycles in a row without a transfer, whatever the ready of
+channel 0 does. A channel 0 whose ready stays low is withdrawn at the latest
+64 cycles after its last ready, and is then presented only while channels 1
+and 2 hold no message. With every ready high, a message is transferred in
+every cycle that follows a cycle in which a channel held one without a
+transfer.
 
 Readies on the three outbound channels are independent. The slice needs
 outbound channels 1 and 2 to make progress on inbound channel 0, and never
