@@ -46,6 +46,11 @@ The slice relies on the fabric as follows.
    requests of different lines. A READ served ahead of an earlier WRITE of its
    line would return the old data with the current version, and the slice
    would install it as a valid home line that no walk removes.
+6. The slice's messages on outbound channel 0 are sure to leave while
+   fab_out_ready[0] is high at least once in every 64 cycles. A ready of
+   channel 0 that stays low longer does not stop channels 1 and 2. The slice
+   keeps a message presented on channel 1 or 2 until it is taken, so point 2
+   is all that these channels need (interface, section 3.2).
 
 2.2 Crossbar
 ------------
@@ -521,6 +526,8 @@ Release  Commit   Build
 1.2      b9c8ce7  ``make views`` on that commit (ECO of release 1.1)
 1.3      7efc769  ``make views`` on that commit
 1.4      d07f4ae  ``make views`` on that commit
+1.5      7c81b52  ``make views`` on that commit
+1.6      RELEASE16  ``make views`` on that commit
 =======  =======  ====================================================
 
 7.12 Taking release 1.4
@@ -551,7 +558,25 @@ base layers differ from those of release 1.4. Its abstract is the committed
 netlist, scan chain description, SPEF, SDC, GDS and spare cell list, as for
 release 1.4.
 
-7.14 Metal-only changes on the spares
+7.14 Taking release 1.6
+-----------------------
+
+Release 1.6 keeps a message presented on outbound channel 1 or 2 until it is
+taken, however long the ready of its channel stays low, while channel 0 keeps
+the 64-cycle window of release 1.5 (interface, section 3.2). It changes
+nothing else at the ports. A fabric that raises the ready of channel 1 or 2
+once in N cycles, with any N, now moves that channel, and while it does the
+other two move about one message each in every N cycles. A ready of channel
+1 or 2 that never comes back stops the port, which the fabric contract
+(section 2.1, point 2) rules out. Its layout is built anew from that RTL at
+the outline, pins, pin order, keep-out, macro placement, power grid, scan
+chains, clock structure and spare plan of release 1.5, so its base layers
+differ from those of release 1.5. Its abstract is the committed
+``views/l2s.lef``, byte for byte. Integration takes the new Liberty models,
+netlist, scan chain description, SPEF, SDC, GDS and spare cell list, as for
+release 1.5.
+
+7.15 Metal-only changes on the spares
 -------------------------------------
 
 Each group of spare cells holds one scan flop, logic gates, isolation and

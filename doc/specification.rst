@@ -165,29 +165,34 @@ therefore never overtakes an earlier forward of its line on the same channel.
 A south write reserves an ACK place at the slot, and its ACK enters the status
 queue one cycle after its forward has been transferred.
 
-The outbound port presents the head of one channel at a time. Each channel
-has a six-bit credit, loaded with 63 at each of its readies and counted down
-to zero, and a registered flag of a credit above one, which with the ready of
-the current cycle marks the channel active in the cycle of a ready and the 63
-after it. The presented channel is kept while it is active and not
-transferred. After a transfer, or when it is no longer active, the next
-channel is taken by round robin after it, active channels first. A
-presentation without a transfer therefore lasts at most 64 cycles, and a
-channel whose ready is high once in every 64 cycles is held from its
-presentation until its transfer. After a reset every credit is zero, so a
-channel can be passed over as inactive before its first ready.
+The outbound port presents the head of one channel at a time. Channels 1 and
+2 are always active. Channel 0 has a six-bit credit, loaded with 63 at each
+of its readies and counted down to zero, and a registered flag of a credit
+above one, which with the ready of the current cycle marks channel 0 active
+in the cycle of a ready and the 63 after it. The presented channel is kept
+while it is active and not transferred. After a transfer, or when channel 0
+is no longer active, the next channel is taken by round robin after it,
+active channels first. A presentation on channel 1 or 2 therefore lasts until
+its transfer, a presentation on channel 0 without a transfer lasts at most 64
+cycles, and a channel 0 whose ready is high once in every 64 cycles is held
+from its presentation until its transfer. After a reset the credit is zero,
+so channel 0 can be passed over as inactive before its first ready.
 
-The bounds of the interface, section 3.2, follow from three steps that the
-property check of the module (``make formal``) proves for a channel whose
-ready is high once in every 64 cycles, whatever the other readies do. Once
-presented after its first ready, the channel is kept until it is
-transferred, which takes at most 64 cycles. While it waits with another
-channel presented, each presentation lasts at most 64 cycles, and the port
-changes from one presented channel to another at most once before its turn,
-besides one cycle without a presentation when its message has just arrived.
-This gives at most 1 + 64 + 64 + 64 = 193 cycles, and 64 more before the
-first ready after a reset. The check reaches the presentation of 64 cycles
-and the change, and it proves and reaches the stall of 65 cycles.
+The bounds of the interface, section 3.2, follow from steps that the property
+check of the module (``make formal``) proves with the readies of channels 1
+and 2 free, and the ready of channel 0 free or, for channel 0's own steps,
+high once in every 64 cycles. A channel, once presented (channel 0 after its
+first ready), is kept until it is transferred. While it waits with another
+channel presented, the port shows it at most two presentations of the other
+channels, the one under way and one more, besides one cycle without a
+presentation when its message has just arrived, and each presentation of
+channel 0 among them lasts at most 64 cycles. A head of channel 1 or 2 thus
+waits at most 1 + M0 + N1 + N2 cycles and a head of channel 0 at most
+1 + N0 + N1 + N2, and 64 more before its first ready after a reset. The check
+reaches the presentation of 64 cycles, a presentation of channel 1 or 2 of 80
+cycles while channel 0 waits, and the second presentation, and it proves and
+reaches the stall of 65 cycles while the readies of channels 1 and 2 stay
+high.
 
 3.5 Response queues
 -------------------

@@ -5,8 +5,9 @@
 module fab_out_progress
   import l2s_pkg::*;
 #(
-  // Channels whose ready is high at least once in every GAP cycles, and
-  // whose head must be transferred within the channel's bound. COST, when
+  // Channels whose ready is high at least once in every GAP cycles (any
+  // spacing with GAP 0), and whose head must be transferred within the
+  // channel's bound. COST, when
   // set, bounds the cycles in a row without a transfer while a channel that
   // is always ready holds a message, whatever the other readies do.
   parameter logic [2:0] CHANNELS       = 3'b001,
@@ -257,7 +258,9 @@ module fab_out_progress
     if (CHANNELS[vc]) begin : g_checked
       always_comb begin
         if (rst_n) begin
-          assume (fab_out_ready[vc] | (ready_low_q < 8'(GAP - 1)));
+          if (GAP != 0) begin
+            assume (fab_out_ready[vc] | (ready_low_q < 8'(GAP - 1)));
+          end
           if (STEPS) begin
           end else if (REACH) begin
             wait_reach: assert (~(waiting[vc] & (wait_q == 10'(BOUND - 2))));
@@ -273,64 +276,81 @@ module fab_out_progress
   // Steps of the bound
   // ==========================================================================
 
-  // The bound of a checked channel is proven in three steps at the port that
-  // each span at most one presentation, so that they close in seconds. Once
-  // presented after its first ready, the channel is kept until it is
-  // transferred. While it waits elsewhere, each presentation
-  // of another channel lasts at most 64 cycles, and the port changes from one
-  // presented channel to another at most once before it is its turn (a first
-  // cycle without a presentation aside). REACH 1 shows the 64 cycles and
-  // REACH 2 the change.
+  // The bound of a checked channel is proven in steps at the port that each
+  // span at most one presentation, so that they close in seconds. Once
+  // presented (on channel 0 after its first ready), the channel is kept until
+  // it is transferred. While it waits elsewhere, the port shows it at most
+  // two presentations of other channels (the one under way and one more), a
+  // first cycle without a presentation aside, and each presentation of
+  // channel 0 without a transfer lasts at most 64 cycles. A presentation of
+  // channel 1 or 2 ends with its transfer, which the steps of that channel
+  // prove. REACH 1 shows the 64 cycles (on channel 0's own steps, that a
+  // presentation of channel 1 or 2 can outlast them), REACH 2 the second
+  // presentation.
   if (STEPS) begin : g_steps
     for (genvar vc = 0; vc < 3; vc++) begin : g_channel
       if (CHANNELS[vc]) begin : g_checked
+        localparam int RUN_REACH = (vc == 0) ? 80 : 64;
+
         logic       seen_q;
+        logic       seen;
         logic       presented;
         logic       elsewhere;
         logic       kept_q;
         logic       select_same;
         logic [6:0] run_q;
-        logic [1:0] changes_q;
+        logic [1:0] presentations_q;
+        logic [1:0] presentations;
         logic [1:0] vc_last_q;
         logic       elsewhere_last_q;
         logic       valid_last_q;
-        logic       change;
+        logic       transfer_last_q;
+        logic       start;
         logic       in_run;
         logic       continuing;
 
+        assign seen        = (vc == 0) ? seen_q : 1'b1;
         assign presented   = fab_out_valid & (fab_out_vc == 2'(vc));
-        assign elsewhere   = waiting[vc] & seen_q & ~presented;
+        assign elsewhere   = waiting[vc] & seen & ~presented;
         assign select_same = fab_out_vc == vc_last_q;
-        assign change      = elsewhere & elsewhere_last_q & fab_out_valid & valid_last_q & ~select_same;
+        assign start       = fab_out_valid & (~valid_last_q | ~select_same | transfer_last_q);
         assign in_run      = elsewhere & (transfer == 3'b000);
         assign continuing  = select_same & (run_q != 7'd0);
+
+        // Presentations seen in this stretch of waiting elsewhere, this
+        // cycle's included
+        always_comb begin
+          if (elsewhere & elsewhere_last_q) begin
+            presentations = presentations_q + {1'b0, start & (presentations_q != 2'd3)};
+          end else begin
+            presentations = {1'b0, fab_out_valid};
+          end
+        end
 
         always_ff @(posedge clk) begin
           if (~rst_n) begin
             seen_q           <= 1'b0;
             kept_q           <= 1'b0;
             run_q            <= '0;
-            changes_q        <= '0;
+            presentations_q  <= '0;
             vc_last_q        <= 2'd0;
             elsewhere_last_q <= 1'b0;
             valid_last_q     <= 1'b0;
+            transfer_last_q  <= 1'b0;
           end else begin
             seen_q           <= seen_q | fab_out_ready[vc];
-            kept_q           <= presented & seen_q & waiting[vc];
+            kept_q           <= presented & seen & waiting[vc];
             vc_last_q        <= fab_out_vc;
             elsewhere_last_q <= elsewhere;
             valid_last_q     <= fab_out_valid;
+            transfer_last_q  <= transfer != 3'b000;
+            presentations_q  <= elsewhere ? presentations : 2'd0;
             if (~in_run) begin
               run_q <= '0;
             end else if (continuing) begin
               run_q <= (run_q == 7'd127) ? run_q : run_q + 7'd1;
             end else begin
               run_q <= 7'd1;
-            end
-            if (~elsewhere) begin
-              changes_q <= '0;
-            end else if (change & (changes_q != 2'd3)) begin
-              changes_q <= changes_q + 2'd1;
             end
           end
         end
@@ -339,14 +359,14 @@ module fab_out_progress
           if (rst_n) begin
             if (REACH) begin
               if (REACH == 1) begin
-                run_reach: assert (~(in_run & continuing & (run_q == 7'd63)));
+                run_reach: assert (~(in_run & continuing & (run_q == 7'(RUN_REACH - 1))));
               end else begin
-                changes_reach: assert (~(change & (changes_q == 2'd0)));
+                presentations_reach: assert (~(elsewhere & (presentations == 2'd2)));
               end
             end else begin
               kept: assert (~kept_q | presented);
-              run_bound: assert (~(in_run & continuing & (run_q >= 7'd64)));
-              changes_bound: assert (~(change & (changes_q >= 2'd1)));
+              run_bound: assert (~(in_run & continuing & (fab_out_vc == 2'd0) & (run_q >= 7'd64)));
+              presentations_bound: assert (~(elsewhere & (presentations > 2'd2)));
             end
           end
         end

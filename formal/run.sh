@@ -40,18 +40,18 @@ done
 # on its reach assertion, which shows the step's limit to be exact. A choice
 # that can starve a channel must fail the steps of each channel.
 bounds="steps_slice steps_response steps_memory"
-others="stall_slice stall_response stall_memory rate"
+others="stall_slice rate"
 if [ "$expect" = PASS ]; then
     tasks="$bounds $others"
     for task in $bounds; do
-        tasks="$tasks ${task}_run_reach ${task}_change_reach"
+        tasks="$tasks ${task}_run_reach ${task}_presentations_reach"
     done
     for task in $others; do
         tasks="$tasks ${task}_reach"
     done
     prefix=$work/fab_out_progress
 else
-    tasks=$bounds
+    tasks="steps_response steps_memory"
     prefix=$work/expect_fail/fab_out_progress
 fi
 
@@ -100,14 +100,14 @@ for task in $tasks; do
         *)
             if [ "$verdict" != FAIL ]; then
                 note="miss"
-            elif ! grep -Eq "failed assertion .*(kept|run_bound|changes_bound)" "$dir/logfile.txt"; then
+            elif ! grep -Eq "failed assertion .*(kept|run_bound|presentations_bound)" "$dir/logfile.txt"; then
                 note="miss, failed on another assertion"
             fi
             ;;
     esac
     [ -n "$note" ] && missed=$((missed + 1))
 
-    printf '%-32s %-8s %6s s  %s\n' "$task" "$verdict" "$task_seconds" "$note" | tee -a "$summary"
+    printf '%-36s %-8s %6s s  %s\n' "$task" "$verdict" "$task_seconds" "$note" | tee -a "$summary"
     if [ "$verdict" = FAIL ]; then
         grep -h "failed assertion .* step\|counterexample trace \[basecase\]" "$dir/logfile.txt" | sed 's/^.*summary: */    /' | tee -a "$summary"
     fi
