@@ -47,3 +47,5 @@ run,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 015_outbound_choice_release_1_4,mended outbound channel choice with 66 spare groups (hold guard 5.1 ps) 347.4x231.6,signoff,18.2,0.0,12.4,,0,37932,74550,14e1800
 016_ready_window_release_1_5,64-cycle ready window of the outbound choice with 61 spare groups (hold guard 5.1 ps) 347.4x231.6,eco,17.6,0.0,13.2,,0,38021,83345,fead406
 016_ready_window_release_1_5,64-cycle ready window of the outbound choice with 61 spare groups (hold guard 5.1 ps) 347.4x231.6,signoff,19.1,0.0,10.6,,0,38021,75451,fead406
+017_held_channels_release_1_6,outbound channels 1 and 2 held until transferred with 62 spare groups (hold guard 5.1 ps) 347.4x231.6,eco,17.4,0.0,13.0,,0,37844,80668,28344c8
+017_held_channels_release_1_6,outbound channels 1 and 2 held until transferred with 62 spare groups (hold guard 5.1 ps) 347.4x231.6,signoff,19.0,0.0,11.3,,0,37844,72774,28344c8
