@@ -527,7 +527,7 @@ Release  Commit   Build
 1.3      7efc769  ``make views`` on that commit
 1.4      d07f4ae  ``make views`` on that commit
 1.5      7c81b52  ``make views`` on that commit
-1.6      RELEASE16  ``make views`` on that commit
+1.6      8ffff63  ``make views`` on that commit
 =======  =======  ====================================================
 
 7.12 Taking release 1.4
