@@ -3,29 +3,28 @@
 One replica-versioned L2 slice of a multi-chiplet GPU: 64 KB in 256 sets of four ways, replicas tagged with an epoch
 version and invalidated at each kernel boundary by a walker that probes a frozen Bloom filter of the epoch's remote
 write notices. ASAP7, 937.5 ps core clock, 14 SRAM macros, restricted cell list.
-Release 1.5 widens the window of the outbound channel choice of the north port from four cycles to 64, so that a
-channel whose ready comes once in up to 64 cycles, as from a fabric that serves its ports in turn, keeps moving: it
-leaves within 193 cycles (257 before its first ready after a reset), whatever the other readies do, by steps proven on
-the module (interface, section 3.2). The layout is built anew at the outline, pins, keep-out, macro placement and
-spare plan of release 1.4, with the same abstract. The whole sign-off run of `signoff/l2s.toml` with `--record` from
-a clean clone of commit fead406 with an empty build folder ends with SIGNOFF PASS (29 passed), and every own check of
-`make signoff` passes (run record 016; `runs/signoff.csv` in commit 7c81b52). `make release` of commit 7c81b52 from a clean clone with an empty build folder
-gives SIGNOFF PASS under `--release` (30 passed, record 24 of 24), and every own check and the model check pass (13
-of 13).
-Releases 1.4 (commit d07f4ae), 1.3 (commit 7efc769), 1.2 (commit b9c8ce7), 1.1 (commit 1482f73) and 1.0 (commit
-378e3f6) stay signed off and buildable from their commits.
+Release 1.6 holds a message presented on outbound channel 1 or 2 of the north port until it is transferred, however
+long the ready of its channel stays low, while channel 0 keeps the 64-cycle window of release 1.5, so that a channel 1
+or 2 whose ready comes less often than once in 64 cycles keeps moving (interface, section 3.2). The layout is built
+anew at the outline, pins, keep-out, macro placement and spare plan of release 1.5, with the same abstract. The whole
+sign-off run of `signoff/l2s.toml` with `--record` from a clean clone of commit 28344c8 with an empty build folder
+ends with SIGNOFF PASS (29 passed), and every own check of `make signoff` passes (run record 017; `runs/signoff.csv`
+in commit 8ffff63). `make release` of commit 8ffff63 from a clean clone with an empty build folder gives SIGNOFF PASS
+under `--release` (30 passed, record 24 of 24), and every own check and the model check pass (13 of 13).
+Releases 1.5 (commit 7c81b52), 1.4 (commit d07f4ae), 1.3 (commit 7efc769), 1.2 (commit b9c8ce7), 1.1 (commit 1482f73)
+and 1.0 (commit 378e3f6) stay signed off and buildable from their commits.
 
 ![Routed layout](doc/images/l2s_layout.png)
 
-Routed layout of release 1.5 (the layout of the whole run of commit fead406), 347.4 x 231.6 um (the flow's
+Routed layout of release 1.6 (the layout of the whole run of commit 28344c8), 347.4 x 231.6 um (the flow's
 picture script on `build/l2s/6_final.def`, reduced to 1,000 pixels wide).
 
 ## Targets and measured results
 
 Unless noted, figures come from the whole sign-off run `make signoff` (with `--record`) from a clean checkout of
-commit fead406 with an empty build folder (release 1.5), recorded in run record 016 (section 5) and
-`runs/signoff.csv` (commit 7c81b52). The SRAM macros have typical-only timing views, so every figure that involves
-them is an estimate: the timing rows (the worst paths through a macro are given in run record 016, section 6), power
+commit 28344c8 with an empty build folder (release 1.6), recorded in run record 017 (section 5) and
+`runs/signoff.csv` (commit 8ffff63). The SRAM macros have typical-only timing views, so every figure that involves
+them is an estimate: the timing rows (the worst paths through a macro are given in run record 017, section 6), power
 and the IR drop, which rests on that power.
 
 | Target | Specification or release goal | Measured | Source |
@@ -34,27 +33,27 @@ and the IR drop, which rests on that power.
 | Hit latency (READ taken at edge n, xbar_rsp_valid high by edge n+k) | k <= 7 | 6 (the bench figure of 5 counts edges from acceptance to the first cycle with xbar_rsp_valid high) | goals check |
 | Unloaded walk, also with the filter-off bit set | <= 530 cycles | 524 | goals check |
 | Die area | <= 80,460 um2 | 80,458 um2 (347.4 x 231.6 um) | goals check |
-| Bench runs (release 1.5 bench) | all pass | 12 of 12 (RTL, synthesized and final netlists) | bench, gatesim checks |
-| Outbound channel progress, own ready once in up to 64 cycles | bounded, whatever the other readies (interface, section 3.2) | 193 cycles (257 before the first ready after a reset), summed from steps proven and reached on the module; bench patterns A, B, C, D, E, each channel closed and the gap sweep of 5 to 64 cycles pass | `make formal`, bench |
+| Bench runs (release 1.6 bench) | all pass | 12 of 12 (RTL, synthesized and final netlists) | bench, gatesim checks |
+| Outbound channel progress | bounded for channels 1 and 2 at any ready gap, for channel 0 at a gap of up to 64 cycles, whatever the other readies (interface, section 3.2) | 1 + M0 + N1 + N2 cycles for channels 1 and 2, 1 + N0 + N1 + N2 for channel 0 (193 at gaps of up to 64), summed from steps proven and reached on the module with the readies of channels 1 and 2 free; bench patterns A to G, channel 0 closed, channels 1 and 2 held, and the gap sweeps of 5 to 64 and 65 to 200 cycles pass | `make formal`, bench |
 | Line and branch coverage | >= 90% | 100%, 99.2% | coverage check |
 | Mutants caught | >= 85%, control logic >= 70% | 93.3% (28 of 30), control logic 100% (20 of 20) | mutants check |
-| Setup at 937.5 ps, func and shift, all corners | >= 15 ps (release goal) | +19.1 ps (estimate: macro paths +84.9 ps) | slack check (36 of 36), goals check |
-| Hold, func and shift, all corners | >= 8 ps (release goal) | +10.6 ps (estimate: macro paths +13.5 ps) | slack check, goals check |
-| Power (workload, typical) | <= 130 mW (release goal) | 124.4 mW, estimate | power check, goals check |
-| Hold correlation guard of the closing repair | sign-off within 5.1 ps of the flow within 23.3 ps of hold | 4.19 ps (5,110 ends) | own check `hold-correlation` |
-| Spare cells | every group complete and tied, none moved, reach of the specification | 61 groups, 1,159 unused spares (1.5% of the cells), 0 faults; control registers within 22.3 um, one-cycle drivers within 11.9 um | own check `spares` |
-| Registers behind a clock gate | >= 65% | 73.2% (15,288 of 20,872; 61 unused spare flops apart) | own check `gating-final` |
-| Hold buffers in the routed netlist | <= 6,500 | 2,413 | own check `hold-final` |
-| Cells at synthesis | about 50,000, at most 100,000 | 57,968 | size check |
-| Utilization, core less keep-out | 52% at release 1.0, falls with recovered area | 50.5% with spares, 50.3% without | own checks `floorplan-final`, `spares` |
-| SLVT share of cells | <= 32% | 9.3% | own check |
+| Setup at 937.5 ps, func and shift, all corners | >= 15 ps (release goal) | +19.0 ps (estimate: macro paths +30.5 ps) | slack check (36 of 36), goals check |
+| Hold, func and shift, all corners | >= 8 ps (release goal) | +11.3 ps (estimate: macro paths +12.1 ps) | slack check, goals check |
+| Power (workload, typical) | <= 130 mW (release goal) | 125.3 mW, estimate | power check, goals check |
+| Hold correlation guard of the closing repair | sign-off within 5.1 ps of the flow within 23.3 ps of hold | 4.12 ps (4,343 ends) | own check `hold-correlation` |
+| Spare cells | every group complete and tied, none moved, reach of the specification | 62 groups, 1,178 unused spares (1.6% of the cells), 0 faults; control registers within 22.4 um, one-cycle drivers within 12.0 um | own check `spares` |
+| Registers behind a clock gate | >= 65% | 73.3% (15,288 of 20,858; 62 unused spare flops apart) | own check `gating-final` |
+| Hold buffers in the routed netlist | <= 6,500 | 2,025 | own check `hold-final` |
+| Cells at synthesis | about 50,000, at most 100,000 | 57,243 | size check |
+| Utilization, core less keep-out | 52% at release 1.0, falls with recovered area | 50.2% with spares, 50.1% without | own checks `floorplan-final`, `spares` |
+| SLVT share of cells | <= 32% | 5.6% | own check |
 | Cells outside the restricted list (spares included) | 0 | 0 (fill and tap cells counted apart) | own check |
 | Keep-out: cells, M1 to M5 metal | none | 0, 0 | own check |
 | Static IR drop per rail | <= 2% | 1.55% (10.8 mV), estimate | ir check, bumps of the integration notes |
 | DRC, LVS, routing, crossings, clocks, SDC, exceptions, electrical | pass | pass | sign-off checks |
-| Hand-off views equal the committed copies | pass | pass (the release 1.2 LEF, unchanged; the new Liberty SS and FF of commit b5658ba) | rebuilt check |
-| Timing models against flat timing | a judged group's worst port at most 2 ps better and 15 ps worse than flat | release 1.5: pass, every judged group within 3.7 ps (fab_in setup at FF, 3.7 ps worse in the model; release run of 7c81b52) | `make model-check` |
-| Scan shift through 17 chains | pass | pass, 20,860 flops | own check `scan-final` |
+| Hand-off views equal the committed copies | pass | pass (the release 1.2 LEF, unchanged; the new Liberty SS and FF of commit ea453f0) | rebuilt check |
+| Timing models against flat timing | a judged group's worst port at most 2 ps better and 15 ps worse than flat | release 1.6: pass, every judged group within 1.1 ps (notice_in hold at SS, 1.1 ps better in the model; release run of 8ffff63) | `make model-check` |
+| Scan shift through 17 chains | pass | pass, 20,858 flops | own check `scan-final` |
 | Equivalence, netlist and RTL | pass | pass, spares in the netlist | equiv and rtl checks |
 | Protocol models | expected results | release 1.2: all configurations as expected (models unchanged since 0791a29) | `make model`, Protocol model checking |
 
@@ -70,7 +69,9 @@ report of release 1.0 as the reason, and changes no function. Release 1.3 folds 
 the RTL exactly as its patch gave it (commit 660e01e), with release 1.2 as the reason. Release 1.4 mends the outbound
 channel choice (commit 3247bf2), because the bench's outbound ready patterns and the property check failed on the
 release 1.3 RTL. Release 1.5 widens the window of that choice to 64 cycles (commit 71ffa5b), because the bench's cases
-of a ready once in five or six cycles (D, E) and its gap sweep failed on the release 1.4 RTL.
+of a ready once in five or six cycles (D, E) and its gap sweep failed on the release 1.4 RTL. Release 1.6 holds a presented message on channels 1 and 2 until it is
+transferred (commit d1c3206), because the bench's cases of a ready once in 65 cycles (F, G), its sweep of gaps of 65 to
+200 cycles and the property check with free readies on channels 1 and 2 failed on the release 1.5 RTL.
 
 The outline follows from 52% utilization (cells, taps and macros over the core less the keep-out, 1.5:1) of the
 routed design of the frozen RTL: 347.4 x 231.6 um, 80,458 um2, with a keep-out of 69.5 x 57.9 um in the north-east
@@ -308,6 +309,53 @@ passed (13 of 13, hold correlation 4.19 ps, model check within 3.7 ps, 83 minute
 Integration keeps the LEF and takes the new Liberty models, netlist, SPEF, SDC, scan chain description, GDS and spare
 cell list; the base layers differ from release 1.4's (integration notes, section on taking release 1.5).
 
+## Release 1.6
+
+Release 1.6 changes the outbound channel choice of the north port and nothing else at the ports. Release 1.5 held a
+presented channel only while its ready had come in the current cycle or one of the 63 before, on all three channels, so
+a channel 1 or 2 whose ready came less often was withdrawn just before its ready and, with the other readies high,
+moved nothing: with ready[1] once in 65 cycles channel 1 moved no message (case F), and with ready[2] once in 65
+cycles south WRITEs to home lines waited 141 to 843 cycles for their forward (case G). The fabric drains channels 1
+and 2 without depending on any request (integration notes, section 2.1), so the new choice (commit d1c3206) treats them
+as always active: a message presented on them is held until it is transferred and is never passed over as inactive.
+Channel 0 keeps its 64-cycle window, so a channel 0 whose ready stays low still cannot stop channels 1 and 2. A head of
+channel 1 or 2 now leaves within 1 + M0 + N1 + N2 cycles and a head of channel 0 within 1 + N0 + N1 + N2, where N0, N1
+and N2 are the ready gaps and M0 the smaller of N0 and 64; at gaps of up to 64 that is release 1.5's 193 cycles. While a
+channel 1 or 2 is slow, the other two move about one message each in every N cycles, and a ready of channel 1 or 2
+that never comes back stops the port, which the fabric contract rules out. `make formal` proves the steps of the bound
+with the readies of channels 1 and 2 free in about 15 s and fails on the release 1.5 module (commit ca81c1c); the
+bench adds cases F and G, a sweep of gaps of 65 to 200 cycles on channels 1 and 2, a check that a presented channel 1
+or 2 message is never withdrawn, and held patterns of channels 1 and 2 in place of their closed patterns (commit
+28344c8), which fail on the release 1.5 RTL (120 errors) and pass on the new one. The layout is built anew by the
+unchanged flow at the outline, fixed pins, keep-out, macro placement, power grid and spare plan of release 1.5, and its
+abstract equals `views/l2s.lef` byte for byte; the Liberty models are new (commit ea453f0).
+
+The whole sign-off run with `--record` from a clean clone of commit 28344c8 with an empty build folder gave SIGNOFF
+PASS (29 passed) in 74 minutes, and every own check passed (11 of 11, spares 0 faults, hold correlation 4.12 ps
+against the 5.1 ps guard); commit 8ffff63 records it (run record 017, section 5). `make release` of commit 8ffff63, in a
+clean clone with an empty build folder, rebuilt the layout (its DEF equal to the record run's byte for byte) and the
+views, gave SIGNOFF PASS under `--release` (30 passed, record 24 of 24) in 79 minutes, and every own check and the
+model check passed (13 of 13, hold correlation 4.12 ps, model check within 1.1 ps, 84 minutes in all; run record 017,
+section 8). The figures
+against release 1.5's whole run are listed below.
+
+| Figure | Release 1.5 (fead406) | Release 1.6 (28344c8) |
+|---|---|---|
+| Setup, hold (all modes and corners) | +19.1 ps, +10.6 ps | +19.0 ps, +11.3 ps |
+| Power at the workload, typical | 124.4 mW | 125.3 mW |
+| Cells at synthesis, registers | 57,968, 20,872 | 57,243, 20,858 |
+| Standard cells without fill and taps | 75,451 (1,159 unused spares) | 72,774 (1,178 unused spares) |
+| Spare groups | 61 | 62 (the greedy control cover follows the placement) |
+| Utilization, core less keep-out | 50.5% (50.3% without spares) | 50.2% (50.1% without spares) |
+| Hold buffers | 2,413 | 2,025 |
+| SLVT share | 9.3% | 5.6% |
+| Mutants caught | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| Outline, pins, pin order, keep-out, LEF | as released in 1.1 | unchanged (the same LEF file, rebuilt check) |
+| Function at the ports | window of the channel choice 64 cycles | channels 1 and 2 held until transferred |
+
+Integration keeps the LEF and takes the new Liberty models, netlist, SPEF, SDC, scan chain description, GDS and spare
+cell list; the base layers differ from release 1.5's (integration notes, section on taking release 1.6).
+
 ## Use
 
 - Test command (CI): `make ci` (unit tests of the scripts, the function checks of the sign-off command, the property
@@ -316,7 +364,7 @@ cell list; the base layers differ from release 1.4's (integration notes, section
 - Flow: `make place`, `make finish` (GDS), `make views` (hand-off views), `make model-check`, `make clock-report`,
   `make picture`; `make model` runs the protocol models (about 40 minutes). `make ECO=NAME` builds a functional ECO
   of folder `eco/NAME` on the released database (`eco/eco.mk`); none is in work. `make formal` runs the property check
-  of the outbound channel choice (`formal/run.sh`, 17 tasks in about 25 s, which with `--expect-fail FILE` must see a
+  of the outbound channel choice (`formal/run.sh`, 13 tasks in about 15 s, which with `--expect-fail FILE` must see a
   faulty module fail).
 - `make signoff` builds the layout and the views, runs the whole sign-off with `--record` and the project's own
   checks (worst paths of each mode and corner, scan shift through every chain, cells outside the restricted list,
@@ -326,8 +374,8 @@ cell list; the base layers differ from release 1.4's (integration notes, section
   buffer kind. `make release` refuses a checkout with changes, then builds the same from it, runs the sign-off command
   with `--release` (which compares the figures with `runs/signoff.csv`), the own checks and the model check.
 - Releases: 1.0 is commit 378e3f6, 1.1 commit 1482f73, 1.2 commit b9c8ce7 (ECO configuration `signoff/l2s_eco1.toml`
-  at that commit), 1.3 commit 7efc769, 1.4 commit d07f4ae, 1.5 commit 7c81b52; each builds with `make release` on its own commit.
-- Scripts that the release 1.5 layout does not run stay in the tree outside the build and CI: the ECO rounds under
+  at that commit), 1.3 commit 7efc769, 1.4 commit d07f4ae, 1.5 commit 7c81b52, 1.6 commit 8ffff63; each builds with `make release` on its own commit.
+- Scripts that the release 1.6 layout does not run stay in the tree outside the build and CI: the ECO rounds under
   `eco/` (patch and hold rounds, run as `eco/eco1` for release 1.2 at commit b9c8ce7, and not run since their move to
   `eco/` in commit 660e01e), and the spare trial `scripts/spare_trial.tcl` (run with `make inspect` on the release
   1.3 layout of commit a56f1e9, as the specification's spare section gives it).
@@ -339,24 +387,28 @@ cell list; the base layers differ from release 1.4's (integration notes, section
 
 ## Status
 
-Closed: every check of the sign-off command on the release 1.5 layout (whole run of commit fead406 from an empty
+Closed: every check of the sign-off command on the release 1.6 layout (whole run of commit 28344c8 from an empty
 build folder), with its goals (setup, hold, power); every own check of `make signoff`, the spares and hold
-correlation checks included; the outbound channel choice at ready gaps of up to 64 cycles, with the steps of its bound
-proven by `make formal` and its slow-ready cases in the bench; the name of the READ that still joins a deliver-only
-miss entry (interface, section 7.4); review findings S1 to S5, T1 and K1 (design review, section 5), and those of the
-earlier releases. `make model` was not run for releases 1.3 to 1.5, because the protocol models have not changed
-since they passed in release 1.2. The pending list is empty.
+correlation checks included; the outbound channel choice with channels 1 and 2 held until transferred at any ready
+gap and channel 0 at gaps of up to 64 cycles, with the steps of its bound proven by `make formal` and its slow-ready
+cases in the bench; review findings S1 to S5, T1 and K1 (design review, section 5), and those of the earlier releases.
+`make model` was not run for releases 1.3 to 1.6, because the protocol models have not changed since they passed in
+release 1.2 (they model the outbound channels as queues, not the port's choice). The pending list is empty.
 
 Open and known limits: while one outbound channel's ready comes once in N cycles, the other two channels move about
 one message each in every N cycles, since each of the slow channel's messages keeps the port until its ready comes
-(interface, section 3.2); the choice does not learn the period of a ready. The bound of 193 cycles is summed from the
-proven steps and not proven as one property, which the proof engine did not close for channel 1 in 25 minutes. The
-5.1 ps hold guard covers the largest measured gap (4.59 ps on the release 1.3 layout, 4.19 ps on release 1.5's), and
+(interface, section 3.2); the choice does not learn the period of a ready. A ready of channel 1 or 2 that never comes
+back stops the port, which the fabric contract rules out (integration notes, section 2.1). The bounds are summed from
+the proven steps, not proven as one property. The bench's outbound limits rest on its own 8-cycle pipeline margin and
+do not check a withdrawal of channel 0 while it is active, the bound before channel 0's first ready after a reset, or
+a ready of channel 1 or 2 low for much longer than 300 cycles (verification document, limits). The
+5.1 ps hold guard covers the largest measured gap (4.59 ps on the release 1.3 layout, 4.12 ps on release 1.6's), and
 the gap lies in the two extraction engines, which no flow setting moved (run record 014, section 5). The base layers
-of release 1.5 differ from release 1.4's, so a chip that has taken 1.4's base layers needs new masks for 1.5. The
+of release 1.6 differ from release 1.5's, so a chip that has taken 1.5's base layers needs new masks for 1.6. The
 property check covers the module `l2s_fab_out` alone. The sign-off bench runs FILL_ENTRIES = 1 only; by hand at 3 in the
-simulator every run gives the same verdict as at 1 except same_line, which fails on the RTL of releases 1.3, 1.4 and
-1.5 at a case of the reference model (verification document, limits). Under the simulator the reset_core run fails on a race of the bench that Verilator
+simulator the backpressure run passes on the release 1.6 RTL, and same_line fails, as on the RTL of releases 1.3 to
+1.5, at a case of the reference model (verification document, limits).
+Under the simulator the reset_core run fails on a race of the bench that Verilator
 does not show. The spare trial timed FILTER_OFF only; the other three late changes are mapped but not timed, and the
 [frozen] keys that prove a metal-only change have not yet been run on one. The bench judges the freeze-acknowledge
 window of a walk at the ports only, the random runs judge hit or miss only where the port history decides it, and
