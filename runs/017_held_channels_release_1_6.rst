@@ -222,7 +222,8 @@ traced further.
 
 ``.ci/run`` from a clean clone of commit 0614a43 with an empty home passed 8
 of 8 steps in 373 s (test, function, formal 8 s, place, equiv, early,
-check, xcheck). ``make model`` was not run, because ``protocol/`` has not
+check, xcheck), and from a clean clone of commit bacdcd8, the README of this
+release, 8 of 8 in 354 s (formal 10 s). ``make model`` was not run, because ``protocol/`` has not
 changed since release 1.2; its models treat the outbound channels as queues
 and do not model the port's choice.
 
