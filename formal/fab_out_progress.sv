@@ -412,15 +412,35 @@ module fab_out_progress
   // ==========================================================================
 
   // A message that waited in the last cycle is still at its head, and the
-  // port must then transfer in this cycle. A head loaded in this cycle by a
-  // push that was not marked certain may still find the port empty.
+  // port must then transfer in this cycle. A message left in a queue by the
+  // last cycle, or pushed in it as certain, must also find the port busy, so
+  // a queued burst leaves one message a cycle. A head loaded in this cycle by
+  // a push that was not marked certain may still find the port empty.
   if (RATE) begin : g_rate
+    logic [2:0] count_above;
+    logic [2:0] certain;
+    logic [2:0] queued_q;
+
+    assign count_above[0] = slice_queue_count > {2'b00, transfer[0]};
+    assign count_above[1] = response_vc_count > {1'b0, transfer[1]};
+    assign count_above[2] = memory_queue_count > {2'b00, transfer[2]};
+    assign certain        = {request_push_certain & request_push_memory, data_push, request_push_certain & ~request_push_memory};
+
+    always_ff @(posedge clk) begin
+      if (~rst_n) begin
+        queued_q <= '0;
+      end else begin
+        queued_q <= count_above | certain;
+      end
+    end
+
     always_comb begin
       if (rst_n) begin
         if (REACH) begin
           idle_reach: assert (~((|head_valid) & ~fab_out_valid));
         end else begin
           no_idle: assert (~(|waited) | (|transfer));
+          no_gap: assert (~(|queued_q) | (|transfer));
         end
       end
     end
