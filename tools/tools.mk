@@ -68,3 +68,8 @@ SIM_RUN        = $(SIMULATOR) sim
 define reset_xcheck
 	XCHECK_DIR=$(2) tools/sim/xcheck.sh $(1)
 endef
+
+# Queue depths at the ports, own testbench: $(call queue_bench,FILELIST,WORK_DIR)
+define queue_bench
+	QUEUES_DIR=$(2) tools/sim/queues.sh $(1)
+endef
