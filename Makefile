@@ -20,7 +20,7 @@ STAMPS         = $(BUILD)/stamps
 include tools/tools.mk
 
 .DEFAULT_GOAL := all
-.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final spares power-table all synth floorplan place place-picture celllist check early function equiv xcheck formal test ci inspect clean FORCE
+.PHONY: model signoff signoff-run worst-paths worst-paths-release scan-final celllist-final floorplan-final sources-final gating-final hold-final spares power-table all synth floorplan place place-picture celllist check early function equiv xcheck queues formal test ci inspect clean FORCE
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -195,6 +195,10 @@ equiv: $(BUILD)/3_3_place.odb
 
 xcheck:
 	$(call reset_xcheck,$(RTL_FILELIST),$(BUILD)/xcheck)
+
+# Queue depths seen at the ports
+queues:
+	$(call queue_bench,$(RTL_FILELIST),$(BUILD)/queues)
 
 # Progress bounds of the outbound channel choice
 formal:
