@@ -212,7 +212,7 @@ test:
 # ----------------------------------------------------------------------------
 # Every step runs, also after a failure, and the run fails if any step did.
 ci:
-	@MAKE="$(MAKE)" scripts/ci.sh test function formal place equiv early check xcheck
+	@MAKE="$(MAKE)" scripts/ci.sh test function formal queues place equiv early check xcheck
 
 # ----------------------------------------------------------------------------
 # Outside CI: protocol models and the whole sign-off from a clean checkout
