@@ -167,8 +167,9 @@ never more than 65 cycles in a row without a transfer, whatever the ready of
 channel 0 does. A channel 0 whose ready stays low is withdrawn at the latest
 64 cycles after its last ready, and is then presented only while channels 1
 and 2 hold no message. With every ready high, a message is transferred in
-every cycle that follows a cycle in which a channel held one without a
-transfer.
+every cycle that follows a cycle at whose end a channel still held a message
+that had entered it in an earlier cycle, so the messages queued on one
+channel leave in consecutive cycles.
 
 Readies on the three outbound channels are independent. The slice needs
 outbound channels 1 and 2 to make progress on inbound channel 0, and never
