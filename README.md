@@ -35,6 +35,7 @@ and the IR drop, which rests on that power.
 | Die area | <= 80,460 um2 | 80,458 um2 (347.4 x 231.6 um) | goals check |
 | Bench runs (release 1.6 bench) | all pass | 12 of 12 (RTL, synthesized and final netlists) | bench, gatesim checks |
 | Outbound channel progress | bounded for channels 1 and 2 at any ready gap, for channel 0 at a gap of up to 64 cycles, whatever the other readies (interface, section 3.2) | 1 + M0 + N1 + N2 cycles for channels 1 and 2, 1 + N0 + N1 + N2 for channel 0 (193 at gaps of up to 64), summed from steps proven and reached on the module with the readies of channels 1 and 2 free; bench patterns A to G, channel 0 closed, channels 1 and 2 held, and the gap sweeps of 5 to 64 and 65 to 200 cycles pass | `make formal`, bench |
+| Queue depths at the ports | queued messages of one channel leave in consecutive cycles with every ready high (interface, section 3.2); 11 ACK places and a twelfth status queue place for a walk's DONE (specification, section 9.3) | bursts of four on channels 0 and 2 at edges 0 1 2 3; 11 of 16 WRITEs forwarded with the response port held; the DONE place taken; the burst rule proven on the module | `make queues` (commit 314f161), `make formal` (commit bf095a9), run record 018 |
 | Line and branch coverage | >= 90% | 100%, 99.2% | coverage check |
 | Mutants caught | >= 85%, control logic >= 70% | 93.3% (28 of 30), control logic 100% (20 of 20) | mutants check |
 | Setup at 937.5 ps, func and shift, all corners | >= 15 ps (release goal) | +19.0 ps (estimate: macro paths +30.5 ps) | slack check (36 of 36), goals check |
@@ -359,13 +360,13 @@ cell list; the base layers differ from release 1.5's (integration notes, section
 ## Use
 
 - Test command (CI): `make ci` (unit tests of the scripts, the function checks of the sign-off command, the property
-  check of the outbound channel choice, placement, equivalence of the placed netlist, the early sign-off run, the
+  check of the outbound channel choice, the queue depth testbench, placement, equivalence of the placed netlist, the early sign-off run, the
   floorplan and scan check and the reset check)
 - Flow: `make place`, `make finish` (GDS), `make views` (hand-off views), `make model-check`, `make clock-report`,
   `make picture`; `make model` runs the protocol models (about 40 minutes). `make ECO=NAME` builds a functional ECO
   of folder `eco/NAME` on the released database (`eco/eco.mk`); none is in work. `make formal` runs the property check
   of the outbound channel choice (`formal/run.sh`, 13 tasks in about 15 s, which with `--expect-fail FILE` must see a
-  faulty module fail).
+  faulty module fail). `make queues` runs the queue depth testbench (`tb/l2s_queue_tb.sv`) on `$(RTL_FILELIST)`.
 - `make signoff` builds the layout and the views, runs the whole sign-off with `--record` and the project's own
   checks (worst paths of each mode and corner, scan shift through every chain, cells outside the restricted list,
   utilization, SLVT share, keep-out cells and metal, bump feed points, registers behind a clock gate, hold buffers by
@@ -391,7 +392,8 @@ Closed: every check of the sign-off command on the release 1.6 layout (whole run
 build folder), with its goals (setup, hold, power); every own check of `make signoff`, the spares and hold
 correlation checks included; the outbound channel choice with channels 1 and 2 held until transferred at any ready
 gap and channel 0 at gaps of up to 64 cycles, with the steps of its bound proven by `make formal` and its slow-ready
-cases in the bench; review findings S1 to S5, T1 and K1 (design review, section 5), and those of the earlier releases.
+cases in the bench; the queue depths at the ports (queued bursts on channels 0 and 2, the 11 ACK places and the
+DONE place, run record 018); review findings S1 to S5, T1 and K1 (design review, section 5), and those of the earlier releases.
 `make model` was not run for releases 1.3 to 1.6, because the protocol models have not changed since they passed in
 release 1.2 (they model the outbound channels as queues, not the port's choice). The pending list is empty.
 
@@ -405,7 +407,8 @@ a ready of channel 1 or 2 low for much longer than 300 cycles (verification docu
 5.1 ps hold guard covers the largest measured gap (4.59 ps on the release 1.3 layout, 4.12 ps on release 1.6's), and
 the gap lies in the two extraction engines, which no flow setting moved (run record 014, section 5). The base layers
 of release 1.6 differ from release 1.5's, so a chip that has taken 1.5's base layers needs new masks for 1.6. The
-property check covers the module `l2s_fab_out` alone. The sign-off bench runs FILL_ENTRIES = 1 only; by hand at 3 in the
+property check covers the module `l2s_fab_out` alone. The queue depth cases stand in a testbench of their own, outside
+the locked sign-off bench, so they take no part in the coverage and mutant figures, and they run one seed. The sign-off bench runs FILL_ENTRIES = 1 only; by hand at 3 in the
 simulator the backpressure run passes on the release 1.6 RTL, and same_line fails, as on the RTL of releases 1.3 to
 1.5, at a case of the reference model (verification document, limits).
 Under the simulator the reset_core run fails on a race of the bench that Verilator
