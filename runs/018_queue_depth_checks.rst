@@ -102,7 +102,7 @@ since the locked bench and the RTL are unchanged.
 
 ``.ci/run`` from a clean clone of commit 5fec0d9 with an empty home and build
 folder passed 9 of 9 steps in 368 s (function 182 s, formal 10 s, queues
-under 1 s).
+under 1 s). The final documents commit f77da28 passed 9 of 9 in 376 s.
 
 5 Not run and known limits
 --------------------------
