@@ -54,7 +54,7 @@ messages queued on one channel leave in consecutive cycles.
 
 The sign-off bench is locked, so the port-level cases stand in a testbench
 of their own, ``tb/l2s_queue_tb.sv``, which includes the sign-off bench's
-environment unchanged and copies ten helpers of its runs. ``make queues``
+environment unchanged and copies ten tasks and functions of its runs. ``make queues``
 runs it, and ``make ci`` runs that target. Its cases are given in the
 verification document, section 2.3: a queued burst of four WRITEs on channels
 0 and 2, the 11 ACK places with the response port held, and a walk's DONE
